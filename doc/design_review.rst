@@ -1,0 +1,145 @@
+==========================
+Shingle-GEMM design review
+==========================
+
+The plan was reviewed before any design work by reviewers who were given only
+the requirements and the plan. They worked concrete cases through it and
+reported each fault with the case that shows it. Every finding below was
+accepted, the specification carries its fix, and each finding has a test or a
+run that covers it. Bench runs are selected with ``+test=NAME`` in
+``tb/tb_shingle_gemm.sv``. A run marked planned has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR-01
+     - The first-chunk prefetch could read a batch whose last words were
+       still in the write path. With K = 8, tile 7's last four words arrive
+       in the four cycles before the first beat, and the prefetch reads
+       address l on the edge that writes word l + 1, so rows 28 to 31 are
+       wrong or a single-port macro is read and written together.
+     - high
+     - A batch is complete only once its last write has landed in every tile,
+       and only then is the prefetch sent. A buffer is freed only after its
+       last read in every tile.
+     - ``batches`` (K = 8 and KC = 2 batches arriving just in time, back to
+       back), with the SRAM wrapper assertions on in every run, planned
+   * - DR-02
+     - A tile with every lane disabled never pulsed ``bank_ready``, because
+       the write-back sat in the gated lanes. Rows 0 to 27 enabled hangs with
+       no results.
+     - medium
+     - ``bank_ready`` comes from the tile's ungated control pipeline.
+     - ``lanes`` (a whole tile disabled, and all lanes but one), planned
+   * - DR-03
+     - Batch reuse did not hide the activation load. N = 8, K = 512, R = 2
+       loads 2048 words during 1024 cycles of compute, so every batch waits.
+     - medium
+     - The condition is stated as R × N × KC ≥ 8 × LANES × KC + La, and the
+       workload uses N = 64, K = 256, R = 1.
+     - ``workload`` (FIGURE ``mac_per_lane_cycle``) and ``batches`` (a shape
+       below the bound, checked against the stated stall), planned
+   * - DR-04
+     - The drain did not hide at KC = 2 × LANES, because the write-back and
+       ``bank_ready`` latency were left out. N = 8, K = 64 loses at least 12
+       cycles in every 64-cycle pass.
+     - medium
+     - The condition is stated as N × KC ≥ 2 × LANES × N + Ld.
+     - ``workload``, and ``drain`` (pass interval against the formula at a
+       shape near the bound), planned
+   * - DR-05
+     - Eight drain credits could not cover a request-to-free round trip of
+       eight cycles or more, so the drain ran at 0.8 beats per cycle.
+     - medium
+     - The skid buffer and the credits cover the counted round trip
+       (16 entries).
+     - ``workload`` (``res_ready`` high, one beat per cycle) and ``stalls``
+       (random ``res_ready``), planned
+   * - DR-06
+     - A synchronous reset never reached flops behind a closed clock gate.
+       A core reset with the FIFO full and ``res_ready`` low left the read
+       pointer and skid valid bits stale, so ``res_valid`` stayed high in
+       reset and the next job read stale weights.
+     - high
+     - Every gate is forced open during its domain's reset, pointers, counters
+       and valid bits are reset, and resets are held for 16 cycles.
+     - ``core_reset`` (reset with the FIFO full and ``res_ready`` low, then a
+       new job) and the four-state reset simulation, planned
+   * - DR-07
+     - A start request survived a reset of clk_core alone. A core reset inside
+       the start handshake, or a start written just after the core entered
+       reset, made the aborted job run after the reset.
+     - high
+     - The core takes a request only after it has seen it low. Its in-reset
+       status is held for three clk_reg periods, the register block drops a
+       pending start and sets ABORTED, and a start is acknowledged only after
+       the core's acknowledge.
+     - ``core_reset`` (reset inside the start handshake, and a start written
+       in the first cycles of a core reset), planned
+   * - DR-08
+     - Activation words were steered with a stale shape. After a core reset
+       ``act_ready`` rose before the next job's configuration arrived, so a
+       KC = 64 batch was steered as KC = 1.
+     - high
+     - ``act_ready`` is high only while a held job still expects batches. The
+       core holds a running and a queued job, so the next job's batches can
+       load early.
+     - ``queued`` (activation stream ready before the start, and a queued job
+       of another shape), planned
+   * - DR-09
+     - Status counters crossed bit by bit. Clearing the pass count from Gray
+       0111 to 0000 could be read as 0100 with BUSY low, which looks like a
+       finished job that never ran.
+     - medium
+     - STATUS crosses as one held word behind its own handshake, and a read
+       after a clk_reg reset waits for a refreshed word.
+     - ``reg_reset`` (STATUS polled across job starts, job ends and a clk_reg
+       reset), planned
+   * - DR-10
+     - Scan hops between tiles had no lock-up latch and no room for hold
+       cells. At SS the derates over about 400 ps of unshared clock tree need
+       more than 80 ps of data delay, against about 67 ps of SDFH
+       clock-to-output.
+     - medium
+     - Each tile chain ends in a lock-up latch before ``scan_out``.
+     - flat shift-mode hold timing at SS and FF, and the scan shift
+       simulation through every chain, planned
+   * - DR-11
+     - The south corridor could not carry eight separate 128-bit drain
+       returns. About 615 nets met about 527 routable tracks over T3.
+     - high
+     - The returns share one registered 128-bit OR chain, and the register
+       port no longer crosses a corridor, which leaves about 160 nets.
+     - top global route with overflow reported per corridor, and the
+       floorplan check of channel widths, planned
+   * - DR-12
+     - Aging derates on the unshared tile tree used most of the 100 ps skew.
+       A 300 ps tile tree and a 160 ps top branch give 0.18 × 460 = 83 ps.
+     - medium
+     - The tile's insertion delay is held near 150 ps, corridor stages are
+       clocked from their tiles' branch, and skew is measured in two ways.
+     - flat timing and skew script, both measures at every corner, planned
+   * - DR-13
+     - Bumps used as single feed points at 40 µm pitch could not hold 1.4%
+       of drop. Scaled from the kit's figures, a tile at 3.2 W/mm² reads
+       3.5%.
+     - high
+     - Pads at 30 µm pitch or finer for each rail, fed at points under each
+       pad's footprint, and a split of 0.5% in the tile and 1.5% at the top.
+     - ``signoff`` ir at both levels with the stated feed points, planned
+   * - DR-14
+     - A 45 µm top region between T3 and T4 broke the 12 µm channel limit,
+       and the FIFO stacks did not fit its north half.
+     - medium
+     - The top region is at the west end. Every gap between tiles is 4 µm and
+       each corridor 12 µm, and the broadcast reaches the far tiles through a
+       delay-matched tree that lands on edge 5.
+     - floorplan check of channel widths, placed timing of the broadcast
+       paths, and an RTL assertion at the top that every tile samples a beat
+       on the same edge, planned
