@@ -1,0 +1,29 @@
+include = "signoff/gemm_tile.limits.toml"
+design = "designs/gemm_tile.json"
+
+[files]
+synth = "build/flow/gemm_tile/results/asap7/gemm_tile/base/1_2_yosys.v"
+odb = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.odb"
+gds = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gemm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemm_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"

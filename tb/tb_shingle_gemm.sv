@@ -1,0 +1,1143 @@
+module tb_shingle_gemm;
+
+  localparam int TILES = 8;
+  localparam int LANES = 4;
+  localparam int ROWS = TILES * LANES;
+  localparam int BEATS_PER_COLUMN = ROWS / 4;
+
+  localparam int MAX_JOBS = 16;
+  localparam int MAX_WT = 16384;
+  localparam int MAX_ACT = 8192;
+  localparam int MAX_RES = 8192;
+  localparam int MAX_PASSES = 256;
+  localparam int MAX_STARTS = 64;
+
+  localparam logic [7:0] ADDR_SHAPE = 8'h00;
+  localparam logic [7:0] ADDR_PASSES = 8'h01;
+  localparam logic [7:0] ADDR_LANE_EN = 8'h02;
+  localparam logic [7:0] ADDR_START = 8'h03;
+  localparam logic [7:0] ADDR_STATUS = 8'h04;
+  localparam logic [31:0] SHAPE_FIELDS = 32'h0003_3F7F;
+  localparam logic [31:0] PASSES_FIELDS = 32'h0000_FFFF;
+
+  // La and Ld of the pass-rate conditions in clk_core cycles, from the specification
+  localparam int LA = 24;
+  localparam int LD = 20;
+
+  // a core reset takes hold by the eighth edge after its pin falls, and
+  // wt_ready is back by the eighth edge after it rises. The register port is
+  // allowed its two synchroniser flops and the acknowledge flop. Either reset
+  // lasts two edges past its pin because of the synchroniser.
+  localparam int CORE_RESET_ENTRY_EDGES = 8;
+  localparam int CORE_READY_EDGES = 8;
+  localparam int REG_RESET_ENTRY_EDGES = 3;
+  localparam int RESET_EXIT_EDGES = 2;
+
+  localparam int REG_ACK_EDGES = 2;
+  localparam realtime STATUS_AGE_LIMIT = 120ns;
+
+  localparam int IDLE_LIMIT = 20000;
+  localparam int REG_LIMIT = 4000;
+  localparam int POLL_LIMIT = 2000;
+  localparam int MAX_ERRORS = 40;
+  localparam int MAX_MISMATCH_LINES = 8;
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic wt_valid = 1'b0;
+  logic [63:0] wt_data = '0;
+  logic wt_ready;
+  logic act_valid = 1'b0;
+  logic [63:0] act_data = '0;
+  logic act_ready;
+  logic res_valid;
+  logic [127:0] res_data;
+  logic res_ready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  shingle_gemm dut (
+    .clk_core (clk_core),
+    .clk_reg (clk_reg),
+    .rst_core_n (rst_core_n),
+    .rst_reg_n (rst_reg_n),
+    .wt_valid (wt_valid),
+    .wt_data (wt_data),
+    .wt_ready (wt_ready),
+    .act_valid (act_valid),
+    .act_data (act_data),
+    .act_ready (act_ready),
+    .res_valid (res_valid),
+    .res_data (res_data),
+    .res_ready (res_ready),
+    .reg_req (reg_req),
+    .reg_we (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // clocks
+  event core_drive;
+  event core_sample;
+  event reg_drive;
+  event reg_sample;
+  event reg_done;
+
+  real period_ns = 1.25;
+  int core_period_ps = 1250;
+
+  // inputs change a quarter period after the rising edge and outputs are
+  // read a quarter period before it, so no sample races a clock edge
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    #(517ps);
+    forever begin
+      clk_core = 1'b1;
+      #((core_period_ps / 4) * 1ps);
+      -> core_drive;
+      #((core_period_ps / 2 - core_period_ps / 4) * 1ps);
+      clk_core = 1'b0;
+      #((core_period_ps / 4) * 1ps);
+      -> core_sample;
+      #((core_period_ps - core_period_ps / 2 - core_period_ps / 4) * 1ps);
+    end
+  end
+
+  initial begin
+    #(3371ps);
+    forever begin
+      clk_reg = 1'b1;
+      #(2500ps);
+      -> reg_drive;
+      #(2500ps);
+      clk_reg = 1'b0;
+      #(2500ps);
+      -> reg_sample;
+      #(2500ps);
+    end
+  end
+
+  // edge counts since each reset pin last changed
+  int core_cycle = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (rst_core_n) begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end else begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n) begin
+      reg_high_edges++;
+      reg_low_edges = 0;
+    end else begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end
+  end
+
+  function automatic bit core_in_reset();
+    return (!rst_core_n && core_low_edges >= CORE_RESET_ENTRY_EDGES) || (rst_core_n && core_high_edges <= RESET_EXIT_EDGES);
+  endfunction
+
+  function automatic bit core_settled();
+    return rst_core_n && core_high_edges > RESET_EXIT_EDGES + 1;
+  endfunction
+
+  function automatic bit reg_in_reset();
+    return (!rst_reg_n && reg_low_edges >= REG_RESET_ENTRY_EDGES) || (rst_reg_n && reg_high_edges <= RESET_EXIT_EDGES);
+  endfunction
+
+  // errors
+  string test_name = "";
+  int errors = 0;
+  int mismatches = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR (core cycle %0d): %s", core_cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // random numbers
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // case data
+  logic [31:0] meta [0:3];
+  logic [31:0] job_words [0:3*MAX_JOBS-1];
+  logic [63:0] wt_mem [0:MAX_WT-1];
+  logic [63:0] act_mem [0:MAX_ACT-1];
+  logic [127:0] res_mem [0:MAX_RES-1];
+
+  int job_count = 0;
+  int case_res_total = 0;
+  string job_label [MAX_JOBS];
+  logic [31:0] job_shape [MAX_JOBS];
+  logic [31:0] job_passes [MAX_JOBS];
+  logic [31:0] job_lanes [MAX_JOBS];
+  int job_n [MAX_JOBS];
+  int job_kc [MAX_JOBS];
+  int job_p [MAX_JOBS];
+  int job_r [MAX_JOBS];
+  int job_wt_base [MAX_JOBS];
+  int job_wt_len [MAX_JOBS];
+  int job_act_base [MAX_JOBS];
+  int job_act_len [MAX_JOBS];
+  int job_res_base [MAX_JOBS];
+  int job_res_len [MAX_JOBS];
+
+  task automatic load_case(string name);
+    string folder;
+    int first;
+    int jobs;
+    int wt_base;
+    int act_base;
+    int res_base;
+    int wt_total;
+    int act_total;
+    int res_total;
+
+    folder = {"tests/cases/", name, "/"};
+    foreach (meta[i])
+      meta[i] = '0;
+    $readmemh({folder, "meta.hex"}, meta);
+    jobs = meta[0];
+    first = job_count;
+    if (jobs < 1 || first + jobs > MAX_JOBS) begin
+      $display("BENCH FAIL: case %s is missing or holds %0d jobs", name, jobs);
+      $finish;
+    end
+
+    wt_base = (first == 0) ? 0 : job_wt_base[first - 1] + job_wt_len[first - 1];
+    act_base = (first == 0) ? 0 : job_act_base[first - 1] + job_act_len[first - 1];
+    res_base = (first == 0) ? 0 : job_res_base[first - 1] + job_res_len[first - 1];
+    if (wt_base + meta[1] > MAX_WT || act_base + meta[2] > MAX_ACT || res_base + meta[3] > MAX_RES) begin
+      $display("BENCH FAIL: case %s does not fit the bench arrays", name);
+      $finish;
+    end
+    $readmemh({folder, "jobs.hex"}, job_words);
+    $readmemh({folder, "wt.hex"}, wt_mem, wt_base);
+    $readmemh({folder, "act.hex"}, act_mem, act_base);
+    $readmemh({folder, "res.hex"}, res_mem, res_base);
+
+    wt_total = 0;
+    act_total = 0;
+    res_total = 0;
+    for (int i = 0; i < jobs; i++) begin
+      int j;
+      j = first + i;
+      job_label[j] = $sformatf("%s job %0d", name, i);
+      job_shape[j] = job_words[3 * i];
+      job_passes[j] = job_words[3 * i + 1];
+      job_lanes[j] = job_words[3 * i + 2];
+      job_n[j] = int'(job_shape[j][6:0]) + 1;
+      job_kc[j] = int'(job_shape[j][13:8]) + 1;
+      job_p[j] = int'(job_passes[j][7:0]) + 1;
+      job_r[j] = int'(job_passes[j][15:8]) + 1;
+      job_wt_base[j] = wt_base + wt_total;
+      job_wt_len[j] = job_kc[j] * job_n[j] * job_p[j];
+      job_act_base[j] = act_base + act_total;
+      job_act_len[j] = ROWS * job_kc[j] * ((job_p[j] + job_r[j] - 1) / job_r[j]);
+      job_res_base[j] = res_base + res_total;
+      job_res_len[j] = BEATS_PER_COLUMN * job_n[j] * job_p[j];
+      wt_total += job_wt_len[j];
+      act_total += job_act_len[j];
+      res_total += job_res_len[j];
+    end
+    if (wt_total != meta[1] || act_total != meta[2] || res_total != meta[3]) begin
+      $display("BENCH FAIL: case %s: its jobs need %0d weight beats, %0d activation words and %0d result beats, meta.hex gives %0d, %0d and %0d",
+               name, wt_total, act_total, res_total, meta[1], meta[2], meta[3]);
+      $finish;
+    end
+    job_count = first + jobs;
+    case_res_total += res_total;
+    $display("case %s: %0d jobs, %0d weight beats, %0d activation words, %0d result beats", name, jobs, wt_total, act_total, res_total);
+  endtask
+
+  // stream plans, one job after another
+  int wt_plan [MAX_STARTS];
+  int wt_plan_length = 0;
+  int wt_position = 0;
+  int wt_offset = 0;
+  int act_plan [MAX_STARTS];
+  int act_plan_length = 0;
+  int act_position = 0;
+  int act_offset = 0;
+  bit stream_restart = 1'b0;
+
+  function automatic void plan_clear();
+    wt_plan_length = 0;
+    wt_position = 0;
+    wt_offset = 0;
+    act_plan_length = 0;
+    act_position = 0;
+    act_offset = 0;
+    stream_restart = 1'b1;
+  endfunction
+
+  function automatic void plan_add(int job);
+    wt_plan[wt_plan_length] = job;
+    wt_plan_length++;
+    act_plan[act_plan_length] = job;
+    act_plan_length++;
+  endfunction
+
+  function automatic bit wt_has_beat();
+    while (wt_position < wt_plan_length && wt_offset >= job_wt_len[wt_plan[wt_position]]) begin
+      wt_position++;
+      wt_offset = 0;
+    end
+    return wt_position < wt_plan_length;
+  endfunction
+
+  function automatic bit act_has_word();
+    while (act_position < act_plan_length && act_offset >= job_act_len[act_plan[act_position]]) begin
+      act_position++;
+      act_offset = 0;
+    end
+    return act_position < act_plan_length;
+  endfunction
+
+  // expected jobs in result order
+  int expect_job [MAX_STARTS];
+  bit expect_idle_start [MAX_STARTS];
+  int expect_head = 0;
+  int expect_tail = 0;
+  int expect_beat = 0;
+  int first_live_entry = 0;
+
+  // stream state
+  int wt_stall = 0;
+  int act_stall = 0;
+  int res_stall = 0;
+  bit stall_bursts = 1'b0;
+  int wt_burst = 0;
+  int act_burst = 0;
+  int res_burst = 0;
+  bit res_block = 1'b0;
+  bit res_ready_always = 1'b1;
+  bit wt_take = 1'b0;
+  bit act_take = 1'b0;
+  int wt_count = 0;
+  int act_count = 0;
+  int act_allowed = 0;
+  int res_count = 0;
+  int wt_blocked_cycles = 0;
+  int last_transfer_cycle = 0;
+  bit res_waiting = 1'b0;
+  logic [127:0] res_waiting_data = '0;
+  bit core_reset_seen = 1'b0;
+
+  // pass timing of the job at the head
+  bit timing_checks = 1'b0;
+  int pass_first [MAX_PASSES];
+  int previous_beat_cycle = 0;
+  int no_stall_jobs = 0;
+  int near_drain_jobs = 0;
+  int batch_stall_jobs = 0;
+  bit figure_printed = 1'b0;
+
+  // status as the bench sees it
+  int status_entry = -1;
+  int status_previous_passes = 0;
+  int status_last_done = 0;
+  int status_passes_accepted = 0;
+  bit status_first_beat = 1'b0;
+  int status_passes_seen = 0;
+  realtime status_pass_time [MAX_PASSES];
+  realtime status_end_time = 0;
+
+  function automatic int push_expectation(int job);
+    int entry;
+    if (expect_tail >= MAX_STARTS) begin
+      $display("BENCH FAIL: more than %0d job starts", MAX_STARTS);
+      $finish;
+    end
+    entry = expect_tail;
+    expect_job[entry] = job;
+    expect_idle_start[entry] = expect_head == expect_tail;
+    expect_tail++;
+    act_allowed += job_act_len[job];
+    status_entry = entry;
+    status_previous_passes = status_last_done;
+    status_passes_accepted = 0;
+    status_first_beat = 1'b0;
+    status_passes_seen = 0;
+    return entry;
+  endfunction
+
+  function automatic void check_pass_rate(int job, bit idle_start);
+    int n;
+    int kc;
+    int passes;
+    int r;
+    int batches;
+    int pass_cycles;
+    int load_cycles;
+    int drain_spacing;
+    int interval;
+    bit drain_met;
+    bit batch_met;
+    bit below_batch;
+    real mean;
+    real figure;
+
+    n = job_n[job];
+    kc = job_kc[job];
+    passes = job_p[job];
+    r = job_r[job];
+    batches = (passes + r - 1) / r;
+    pass_cycles = n * kc;
+    load_cycles = ROWS * kc;
+    drain_met = pass_cycles >= 2 * LANES * n + LD;
+    batch_met = batches == 1 || r * n * kc >= ROWS * kc + LA;
+    below_batch = batches > 1 && r * n < ROWS;
+    if (!timing_checks || passes < 2 || n < 8)
+      return;
+
+    // no stall expected: every pass exactly N x KC cycles after the one before
+    if (drain_met && batch_met) begin
+      for (int p = 1; p < passes; p++) begin
+        interval = pass_first[p] - pass_first[p - 1];
+        if (interval != pass_cycles)
+          fail($sformatf("%s: N %0d KC %0d R %0d meets the no-stall conditions, pass %0d came %0d cycles after pass %0d, expected %0d",
+                         job_label[job], n, kc, r, p, interval, p - 1, pass_cycles));
+      end
+      no_stall_jobs++;
+      if (pass_cycles < 2 * (2 * LANES * n + LD))
+        near_drain_jobs++;
+      $display("pass rate: %s, N %0d KC %0d R %0d, %0d cycles per pass with no stall", job_label[job], n, kc, r, pass_cycles);
+
+      if (test_name == "workload" && !figure_printed) begin
+        mean = real'(pass_first[passes - 1] - pass_first[0]) / real'(passes - 1);
+        figure = 8.0 * real'(pass_cycles) / mean;
+        $display("FIGURE mac_per_lane_cycle %0.3f", figure);
+        if (figure < 7.9995 || figure > 8.0005)
+          fail($sformatf("mac_per_lane_cycle is %0.4f, the no-stall rate is 8.0", figure));
+        figure_printed = 1'b1;
+      end
+    end
+
+    // load bound below R x N = 8 x LANES: a new batch every 8 x LANES x KC cycles plus at most La.
+    // Only a job started into an idle core is taken, because a queued job's first batches
+    // load ahead, and only where the drain and the result port keep up with the load.
+    drain_spacing = pass_cycles;
+    if (2 * LANES * n > drain_spacing)
+      drain_spacing = 2 * LANES * n;
+    if ((pass_cycles + 2 * LANES * n + LD + 1) / 2 > drain_spacing)
+      drain_spacing = (pass_cycles + 2 * LANES * n + LD + 1) / 2;
+    if (idle_start && below_batch && r * drain_spacing <= load_cycles) begin
+      for (int p = r; p < passes; p += r) begin
+        interval = pass_first[p] - pass_first[p - r];
+        if (interval < load_cycles || interval > load_cycles + LA)
+          fail($sformatf("%s: N %0d KC %0d R %0d is below the batch bound, batch at pass %0d came %0d cycles after the one before, expected %0d to %0d",
+                         job_label[job], n, kc, r, p, interval, load_cycles, load_cycles + LA));
+        if (drain_met)
+          for (int q = p - r + 1; q < p; q++)
+            if (pass_first[q] - pass_first[q - 1] != pass_cycles)
+              fail($sformatf("%s: pass %0d within a batch came %0d cycles after pass %0d, expected %0d",
+                             job_label[job], q, pass_first[q] - pass_first[q - 1], q - 1, pass_cycles));
+      end
+      batch_stall_jobs++;
+      $display("pass rate: %s, N %0d KC %0d R %0d, batches %0d to %0d cycles apart as loaded", job_label[job], n, kc, r,
+               load_cycles, load_cycles + LA);
+    end
+  endfunction
+
+  function automatic void accept_result();
+    int job;
+    int beats_per_pass;
+    int pass;
+    int beat;
+    int cycle;
+    logic [127:0] expected;
+
+    res_count++;
+    last_transfer_cycle = core_cycle;
+    if (expect_head == expect_tail) begin
+      fail($sformatf("result beat %032h with no job expecting it", res_data));
+      return;
+    end
+
+    job = expect_job[expect_head];
+    beats_per_pass = BEATS_PER_COLUMN * job_n[job];
+    pass = expect_beat / beats_per_pass;
+    beat = expect_beat % beats_per_pass;
+    expected = res_mem[job_res_base[job] + expect_beat];
+    if (res_data !== expected) begin
+      mismatches++;
+      errors++;
+      if (mismatches <= MAX_MISMATCH_LINES)
+        $display("ERROR (core cycle %0d): result mismatch, %s pass %0d column %0d tile %0d: got %032h expected %032h",
+                 core_cycle, job_label[job], pass, beat / BEATS_PER_COLUMN, beat % BEATS_PER_COLUMN, res_data, expected);
+    end
+
+    // the transfer happens on the coming edge
+    cycle = core_cycle + 1;
+    if (beat == 0) begin
+      pass_first[pass] = cycle;
+    end else if (res_ready_always && cycle != previous_beat_cycle + 1) begin
+      fail($sformatf("%s pass %0d: result beat %0d came %0d cycles after the one before with res_ready high",
+                     job_label[job], pass, beat, cycle - previous_beat_cycle));
+    end
+    previous_beat_cycle = cycle;
+
+    if (expect_head == status_entry) begin
+      status_first_beat = 1'b1;
+      if (beat == beats_per_pass - 1) begin
+        status_pass_time[status_passes_accepted] = $realtime;
+        status_passes_accepted++;
+      end
+    end
+
+    expect_beat++;
+    if (expect_beat == job_res_len[job]) begin
+      check_pass_rate(job, expect_idle_start[expect_head]);
+      if (expect_head == status_entry) begin
+        status_last_done = job_p[job];
+        status_end_time = $realtime;
+      end
+      expect_head++;
+      expect_beat = 0;
+    end
+  endfunction
+
+  // now and then a stream stops for up to about 300 cycles, long enough to fill or empty a buffer
+  function automatic bit stalled(int percent, inout int burst);
+    if (burst > 0) begin
+      burst--;
+      return 1'b1;
+    end
+    if (stall_bursts && next_random() % 512 == 0) begin
+      burst = 16 + next_random() % 288;
+      return 1'b1;
+    end
+    return chance(percent);
+  endfunction
+
+  // stream driver
+  always @(core_drive) begin
+    if (stream_restart || !wt_valid || wt_take) begin
+      if (wt_has_beat() && !stalled(wt_stall, wt_burst)) begin
+        wt_valid = 1'b1;
+        wt_data = wt_mem[job_wt_base[wt_plan[wt_position]] + wt_offset];
+      end else begin
+        wt_valid = 1'b0;
+        wt_data = {next_random(), next_random()};
+      end
+    end
+
+    if (stream_restart || !act_valid || act_take) begin
+      if (act_has_word() && !stalled(act_stall, act_burst)) begin
+        act_valid = 1'b1;
+        act_data = act_mem[job_act_base[act_plan[act_position]] + act_offset];
+      end else begin
+        act_valid = 1'b0;
+        act_data = {next_random(), next_random()};
+      end
+    end
+
+    res_ready = core_reset_seen && !res_block && !stalled(res_stall, res_burst);
+    if (!res_ready)
+      res_ready_always = 1'b0;
+    stream_restart = 1'b0;
+    wt_take = 1'b0;
+    act_take = 1'b0;
+  end
+
+  // stream monitor
+  always @(core_sample) begin
+    bit in_reset;
+    bit settled;
+
+    in_reset = core_in_reset();
+    settled = core_settled();
+
+    if (core_reset_seen && $isunknown({wt_ready, act_ready, res_valid}))
+      fail($sformatf("unknown control output after reset: wt_ready %b act_ready %b res_valid %b", wt_ready, act_ready, res_valid));
+    if (res_valid === 1'b1 && $isunknown(res_data))
+      fail("res_data unknown while res_valid is high");
+    if (in_reset && (wt_ready || act_ready || res_valid))
+      fail($sformatf("wt_ready %b act_ready %b res_valid %b during core reset", wt_ready, act_ready, res_valid));
+    if (rst_core_n && core_high_edges == CORE_READY_EDGES && wt_ready !== 1'b1)
+      fail($sformatf("wt_ready still low %0d edges after the core reset", CORE_READY_EDGES));
+
+    // reset drops every job the bench was waiting for
+    if (!rst_core_n && core_low_edges >= CORE_RESET_ENTRY_EDGES) begin
+      core_reset_seen = 1'b1;
+      act_allowed = act_count;
+      expect_head = expect_tail;
+      expect_beat = 0;
+      first_live_entry = expect_tail;
+      status_last_done = 0;
+      res_ready_always = 1'b1;
+    end
+
+    if (settled && res_waiting && (res_valid !== 1'b1 || res_data !== res_waiting_data))
+      fail($sformatf("result changed while waiting for res_ready: res_valid %b, res_data %032h, held %032h", res_valid, res_data, res_waiting_data));
+
+    wt_take = wt_valid && wt_ready;
+    if (wt_take) begin
+      wt_offset++;
+      wt_count++;
+      last_transfer_cycle = core_cycle;
+    end
+    if (wt_valid && !wt_ready)
+      wt_blocked_cycles++;
+    else
+      wt_blocked_cycles = 0;
+
+    act_take = act_valid && act_ready;
+    if (act_take) begin
+      if (act_count >= act_allowed)
+        fail($sformatf("activation word %0d accepted while no held job expects one", act_count));
+      act_offset++;
+      act_count++;
+      last_transfer_cycle = core_cycle;
+    end else if (settled && act_ready && act_count >= act_allowed) begin
+      fail("act_ready high while no held job expects an activation word");
+    end
+
+    if (res_valid && res_ready)
+      accept_result();
+    res_waiting = res_valid && !res_ready;
+    res_waiting_data = res_data;
+
+    if (expect_head != expect_tail && core_cycle - last_transfer_cycle > IDLE_LIMIT) begin
+      $display("BENCH FAIL: %s: watchdog, no stream transfer for %0d cycles with %s waiting at result beat %0d (weights %0d, activations %0d, results %0d)",
+               test_name, IDLE_LIMIT, job_label[expect_job[expect_head]], expect_beat, wt_count, act_count, res_count);
+      $finish;
+    end
+  end
+
+  // register port
+  bit reg_pending = 1'b0;
+  logic reg_pending_we = 1'b0;
+  logic [7:0] reg_pending_addr = '0;
+  logic [31:0] reg_pending_wdata = '0;
+  logic [31:0] reg_result = '0;
+  bit reg_ack_before = 1'b0;
+  bit reg_reset_seen = 1'b0;
+  int reg_wait_cycles = 0;
+  bit reg_access_disturbed = 1'b0;
+  bit status_read_waits = 1'b1;
+
+  always @(reg_drive) begin
+    if (reg_pending) begin
+      reg_req = 1'b1;
+      reg_we = reg_pending_we;
+      reg_addr = reg_pending_addr;
+      reg_wdata = reg_pending_wdata;
+    end else begin
+      reg_req = 1'b0;
+      reg_we = 1'(next_random());
+      reg_addr = 8'(next_random());
+      reg_wdata = next_random();
+    end
+  end
+
+  always @(reg_sample) begin
+    if (!rst_reg_n && reg_low_edges >= REG_RESET_ENTRY_EDGES)
+      reg_reset_seen = 1'b1;
+    if (!rst_reg_n) begin
+      reg_access_disturbed = 1'b1;
+      status_read_waits = 1'b1;
+    end
+    if (reg_reset_seen && $isunknown(reg_ack))
+      fail("reg_ack unknown after reset");
+    if (reg_reset_seen && reg_ack && reg_ack_before)
+      fail("reg_ack high in two cycles in a row");
+    if (reg_reset_seen && reg_ack && !reg_req)
+      fail("reg_ack with no request");
+    if (reg_ack && reg_in_reset())
+      fail("reg_ack during clk_reg reset");
+    reg_ack_before = reg_ack;
+
+    if (reg_req && reg_ack) begin
+      if (!reg_we && $isunknown(reg_rdata))
+        fail($sformatf("reg_rdata unknown in the acknowledge of a read at 0x%02h", reg_addr));
+      if (!reg_we && reg_addr == ADDR_STATUS)
+        status_read_waits = 1'b0;
+      reg_result = reg_rdata;
+      reg_pending = 1'b0;
+      reg_wait_cycles = 0;
+      -> reg_done;
+    end else if (reg_req) begin
+      reg_wait_cycles++;
+
+      // only START and the first STATUS read after a clk_reg reset may wait
+      if (reg_wait_cycles == REG_ACK_EDGES + 1 && !reg_access_disturbed && !(reg_we && reg_addr == ADDR_START)
+          && !(!reg_we && reg_addr == ADDR_STATUS && status_read_waits))
+        fail($sformatf("access (write %b) at 0x%02h not acknowledged by the second clk_reg edge", reg_we, reg_addr));
+      if (reg_wait_cycles > REG_LIMIT) begin
+        $display("BENCH FAIL: %s: watchdog, register access at 0x%02h not acknowledged in %0d clk_reg cycles", test_name, reg_addr, REG_LIMIT);
+        $finish;
+      end
+    end
+  end
+
+  // a caller that starts the next access at once keeps reg_req high into the next transfer
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    reg_pending_we = write;
+    reg_pending_addr = address;
+    reg_pending_wdata = data;
+    reg_access_disturbed = 1'b0;
+    reg_pending = 1'b1;
+    @(reg_done);
+    read_data = reg_result;
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, value, ignored);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== expected)
+      fail($sformatf("%s: register 0x%02h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(core_drive);
+  endtask
+
+  // status checks
+  function automatic void check_status(logic [31:0] value);
+    int passes_done;
+    int fresh_passes;
+    passes_done = int'(value[31:16]);
+    if (value[15:3] != 0)
+      fail($sformatf("STATUS %08h has unused bits set", value));
+    if (value[1])
+      fail($sformatf("STATUS %08h shows CORE_RESET with no core reset", value));
+    if (value[2])
+      fail($sformatf("STATUS %08h shows ABORTED with no job aborted", value));
+    if (!value[0] && expect_head != expect_tail)
+      fail($sformatf("STATUS %08h shows BUSY low while %s has %0d result beats to come", value,
+                     job_label[expect_job[expect_head]], job_res_len[expect_job[expect_head]] - expect_beat));
+    if (status_entry < 0)
+      return;
+    if (value[0] && expect_head == expect_tail && $realtime - status_end_time > STATUS_AGE_LIMIT)
+      fail($sformatf("STATUS %08h still shows BUSY %0.0f ns after %s ended", value, $realtime - status_end_time,
+                     job_label[expect_job[status_entry]]));
+    if (!value[0] && expect_head == expect_tail && passes_done != job_p[expect_job[status_entry]])
+      fail($sformatf("STATUS %08h is idle after %s, PASSES_DONE should be %0d", value, job_label[expect_job[status_entry]],
+                     job_p[expect_job[status_entry]]));
+    if (!status_first_beat) begin
+      if (passes_done != 0 && passes_done != status_previous_passes)
+        fail($sformatf("STATUS %08h before the first result of %s, PASSES_DONE should be 0 or %0d", value,
+                       job_label[expect_job[status_entry]], status_previous_passes));
+    end else begin
+      if (passes_done > status_passes_accepted)
+        fail($sformatf("STATUS %08h counts %0d passes done, only %0d have left the result port", value, passes_done, status_passes_accepted));
+      if (passes_done < status_passes_seen)
+        fail($sformatf("STATUS %08h: PASSES_DONE fell from %0d within a job", value, status_passes_seen));
+      fresh_passes = 0;
+      while (fresh_passes < status_passes_accepted && $realtime - status_pass_time[fresh_passes] > STATUS_AGE_LIMIT)
+        fresh_passes++;
+      if (passes_done < fresh_passes)
+        fail($sformatf("STATUS %08h counts %0d passes done, %0d had left the result port %0.0f ns before", value, passes_done,
+                       fresh_passes, STATUS_AGE_LIMIT));
+      status_passes_seen = passes_done;
+    end
+  endfunction
+
+  task automatic poll_status(output logic [31:0] value);
+    read_register(ADDR_STATUS, value);
+    check_status(value);
+  endtask
+
+  task automatic poll_until_idle();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      poll_status(value);
+      polls++;
+      if (polls > POLL_LIMIT) begin
+        $display("BENCH FAIL: %s: watchdog, STATUS still %08h after %0d reads", test_name, value, POLL_LIMIT);
+        $finish;
+      end
+    end while (value[0] || expect_head != expect_tail);
+  endtask
+
+  task automatic wait_core_ready(output logic [31:0] value);
+    int polls;
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, value);
+      polls++;
+      if (polls > POLL_LIMIT) begin
+        $display("BENCH FAIL: %s: watchdog, STATUS.CORE_RESET still set after %0d reads", test_name, POLL_LIMIT);
+        $finish;
+      end
+    end while (value[1]);
+  endtask
+
+  task automatic wait_results();
+    while (expect_head != expect_tail)
+      @(core_drive);
+  endtask
+
+  // jobs
+  task automatic write_job(input int job);
+    write_register(ADDR_SHAPE, job_shape[job]);
+    write_register(ADDR_PASSES, job_passes[job]);
+    write_register(ADDR_LANE_EN, job_lanes[job]);
+  endtask
+
+  task automatic start_job(input int job);
+    int entry;
+    write_job(job);
+    entry = push_expectation(job);
+    write_register(ADDR_START, 32'h1);
+
+    // two jobs are held at most, and a queued job runs only after the last beat of the one before
+    if (entry - 2 >= first_live_entry && expect_head <= entry - 2)
+      fail($sformatf("START of %s acknowledged while %s still had result beats to come", job_label[job], job_label[expect_job[entry - 2]]));
+  endtask
+
+  task automatic run_all_jobs();
+    plan_clear();
+    for (int j = 0; j < job_count; j++)
+      plan_add(j);
+    idle(200);
+    for (int j = 0; j < job_count; j++)
+      start_job(j);
+    wait_results();
+    if (res_count != case_res_total)
+      fail($sformatf("%0d result beats accepted, the case holds %0d", res_count, case_res_total));
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] value;
+    expect_register(ADDR_SHAPE, '1, 32'h0, "SHAPE reset value");
+    expect_register(ADDR_PASSES, '1, 32'h0, "PASSES reset value");
+    expect_register(ADDR_LANE_EN, '1, 32'hFFFF_FFFF, "LANE_EN reset value");
+    expect_register(ADDR_START, '1, 32'h0, "START read");
+    wait_core_ready(value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS reads %08h after reset, expected idle", value));
+    expect_register(8'h05, '1, 32'h0, "unmapped read");
+    expect_register(8'hFF, '1, 32'h0, "unmapped read");
+
+    write_register(ADDR_SHAPE, '1);
+    write_register(ADDR_PASSES, '1);
+    write_register(ADDR_LANE_EN, 32'h5A3C_C3A5);
+    write_register(8'h05, '1);
+    expect_register(ADDR_SHAPE, '1, SHAPE_FIELDS, "SHAPE read-back");
+    expect_register(ADDR_PASSES, '1, PASSES_FIELDS, "PASSES read-back");
+    expect_register(ADDR_LANE_EN, '1, 32'h5A3C_C3A5, "LANE_EN read-back");
+    expect_register(8'h05, '1, 32'h0, "unmapped write");
+
+    // start with bit 0 clear and a status write without bit 2 do nothing
+    write_register(ADDR_START, 32'hFFFF_FFFE);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFB);
+    expect_register(ADDR_STATUS, '1, 32'h0, "STATUS after START with bit 0 clear");
+  endtask
+
+  // core reset
+  task automatic wait_backed_up();
+    while (res_valid !== 1'b1 || wt_blocked_cycles < 64) begin
+      if (!wt_has_beat()) begin
+        fail("the weight stream ran dry before the weight FIFO filled behind the held results");
+        return;
+      end
+      @(core_drive);
+    end
+  endtask
+
+  task automatic expect_abort(input string what);
+    logic [31:0] value;
+    wait_core_ready(value);
+    if (value !== 32'h4)
+      fail($sformatf("%s: STATUS reads %08h once out of reset, expected ABORTED alone", what, value));
+    write_register(ADDR_STATUS, 32'h4);
+    expect_register(ADDR_STATUS, '1, 32'h0, {what, ": STATUS after clearing ABORTED"});
+  endtask
+
+  task automatic test_core_reset();
+    int job_cut;
+    int job_fresh;
+    job_cut = 0;
+    job_fresh = job_count - 1;
+
+    // traffic backs up into a full weight FIFO behind a stopped result port
+    res_block = 1'b1;
+    plan_clear();
+    plan_add(job_cut);
+    idle(200);
+    start_job(job_cut);
+    wait_backed_up();
+
+    #(433ps);
+    rst_core_n = 1'b0;
+    repeat (6) @(reg_sample);
+    expect_register(ADDR_STATUS, 32'hFFFF_0003, 32'h2, "STATUS during a core reset");
+    expect_register(ADDR_SHAPE, '1, job_shape[job_cut] & SHAPE_FIELDS, "SHAPE across a core reset");
+
+    // the streams offer the next job in the first cycle after the reset
+    plan_clear();
+    plan_add(job_fresh);
+    res_block = 1'b0;
+    repeat (10) @(reg_sample);
+    #(2711ps);
+    rst_core_n = 1'b1;
+    expect_abort("core reset in mid-traffic");
+    idle(400);
+
+    // reset inside the start handshake
+    write_job(job_cut);
+    void'(push_expectation(job_cut));
+    fork
+      write_register(ADDR_START, 32'h1);
+      begin
+        @(reg_drive);
+        #(13700ps);
+        if (!reg_pending)
+          fail("START acknowledged before the core reset, so the reset missed the handshake");
+        rst_core_n = 1'b0;
+        repeat (40) @(core_drive);
+        plan_clear();
+        plan_add(job_fresh);
+        #(1313ps);
+        rst_core_n = 1'b1;
+      end
+    join
+    expect_abort("core reset inside the start handshake");
+    idle(400);
+
+    // start written once the core reset has taken hold, with a short reset
+    write_job(job_cut);
+    #(3917ps);
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET_ENTRY_EDGES + 1) @(core_drive);
+    fork
+      begin
+        void'(push_expectation(job_cut));
+        write_register(ADDR_START, 32'h1);
+      end
+      begin
+        repeat (12) @(core_drive);
+        plan_clear();
+        plan_add(job_fresh);
+        #(547ps);
+        rst_core_n = 1'b1;
+      end
+    join
+    expect_abort("start written as the core entered reset");
+    idle(400);
+
+    start_job(job_fresh);
+    wait_results();
+  endtask
+
+  // a third start waits for a free slot
+  task automatic test_queued();
+    plan_clear();
+    plan_add(0);
+    plan_add(1);
+    plan_add(0);
+    idle(400);
+    start_job(0);
+    start_job(1);
+    start_job(0);
+    wait_results();
+    if (res_count != 2 * job_res_len[0] + job_res_len[1])
+      fail($sformatf("%0d result beats accepted, the three jobs give %0d", res_count, 2 * job_res_len[0] + job_res_len[1]));
+  endtask
+
+  // clk_reg reset
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    int job_first;
+    int job_second;
+    job_first = 0;
+    job_second = job_count - 1;
+
+    plan_clear();
+    plan_add(job_first);
+    plan_add(job_second);
+    idle(200);
+    poll_status(value);
+    start_job(job_first);
+
+    // registers written during a job change only later starts
+    write_register(ADDR_SHAPE, job_shape[job_second]);
+    write_register(ADDR_PASSES, job_passes[job_second]);
+    write_register(ADDR_LANE_EN, 32'h0F0F_3C3C);
+
+    // wait until the second pass is leaving on the result port
+    while (expect_head != expect_tail && expect_beat < BEATS_PER_COLUMN * job_n[job_first] + 16)
+      poll_status(value);
+    if (expect_head == expect_tail || job_p[job_first] < 3)
+      fail("the first job gives too few passes to reset the register block in mid-traffic");
+
+    // reset in mid-traffic, with a read held from inside it into its first cycle after
+    #(1900ps);
+    rst_reg_n = 1'b0;
+    repeat (4) @(reg_sample);
+    fork
+      read_register(ADDR_SHAPE, value);
+      begin
+        repeat (16) @(reg_sample);
+        #(1733ps);
+        rst_reg_n = 1'b1;
+      end
+    join
+    if (value !== 32'h0)
+      fail($sformatf("SHAPE reads %08h in the first access after the clk_reg reset, expected 0", value));
+    expect_register(ADDR_PASSES, '1, 32'h0, "PASSES after the clk_reg reset");
+    expect_register(ADDR_LANE_EN, '1, 32'hFFFF_FFFF, "LANE_EN after the clk_reg reset");
+
+    poll_until_idle();
+    start_job(job_second);
+    poll_until_idle();
+    if (res_count != case_res_total)
+      fail($sformatf("%0d result beats accepted, the cases hold %0d", res_count, case_res_total));
+  endtask
+
+  // every run ends here
+  task automatic finish_run();
+    wait_results();
+    idle(300);
+    poll_until_idle();
+    $display("%s: %0d weight beats, %0d activation words, %0d result beats, %0d mismatches", test_name, wt_count, act_count, res_count, mismatches);
+    $display("%s: pass rate checked on %0d jobs with no stall and %0d jobs below the batch bound", test_name, no_stall_jobs, batch_stall_jobs);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s with %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(2ms);
+    $display("BENCH FAIL: %s: watchdog, run time limit reached", test_name);
+    $finish;
+  end
+
+  initial begin
+    string case_name;
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test=NAME given");
+      $finish;
+    end
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h9E37_79B9 * seed + 32'h2545_F491;
+
+    case (test_name)
+      "core_reset", "reg_reset": begin
+        load_case("resets_a");
+        load_case("resets_b");
+      end
+      default: begin
+        case (test_name)
+          "stalls": case_name = "batches";
+          "drain": case_name = "drain_bound";
+          default: case_name = test_name;
+        endcase
+        void'($value$plusargs("case=%s", case_name));
+        load_case(case_name);
+      end
+    endcase
+
+    if (test_name == "stalls") begin
+      wt_stall = 30;
+      act_stall = 30;
+      res_stall = 35;
+      stall_bursts = 1'b1;
+    end else begin
+      timing_checks = 1'b1;
+    end
+
+    // both resets held well past 16 cycles of their clocks
+    #(213ns);
+    rst_core_n = 1'b1;
+    #(29ns);
+    rst_reg_n = 1'b1;
+    check_register_map();
+
+    case (test_name)
+      "workload", "formats", "small_n", "stalls", "lanes", "largest", "batches", "drain": run_all_jobs();
+      "queued": test_queued();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    case (test_name)
+      "workload":
+        if (!figure_printed)
+          fail("no workload job gave a pass interval");
+      "batches":
+        if (batch_stall_jobs == 0)
+          fail("no job below the batch bound could be checked against the load time");
+      "drain":
+        if (near_drain_jobs == 0)
+          fail("no job near the drain bound could be checked against the no-stall interval");
+      "small_n":
+        if (job_n[0] >= 8)
+          fail("the case has no job with N below 8");
+      "largest":
+        if (job_n[0] != 128 || job_kc[0] != 64)
+          fail("the case does not hold the largest shape");
+      "queued":
+        if (job_count < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS))
+          fail("the case needs a queued job of another shape");
+      default: ;
+    endcase
+
+    finish_run();
+  end
+
+endmodule
