@@ -45,6 +45,7 @@
       "rtl/gemm_act_distributor.sv",
       "rtl/gemm_drain_controller.sv",
       "rtl/gemm_chain_stage.sv",
+      "rtl/gemm_result_gearbox.sv",
       "rtl/gemm_result_buffer.sv",
       "rtl/gemm_reg_block.sv",
       "rtl/gemm_start_bridge.sv",

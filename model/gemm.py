@@ -2,9 +2,11 @@ from dataclasses import dataclass
 
 from .fp8 import E4M3, E5M2, FORMAT_NAMES, dot8, fp32_add
 
-LANES = 4
+LANES = 3
 TILES = 8
 ROWS = TILES * LANES
+BEAT_VALUES = 4
+BEATS_PER_COLUMN = ROWS // BEAT_VALUES
 MAX_COLUMNS = 128
 MAX_CHUNKS = 256 // LANES
 MAX_PASSES = 256
@@ -41,7 +43,7 @@ class Job:
         if self.wfmt not in (E4M3, E5M2) or self.afmt not in (E4M3, E5M2):
             raise ValueError("unknown format")
         if not 0 <= self.lane_en <= ALL_LANES:
-            raise ValueError("LANE_EN is 32 bits")
+            raise ValueError(f"LANE_EN has {ROWS} bits")
 
         if len(self.weights) != self.passes:
             raise ValueError("one weight matrix per pass")
@@ -52,7 +54,7 @@ class Job:
             raise ValueError("one activation matrix per batch")
         for matrix in self.activations:
             if len(matrix) != ROWS or any(len(row) != self.depth for row in matrix):
-                raise ValueError("activations must be 32 x K")
+                raise ValueError(f"activations must be {ROWS} x K")
 
     def shape_register(self):
         return (self.columns - 1) | ((self.chunks - 1) << 8) | (self.wfmt << 16) | (self.afmt << 17)
@@ -114,10 +116,10 @@ class Job:
         for pass_index in range(self.passes):
             result = self.pass_result(pass_index)
             for column in range(self.columns):
-                for tile in range(TILES):
+                for first_row in range(0, ROWS, BEAT_VALUES):
                     beat = 0
-                    for lane in range(LANES):
-                        beat |= result[LANES * tile + lane][column] << (32 * lane)
+                    for i in range(BEAT_VALUES):
+                        beat |= result[first_row + i][column] << (32 * i)
                     beats.append(beat)
         return beats
 
@@ -128,7 +130,7 @@ class Job:
         return self.batches * TILES * LANES * self.chunks
 
     def result_beat_count(self):
-        return self.passes * TILES * self.columns
+        return self.passes * BEATS_PER_COLUMN * self.columns
 
     def pass_cycles(self):
         # below eight columns the spacing rule pads every chunk to eight cycles

@@ -5,7 +5,7 @@ from fractions import Fraction
 
 from .fp8 import (CANONICAL_NAN, E4M3, E5M2, FINITE, INFINITE, NAN, NEGATIVE_INFINITY, POSITIVE_INFINITY,
                   decode, dot8, fp8_value, fp32_add, fp32_value, round_to_fp32)
-from .gemm import ALL_LANES, ROWS, Job
+from .gemm import ALL_LANES, MAX_CHUNKS, ROWS, Job
 
 
 def bits(value):
@@ -210,7 +210,7 @@ class JobTest(unittest.TestCase):
                 matrix[row][0] = (0x80 * batch) | (0x20 + row)
                 matrix[row][8] = 0x30
             activations.append(matrix)
-        lane_en = ALL_LANES & ~(1 << 5) & ~(0xF << 28)
+        lane_en = ALL_LANES & ~(1 << 5) & ~(0x7 << 21)
         job = Job(columns, chunks, passes, per_batch, E4M3, E4M3, lane_en, weights, activations)
         job.check()
         return job
@@ -221,8 +221,27 @@ class JobTest(unittest.TestCase):
         self.assertEqual(job.shape_register(), 0x00010102)
         self.assertEqual(job.passes_register(), 0x0102)
         self.assertEqual(len(job.weight_beats()), 18)
-        self.assertEqual(len(job.activation_words()), 128)
-        self.assertEqual(len(job.result_beats()), 72)
+        self.assertEqual(len(job.activation_words()), 96)
+        self.assertEqual(len(job.result_beats()), 54)
+
+    def test_limits(self):
+        job = self.make_job()
+        self.assertEqual(ROWS, 24)
+        self.assertEqual(ALL_LANES, 0x00FFFFFF)
+        self.assertEqual(MAX_CHUNKS, 85)
+        job.chunks = MAX_CHUNKS
+        self.assertEqual(job.shape_register(), 0x00005402)
+        self.assertEqual(job.activation_word_count(), 2 * 8 * 3 * 85)
+        job = self.make_job()
+        job.lane_en = 1 << 24
+        with self.assertRaises(ValueError):
+            job.check()
+        job = self.make_job()
+        job.chunks = MAX_CHUNKS + 1
+        job.weights = [[[0] * 3 for _ in range(8 * job.chunks)] for _ in range(3)]
+        job.activations = [[[0] * (8 * job.chunks) for _ in range(ROWS)] for _ in range(2)]
+        with self.assertRaises(ValueError):
+            job.check()
 
     def test_stream_layout(self):
         job = self.make_job()
@@ -232,21 +251,21 @@ class JobTest(unittest.TestCase):
         self.assertEqual(beats[3], 0x38)
         words = job.activation_words()
         self.assertEqual(words[0], 0x20)
-        self.assertEqual(words[8 + 4 + 3], 0x30)
-        self.assertEqual(words[8 * 2 + 1], 0x20 + 9)
-        self.assertEqual(words[64 + 8 * 7 + 3], 0x80 | (0x20 + 31))
+        self.assertEqual(words[6 + 3 + 2], 0x30)
+        self.assertEqual(words[6 * 2 + 1], 0x20 + 7)
+        self.assertEqual(words[48 + 6 * 7 + 2], 0x80 | (0x20 + 23))
 
     def test_results(self):
         job = self.make_job()
         beats = job.result_beats()
         for pass_index in range(3):
             for column in range(3):
-                for tile in range(8):
-                    beat = beats[(pass_index * 3 + column) * 8 + tile]
-                    for lane in range(4):
-                        row = 4 * tile + lane
-                        value = (beat >> (32 * lane)) & 0xFFFFFFFF
-                        if row == 5 or row >= 28:
+                for index in range(6):
+                    beat = beats[(pass_index * 3 + column) * 6 + index]
+                    for i in range(4):
+                        row = 4 * index + i
+                        value = (beat >> (32 * i)) & 0xFFFFFFFF
+                        if row == 5 or row >= 21:
                             self.assertEqual(value, 0x00000000)
                             continue
                         activation = fp8_value((0x80 if pass_index == 2 else 0) | (0x20 + row), E4M3)

@@ -1,59 +1,70 @@
-module gemm_acc_bank (
-  input  logic        clk,
-  input  logic        bank_clk,
-  input  logic        rst,
-  input  logic [1:0]  lane_en,
+module gemm_acc_bank #(
+  parameter int PAIR_LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        bank_clk,
+  input  logic                        rst,
+  input  logic [PAIR_LANES-1:0]       lane_en,
 
-  input  logic        read_valid,
-  input  logic        read_set,
-  input  logic [6:0]  read_col,
+  input  logic                        read_valid,
+  input  logic                        read_set,
+  input  logic [6:0]                  read_col,
 
-  input  logic        drain_valid,
-  input  logic        drain_set,
-  input  logic [6:0]  drain_col,
+  input  logic                        drain_valid,
+  input  logic                        drain_set,
+  input  logic [6:0]                  drain_col,
 
-  input  logic        add_first,
-  input  logic        add_set,
-  input  logic [31:0] dot_low,
-  input  logic [31:0] dot_high,
+  input  logic                        add_first,
+  input  logic                        add_set,
+  input  logic [PAIR_LANES-1:0][31:0] dot,
 
-  input  logic        write_valid,
-  input  logic        write_set,
-  input  logic [6:0]  write_col,
+  input  logic                        write_valid,
+  input  logic                        write_set,
+  input  logic [6:0]                  write_col,
 
-  output logic [1:0][63:0] set_data
+  output logic [1:0][PAIR_LANES-1:0][31:0] set_data
 );
 
   // lane 2b in bits 31:0, lane 2b+1 in bits 63:32
-  logic        pair_enabled;
-  logic [63:0] accumulator;
-  logic [31:0] sum_low;
-  logic [31:0] sum_high;
+  logic                        pair_enabled;
+  // a one-lane bank reads the whole word but uses only bits 31:0
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0][63:0]            macro_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [PAIR_LANES-1:0][31:0] accumulator;
+  logic [PAIR_LANES-1:0][31:0] sum;
+  logic [63:0]                 write_word;
 
   assign pair_enabled = |lane_en;
 
+  for (genvar s = 0; s < 2; s++) begin : set_view
+    assign set_data[s] = macro_data[s][32*PAIR_LANES-1:0];
+  end
+
   // chunk 0 adds to +0.0, which gives the dot product unchanged
-  assign accumulator = add_first ? 64'd0 : set_data[add_set];
+  assign accumulator = add_first ? '0 : set_data[add_set];
 
-  gemm_fp32_add adder_low (
-    .clk (bank_clk),
-    .a   (accumulator[31:0]),
-    .b   (dot_low),
-    .sum (sum_low)
-  );
+  for (genvar l = 0; l < PAIR_LANES; l++) begin : adder
+    gemm_fp32_add fp32_add (
+      .clk (bank_clk),
+      .a   (accumulator[l]),
+      .b   (dot[l]),
+      .sum (sum[l])
+    );
+  end
 
-  gemm_fp32_add adder_high (
-    .clk (bank_clk),
-    .a   (accumulator[63:32]),
-    .b   (dot_high),
-    .sum (sum_high)
-  );
+  // a bank with one lane writes zero to the upper half and never reads it back
+  if (PAIR_LANES == 2) begin : pair_word
+    assign write_word = sum;
+  end else begin : single_word
+    assign write_word = {32'd0, sum};
+  end
 
   // set 0 and set 1 macros
   // a drain read and the pass's read-modify-write always fall on different macros
-  logic [1:0] macro_drain;
-  logic [1:0] macro_read;
-  logic [1:0] macro_write;
+  logic [1:0]      macro_drain;
+  logic [1:0]      macro_read;
+  logic [1:0]      macro_write;
   logic [1:0][6:0] macro_read_col;
 
   for (genvar s = 0; s < 2; s++) begin : set_macro
@@ -67,10 +78,10 @@ module gemm_acc_bank (
       .rst           (rst),
       .write         (macro_write[s]),
       .write_address (write_col),
-      .write_data    ({sum_high, sum_low}),
+      .write_data    (write_word),
       .read          (macro_read[s]),
       .read_address  (macro_read_col[s]),
-      .read_data     (set_data[s])
+      .read_data     (macro_data[s])
     );
   end
 

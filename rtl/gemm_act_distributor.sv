@@ -7,7 +7,7 @@ module gemm_act_distributor
   input  logic [63:0]      act_data,
   output logic             act_ready,
   input  logic             claim_available,
-  input  logic [5:0]       claim_kc_minus1,
+  input  logic [6:0]       claim_kc_minus1,
   output logic             claim,
   input  logic             release_valid,
   input  logic             release_buf,

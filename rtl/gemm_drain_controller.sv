@@ -16,7 +16,7 @@ module gemm_drain_controller
   output logic [6:0]       drain_col,
   output logic             set_free,
   output logic             set_free_id,
-  output logic             beat_valid,
+  output logic             return_valid,
   output logic             job_done,
   output logic [8:0]       passes_done
 );
@@ -29,6 +29,9 @@ module gemm_drain_controller
   // the output register of the result buffer holds one beat beyond its entries
   localparam int CREDITS = RESULT_DEPTH + 1;
   localparam int TILE_BITS = $clog2(TILES);
+  // the gearbox turns a column's eight returns into four-row beats
+  localparam int COLUMN_BEATS = ROWS / 4;
+  localparam int BEAT_BITS = $clog2(COLUMN_BEATS);
 
   logic [TILES-1:0] report_set;
   logic [TILES-1:0] bank_flag [2];
@@ -47,8 +50,8 @@ module gemm_drain_controller
   logic [2:0]       free_count;
 
   logic [RETURN_DELAY-2:0] return_pipe;
-  logic [2:0]              beat_count;
-  logic [TILE_BITS-1:0]    pop_tile;
+  logic [TILE_BITS-1:0]    return_count;
+  logic [BEAT_BITS-1:0]    pop_beat;
   logic [6:0]              pop_column;
 
   // bank_ready flags; every tile reports its passes in order, so each tile
@@ -76,8 +79,8 @@ module gemm_drain_controller
 
   assign set_full = &bank_flag[active_set];
 
-  // credits over the result buffer, eight reserved per column
-  assign credit_ok = credits >= 5'd8 || (credits == 5'd7 && pop);
+  // credits over the result buffer, one per beat of the column
+  assign credit_ok = credits >= 5'(COLUMN_BEATS) || (credits == 5'(COLUMN_BEATS - 1) && pop);
   assign start_ok = !draining && !freeing && set_full;
   assign issue = (draining || start_ok) && gap == '0 && credit_ok;
 
@@ -85,7 +88,7 @@ module gemm_drain_controller
     if (rst) begin
       credits <= 5'(CREDITS);
     end else if (issue) begin
-      credits <= credits - 5'd8 + 5'(pop);
+      credits <= credits - 5'(COLUMN_BEATS) + 5'(pop);
     end else if (pop) begin
       credits <= credits + 1'b1;
     end
@@ -149,44 +152,46 @@ module gemm_drain_controller
   always_ff @(posedge clk) begin
     if (rst) begin
       return_pipe <= '0;
-      beat_valid <= 1'b0;
-      beat_count <= '0;
+      return_valid <= 1'b0;
+      return_count <= '0;
     end else begin
       return_pipe <= {return_pipe[RETURN_DELAY-3:0], drain_req};
       if (return_pipe[RETURN_DELAY-2]) begin
-        beat_valid <= 1'b1;
-        beat_count <= 3'(TILES - 1);
-      end else if (beat_count != '0) begin
-        beat_count <= beat_count - 1'b1;
+        return_valid <= 1'b1;
+        return_count <= TILE_BITS'(TILES - 1);
+      end else if (return_count != '0) begin
+        return_count <= return_count - 1'b1;
       end else begin
-        beat_valid <= 1'b0;
+        return_valid <= 1'b0;
       end
     end
   end
 
   // passes whose last beat has left the result port
-  assign job_done = pop && pop_tile == TILE_BITS'(TILES - 1) && pop_column == run_n_minus1
+  assign job_done = pop && pop_beat == BEAT_BITS'(COLUMN_BEATS - 1) && pop_column == run_n_minus1
                     && passes_done == {1'b0, run_passes_minus1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pop_tile <= '0;
+      pop_beat <= '0;
       pop_column <= '0;
       passes_done <= '0;
     end else begin
       if (pop) begin
-        pop_tile <= pop_tile + 1'b1;
-        if (pop_tile == TILE_BITS'(TILES - 1)) begin
+        if (pop_beat == BEAT_BITS'(COLUMN_BEATS - 1)) begin
+          pop_beat <= '0;
           if (pop_column == run_n_minus1) begin
             pop_column <= '0;
           end else begin
             pop_column <= pop_column + 1'b1;
           end
+        end else begin
+          pop_beat <= pop_beat + 1'b1;
         end
       end
       if (promote) begin
         passes_done <= '0;
-      end else if (pop && pop_tile == TILE_BITS'(TILES - 1) && pop_column == run_n_minus1) begin
+      end else if (pop && pop_beat == BEAT_BITS'(COLUMN_BEATS - 1) && pop_column == run_n_minus1) begin
         passes_done <= passes_done + 1'b1;
       end
     end

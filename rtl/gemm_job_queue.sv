@@ -4,7 +4,7 @@ module gemm_job_queue
   input  logic            clk,
   input  logic            rst,
   input  logic            push,
-  input  logic [14:0]     push_shape,
+  input  logic [15:0]     push_shape,
   input  logic [15:0]     push_passes,
   input  logic [ROWS-1:0] push_lane_en,
   output logic            room,
@@ -13,10 +13,10 @@ module gemm_job_queue
   output logic            busy,
   input  logic            claim,
   output logic            claim_available,
-  output logic [5:0]      claim_kc_minus1,
+  output logic [6:0]      claim_kc_minus1,
   output logic            run_valid,
   output logic [6:0]      run_n_minus1,
-  output logic [5:0]      run_kc_minus1,
+  output logic [6:0]      run_kc_minus1,
   output logic [7:0]      run_passes_minus1,
   output logic [7:0]      run_reuse_minus1,
   output logic [ROWS-1:0] run_lane_en,
@@ -26,7 +26,7 @@ module gemm_job_queue
 
   logic            queue_valid;
   logic [6:0]      queue_n_minus1;
-  logic [5:0]      queue_kc_minus1;
+  logic [6:0]      queue_kc_minus1;
   logic [7:0]      queue_passes_minus1;
   logic [7:0]      queue_reuse_minus1;
   logic [ROWS-1:0] queue_lane_en;
@@ -89,9 +89,9 @@ module gemm_job_queue
   always_ff @(posedge clk) begin
     if (push) begin
       queue_n_minus1 <= push_shape[6:0];
-      queue_kc_minus1 <= push_shape[12:7];
-      queue_wfmt <= push_shape[13];
-      queue_afmt <= push_shape[14];
+      queue_kc_minus1 <= push_shape[13:7];
+      queue_wfmt <= push_shape[14];
+      queue_afmt <= push_shape[15];
       queue_passes_minus1 <= push_passes[7:0];
       queue_reuse_minus1 <= push_passes[15:8];
       queue_lane_en <= push_lane_en;

@@ -15,18 +15,18 @@ module gemm_lane (
   end
 
   // decode and products
-  logic [7:0] w_sign;
-  logic [7:0] a_sign;
+  logic [7:0]      w_sign;
+  logic [7:0]      a_sign;
   logic [7:0][3:0] w_significand;
   logic [7:0][3:0] a_significand;
   logic [7:0][4:0] w_exponent;
   logic [7:0][4:0] a_exponent;
-  logic [7:0] w_nan;
-  logic [7:0] a_nan;
-  logic [7:0] w_inf;
-  logic [7:0] a_inf;
-  logic [7:0] product_nan;
-  logic [7:0] product_inf;
+  logic [7:0]      w_nan;
+  logic [7:0]      a_nan;
+  logic [7:0]      w_inf;
+  logic [7:0]      a_inf;
+  logic [7:0]      product_nan;
+  logic [7:0]      product_inf;
   logic [7:0][7:0] product;
   logic [7:0][5:0] product_exponent;
 
@@ -62,10 +62,10 @@ module gemm_lane (
 
   logic [7:0][7:0] s1_product;
   logic [7:0][5:0] s1_exponent;
-  logic [7:0] s1_sign;
-  logic       s1_nan;
-  logic       s1_positive_inf;
-  logic       s1_negative_inf;
+  logic [7:0]      s1_sign;
+  logic            s1_nan;
+  logic            s1_positive_inf;
+  logic            s1_negative_inf;
 
   always_ff @(posedge clk) begin
     s1_product <= product;
@@ -91,10 +91,10 @@ module gemm_lane (
   logic [7:0][7:0] s2_product;
   logic [7:0][5:0] s2_exponent;
   logic [1:0][5:0] s2_quad_max;
-  logic [7:0] s2_sign;
-  logic       s2_nan;
-  logic       s2_positive_inf;
-  logic       s2_negative_inf;
+  logic [7:0]      s2_sign;
+  logic            s2_nan;
+  logic            s2_positive_inf;
+  logic            s2_negative_inf;
 
   always_ff @(posedge clk) begin
     s2_product <= s1_product;
@@ -107,7 +107,7 @@ module gemm_lane (
   end
 
   // window top and alignment distances
-  logic [5:0] window_top;
+  logic [5:0]      window_top;
   logic [7:0][5:0] distance;
   logic [7:0][4:0] shift;
 
@@ -121,11 +121,11 @@ module gemm_lane (
 
   logic [7:0][7:0] s3_product;
   logic [7:0][4:0] s3_shift;
-  logic [5:0] s3_window_top;
-  logic [7:0] s3_sign;
-  logic       s3_nan;
-  logic       s3_positive_inf;
-  logic       s3_negative_inf;
+  logic [5:0]      s3_window_top;
+  logic [7:0]      s3_sign;
+  logic            s3_nan;
+  logic            s3_positive_inf;
+  logic            s3_negative_inf;
 
   always_ff @(posedge clk) begin
     s3_product <= s2_product;
@@ -147,11 +147,11 @@ module gemm_lane (
   end
 
   logic [7:0][23:0] s4_term;
-  logic [7:0]  s4_sign;
-  logic [5:0]  s4_window_top;
-  logic        s4_nan;
-  logic        s4_positive_inf;
-  logic        s4_negative_inf;
+  logic [7:0]       s4_sign;
+  logic [5:0]       s4_window_top;
+  logic             s4_nan;
+  logic             s4_positive_inf;
+  logic             s4_negative_inf;
 
   always_ff @(posedge clk) begin
     s4_term <= term;
@@ -170,10 +170,10 @@ module gemm_lane (
   logic [2:0][27:0] carry_1;
   logic [1:0][27:0] sum_2;
   logic [1:0][27:0] carry_2;
-  logic [27:0] sum_3;
-  logic [27:0] carry_3;
-  logic [27:0] sum_4;
-  logic [27:0] carry_4;
+  logic [27:0]      sum_3;
+  logic [27:0]      carry_3;
+  logic [27:0]      sum_4;
+  logic [27:0]      carry_4;
 
   for (genvar j = 0; j < 8; j++) begin : operands
     assign operand[j] = {{4{s4_sign[j]}}, s4_term[j]};

@@ -3,7 +3,7 @@ package gemm_pkg;
   // some constants serve only the top, so a lint of the tile alone
   // would report them
   // verilator lint_off UNUSEDPARAM
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int TILES = 8;
   localparam int ROWS = TILES * LANES;
 

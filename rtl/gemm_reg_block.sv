@@ -1,21 +1,26 @@
-module gemm_reg_block (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        reg_req,
-  input  logic        reg_we,
-  input  logic [7:0]  reg_addr,
-  input  logic [31:0] reg_wdata,
-  output logic        reg_ack,
-  output logic [31:0] reg_rdata,
-  output logic        start_req,
-  output logic [14:0] start_shape,
-  output logic [15:0] start_passes,
-  output logic [31:0] start_lane_en,
-  input  logic        start_ack,
-  input  logic        status_req,
-  input  logic [11:0] status_word,
-  output logic        status_ack,
-  input  logic        core_in_reset
+module gemm_reg_block
+  import gemm_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            reg_req,
+  input  logic            reg_we,
+  input  logic [7:0]      reg_addr,
+  // no register has a field above row 23, so the top byte of a write is dropped
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]     reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic            reg_ack,
+  output logic [31:0]     reg_rdata,
+  output logic            start_req,
+  output logic [15:0]     start_shape,
+  output logic [15:0]     start_passes,
+  output logic [ROWS-1:0] start_lane_en,
+  input  logic            start_ack,
+  input  logic            status_req,
+  input  logic [11:0]     status_word,
+  output logic            status_ack,
+  input  logic            core_in_reset
 );
 
   localparam logic [7:0] ADDR_SHAPE = 8'h00;
@@ -24,25 +29,25 @@ module gemm_reg_block (
   localparam logic [7:0] ADDR_START = 8'h03;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
 
-  logic        started;
-  logic        word_ready;
-  logic        core_reset;
-  logic        core_reset_seen;
+  logic            started;
+  logic            word_ready;
+  logic            core_reset;
+  logic            core_reset_seen;
 
-  logic [14:0] shape;
-  logic [15:0] passes;
-  logic [31:0] lane_en;
-  logic        aborted;
-  logic [11:0] word;
-  logic        word_valid;
-  logic [1:0]  issued;
-  logic        busy;
-  logic        request;
-  logic        start_write;
-  logic        start_drop;
-  logic        start_done;
-  logic [31:0] shape_view;
-  logic [31:0] status_view;
+  logic [15:0]     shape;
+  logic [15:0]     passes;
+  logic [ROWS-1:0] lane_en;
+  logic            aborted;
+  logic [11:0]     word;
+  logic            word_valid;
+  logic [1:0]      issued;
+  logic            busy;
+  logic            request;
+  logic            start_write;
+  logic            start_drop;
+  logic            start_done;
+  logic [31:0]     shape_view;
+  logic [31:0]     status_view;
 
   gemm_sync u_start_ack_sync (
     .clk (clk),
@@ -67,7 +72,7 @@ module gemm_reg_block (
   // read as idle
   assign busy = word[0] | start_req | (issued != word[11:10]);
 
-  assign shape_view = {14'b0, shape[14:13], 2'b0, shape[12:7], 1'b0, shape[6:0]};
+  assign shape_view = {14'b0, shape[15:14], 1'b0, shape[13:7], 1'b0, shape[6:0]};
   assign status_view = core_reset ? {29'b0, aborted, 2'b10}
                                   : {7'b0, word[9:1], 13'b0, aborted, 1'b0, busy};
 
@@ -93,7 +98,7 @@ module gemm_reg_block (
             reg_ack <= 1'b1;
             reg_rdata <= shape_view;
             if (reg_we) begin
-              shape <= {reg_wdata[17:16], reg_wdata[13:8], reg_wdata[6:0]};
+              shape <= {reg_wdata[17:16], reg_wdata[14:8], reg_wdata[6:0]};
             end
           end
           ADDR_PASSES: begin
@@ -105,9 +110,9 @@ module gemm_reg_block (
           end
           ADDR_LANE_EN: begin
             reg_ack <= 1'b1;
-            reg_rdata <= lane_en;
+            reg_rdata <= 32'(lane_en);
             if (reg_we) begin
-              lane_en <= reg_wdata;
+              lane_en <= reg_wdata[ROWS-1:0];
             end
           end
           ADDR_START: begin

@@ -5,7 +5,7 @@ module gemm_sequencer
   input  logic        rst,
   input  logic        run_valid,
   input  logic [6:0]  run_n_minus1,
-  input  logic [5:0]  run_kc_minus1,
+  input  logic [6:0]  run_kc_minus1,
   input  logic [7:0]  run_passes_minus1,
   input  logic [7:0]  run_reuse_minus1,
   input  logic        job_done,
@@ -38,7 +38,7 @@ module gemm_sequencer
   logic       pass_buf;
   logic       pass_set;
   logic       pass_releases;
-  logic [5:0] chunk;
+  logic [6:0] chunk;
   logic [6:0] column;
   logic       last_start_sent;
 
@@ -89,7 +89,7 @@ module gemm_sequencer
   assign fifo_read = beat_go;
 
   assign beat_last_column = (first_go ? 7'd0 : column) == run_n_minus1;
-  assign beat_last_chunk = (first_go ? 6'd0 : chunk) == run_kc_minus1;
+  assign beat_last_chunk = (first_go ? 7'd0 : chunk) == run_kc_minus1;
   assign beat_end = beat_last_column && beat_last_chunk;
 
   // broadcast fields: valid, col, set, abuf, first, last, start, prefetch
@@ -153,7 +153,7 @@ module gemm_sequencer
         pass_running <= 1'b1;
         if (beat_last_column) begin
           column <= '0;
-          chunk <= (first_go ? 6'd0 : chunk) + 1'b1;
+          chunk <= (first_go ? 7'd0 : chunk) + 1'b1;
         end else begin
           column <= (first_go ? 7'd0 : column) + 1'b1;
         end

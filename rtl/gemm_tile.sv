@@ -172,7 +172,7 @@ module gemm_tile
   );
 
   // lanes
-  logic [2*BANKS-1:0][31:0] dot;
+  logic [LANES-1:0][31:0] dot;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic lane_clk;
@@ -194,22 +194,14 @@ module gemm_tile
     );
   end
 
-  if (LANES % 2 == 1) begin : odd_lane
-    assign dot[LANES] = 32'd0;
-  end
-
-  // accumulator banks, one per lane pair
-  logic [BANKS-1:0][1:0][63:0] set_data;
+  // accumulator banks, one per lane pair, the last one single when LANES is odd
+  logic [1:0][LANES-1:0][31:0] set_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
-    logic       bank_clk;
-    logic [1:0] pair_en;
+    localparam int PAIR_LANES = (2 * b + 1 < LANES) ? 2 : 1;
 
-    if (2 * b + 1 < LANES) begin : pair
-      assign pair_en = lane_en[2*b+1:2*b];
-    end else begin : single
-      assign pair_en = {1'b0, lane_en[2*b]};
-    end
+    logic                             bank_clk;
+    logic [1:0][PAIR_LANES-1:0][31:0] bank_data;
 
     gemm_clock_gate gate (
       .clk       (clk_core),
@@ -218,11 +210,13 @@ module gemm_tile
       .gated_clk (bank_clk)
     );
 
-    gemm_acc_bank accumulators (
+    gemm_acc_bank #(
+      .PAIR_LANES (PAIR_LANES)
+    ) accumulators (
       .clk         (clk_core),
       .bank_clk    (bank_clk),
       .rst         (rst),
-      .lane_en     (pair_en),
+      .lane_en     (lane_en[2*b +: PAIR_LANES]),
       .read_valid  (read_valid),
       .read_set    (read_set),
       .read_col    (read_col),
@@ -231,13 +225,16 @@ module gemm_tile
       .drain_col   (drain_col_q),
       .add_first   (add_first),
       .add_set     (add_set),
-      .dot_low     (dot[2*b]),
-      .dot_high    (dot[2*b+1]),
+      .dot         (dot[2*b +: PAIR_LANES]),
       .write_valid (acc_write_valid),
       .write_set   (acc_write_set),
       .write_col   (acc_write_col),
-      .set_data    (set_data[b])
+      .set_data    (bank_data)
     );
+
+    for (genvar s = 0; s < 2; s++) begin : set_slice
+      assign set_data[s][2*b +: PAIR_LANES] = bank_data[s];
+    end
   end
 
   gemm_drain_port drain_port (

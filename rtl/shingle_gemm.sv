@@ -27,7 +27,7 @@ module shingle_gemm
   output logic [8:0]   scan_out
 );
 
-  localparam int RESULT_WIDTH = 32 * LANES;
+  localparam int RETURN_WIDTH = 32 * LANES;
   localparam int SOUTH_FIRST = 2;
   localparam int SOUTH_SECOND = 4;
 
@@ -43,7 +43,7 @@ module shingle_gemm
 
   // jobs
   logic            start_req;
-  logic [14:0]     start_shape;
+  logic [15:0]     start_shape;
   logic [15:0]     start_passes;
   logic [ROWS-1:0] start_lane_en;
   logic            start_ack;
@@ -55,10 +55,10 @@ module shingle_gemm
   logic            job_done;
   logic            claim;
   logic            claim_available;
-  logic [5:0]      claim_kc_minus1;
+  logic [6:0]      claim_kc_minus1;
   logic            run_valid;
   logic [6:0]      run_n_minus1;
-  logic [5:0]      run_kc_minus1;
+  logic [6:0]      run_kc_minus1;
   logic [7:0]      run_passes_minus1;
   logic [7:0]      run_reuse_minus1;
   logic [ROWS-1:0] run_lane_en;
@@ -88,10 +88,12 @@ module shingle_gemm
   logic                    drain_req;
   logic                    drain_set;
   logic [6:0]              drain_col;
-  logic                    beat_valid;
+  logic                    return_valid;
+  logic                    result_valid;
+  logic [127:0]            result_data;
   logic                    pop;
   logic [TILES-1:0]        bank_ready_returned;
-  logic [RESULT_WIDTH-1:0] chain [TILES+1];
+  logic [RETURN_WIDTH-1:0] chain [TILES+1];
 
   // tile ports
   logic [TILES-1:0]                   tile_rst;
@@ -107,7 +109,7 @@ module shingle_gemm
   logic [TILES-1:0]                   tile_drain_req;
   logic [TILES-1:0]                   tile_drain_set;
   logic [TILES-1:0][6:0]              tile_drain_col;
-  logic [TILES-1:0][RESULT_WIDTH-1:0] tile_drain_data;
+  logic [TILES-1:0][RETURN_WIDTH-1:0] tile_drain_data;
   logic [TILES-1:0]                   tile_bank_ready;
   logic [TILES:0][7:0]                scan_link;
 
@@ -292,7 +294,7 @@ module shingle_gemm
     .drain_col         (drain_col),
     .set_free          (set_free),
     .set_free_id       (set_free_id),
-    .beat_valid        (beat_valid),
+    .return_valid      (return_valid),
     .job_done          (job_done),
     .passes_done       (passes_done)
   );
@@ -349,7 +351,7 @@ module shingle_gemm
 
   for (genvar t = 0; t < TILES; t++) begin : gen_chain
     gemm_chain_stage #(
-      .WIDTH (RESULT_WIDTH)
+      .WIDTH (RETURN_WIDTH)
     ) u_stage (
       .clk       (clk_core),
       .chain_in  (chain[t+1]),
@@ -358,14 +360,24 @@ module shingle_gemm
     );
   end
 
+  gemm_result_gearbox u_result_gearbox (
+    .clk          (clk_core),
+    .rst          (rst_core),
+    .scan_en      (scan_en),
+    .return_valid (return_valid),
+    .return_data  (chain[0]),
+    .beat_valid   (result_valid),
+    .beat_data    (result_data)
+  );
+
   gemm_result_buffer #(
-    .WIDTH (RESULT_WIDTH)
+    .WIDTH (128)
   ) u_result_buffer (
     .clk        (clk_core),
     .rst        (rst_core),
     .scan_en    (scan_en),
-    .write      (beat_valid),
-    .write_data (chain[0]),
+    .write      (result_valid),
+    .write_data (result_data),
     .res_valid  (res_valid),
     .res_data   (res_data),
     .res_ready  (res_ready),

@@ -1,9 +1,13 @@
 module tb_shingle_gemm;
 
   localparam int TILES = 8;
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int ROWS = TILES * LANES;
   localparam int BEATS_PER_COLUMN = ROWS / 4;
+  localparam int MAX_KC = 256 / LANES;
+
+  // the drain asks for one column every eight cycles, one return per tile
+  localparam int COLUMN_DRAIN_CYCLES = 8;
 
   localparam int MAX_JOBS = 16;
   localparam int MAX_WT = 16384;
@@ -17,18 +21,20 @@ module tb_shingle_gemm;
   localparam logic [7:0] ADDR_LANE_EN = 8'h02;
   localparam logic [7:0] ADDR_START = 8'h03;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
-  localparam logic [31:0] SHAPE_FIELDS = 32'h0003_3F7F;
+  localparam logic [31:0] SHAPE_FIELDS = 32'h0003_7F7F;
   localparam logic [31:0] PASSES_FIELDS = 32'h0000_FFFF;
+  localparam logic [31:0] LANE_EN_FIELDS = 32'h00FF_FFFF;
+  localparam logic [31:0] LANE_EN_RESET = 32'h00FF_FFFF;
 
   // La and Ld of the pass-rate conditions in clk_core cycles, from the specification
-  localparam int LA = 24;
-  localparam int LD = 20;
+  localparam int LA = 25;
+  localparam int LD = 23;
 
-  // a core reset takes hold by the eighth edge after its pin falls, and
+  // a core reset takes hold by the third edge after its pin falls, and
   // wt_ready is back by the eighth edge after it rises. The register port is
   // allowed its two synchroniser flops and the acknowledge flop. Either reset
   // lasts two edges past its pin because of the synchroniser.
-  localparam int CORE_RESET_ENTRY_EDGES = 8;
+  localparam int CORE_RESET_ENTRY_EDGES = 3;
   localparam int CORE_READY_EDGES = 8;
   localparam int REG_RESET_ENTRY_EDGES = 3;
   localparam int RESET_EXIT_EDGES = 2;
@@ -270,9 +276,13 @@ module tb_shingle_gemm;
       job_passes[j] = job_words[3 * i + 1];
       job_lanes[j] = job_words[3 * i + 2];
       job_n[j] = int'(job_shape[j][6:0]) + 1;
-      job_kc[j] = int'(job_shape[j][13:8]) + 1;
+      job_kc[j] = int'(job_shape[j][14:8]) + 1;
       job_p[j] = int'(job_passes[j][7:0]) + 1;
       job_r[j] = int'(job_passes[j][15:8]) + 1;
+      if (job_kc[j] > MAX_KC) begin
+        $display("BENCH FAIL: %s uses the reserved KC %0d", job_label[j], job_kc[j]);
+        $finish;
+      end
       job_wt_base[j] = wt_base + wt_total;
       job_wt_len[j] = job_kc[j] * job_n[j] * job_p[j];
       job_act_base[j] = act_base + act_total;
@@ -370,9 +380,10 @@ module tb_shingle_gemm;
   // pass timing of the job at the head
   bit timing_checks = 1'b0;
   int pass_first [MAX_PASSES];
-  int previous_beat_cycle = 0;
+  int column_first_cycle = 0;
   int no_stall_jobs = 0;
   int near_drain_jobs = 0;
+  int below_drain_jobs = 0;
   int batch_stall_jobs = 0;
   bit figure_printed = 1'b0;
 
@@ -413,8 +424,12 @@ module tb_shingle_gemm;
     int batches;
     int pass_cycles;
     int load_cycles;
+    int drain_cycles;
     int drain_spacing;
+    int shortest;
     int interval;
+    int seen_low;
+    int seen_high;
     bit drain_met;
     bit batch_met;
     bit below_batch;
@@ -428,8 +443,9 @@ module tb_shingle_gemm;
     batches = (passes + r - 1) / r;
     pass_cycles = n * kc;
     load_cycles = ROWS * kc;
-    drain_met = pass_cycles >= 2 * LANES * n + LD;
-    batch_met = batches == 1 || r * n * kc >= ROWS * kc + LA;
+    drain_cycles = COLUMN_DRAIN_CYCLES * n;
+    drain_met = pass_cycles >= drain_cycles + LD;
+    batch_met = batches == 1 || r * n * kc >= load_cycles + LA;
     below_batch = batches > 1 && r * n < ROWS;
     if (!timing_checks || passes < 2 || n < 8)
       return;
@@ -443,7 +459,7 @@ module tb_shingle_gemm;
                          job_label[job], n, kc, r, p, interval, p - 1, pass_cycles));
       end
       no_stall_jobs++;
-      if (pass_cycles < 2 * (2 * LANES * n + LD))
+      if (pass_cycles < 2 * (drain_cycles + LD))
         near_drain_jobs++;
       $display("pass rate: %s, N %0d KC %0d R %0d, %0d cycles per pass with no stall", job_label[job], n, kc, r, pass_cycles);
 
@@ -457,17 +473,41 @@ module tb_shingle_gemm;
       end
     end
 
+    // below the drain bound a pass waits for the set that the pass before last is draining.
+    // A pass's drain takes 8 x N cycles and a pass lasts at least N x KC, so the passes come
+    // no closer than either and no further apart than 8 x N + Ld.
+    if (!drain_met && batch_met) begin
+      shortest = (pass_cycles > drain_cycles) ? pass_cycles : drain_cycles;
+      seen_low = 32'h7FFF_FFFF;
+      seen_high = 0;
+      for (int p = 1; p < passes; p++) begin
+        interval = pass_first[p] - pass_first[p - 1];
+        seen_low = (interval < seen_low) ? interval : seen_low;
+        seen_high = (interval > seen_high) ? interval : seen_high;
+        if (interval < shortest || interval > drain_cycles + LD)
+          fail($sformatf("%s: N %0d KC %0d is below the drain bound, pass %0d came %0d cycles after pass %0d, expected %0d to %0d",
+                         job_label[job], n, kc, p, interval, p - 1, shortest, drain_cycles + LD));
+      end
+      below_drain_jobs++;
+      $display("pass rate: %s, N %0d KC %0d R %0d, passes %0d to %0d cycles apart under the drain (seen %0d to %0d)", job_label[job],
+               n, kc, r, shortest, drain_cycles + LD, seen_low, seen_high);
+    end
+
     // load bound below R x N = 8 x LANES: a new batch every 8 x LANES x KC cycles plus at most La.
     // Only a job started into an idle core is taken, because a queued job's first batches
     // load ahead, and only where the drain and the result port keep up with the load.
     drain_spacing = pass_cycles;
-    if (2 * LANES * n > drain_spacing)
-      drain_spacing = 2 * LANES * n;
-    if ((pass_cycles + 2 * LANES * n + LD + 1) / 2 > drain_spacing)
-      drain_spacing = (pass_cycles + 2 * LANES * n + LD + 1) / 2;
+    if (drain_cycles > drain_spacing)
+      drain_spacing = drain_cycles;
+    if ((pass_cycles + drain_cycles + LD + 1) / 2 > drain_spacing)
+      drain_spacing = (pass_cycles + drain_cycles + LD + 1) / 2;
     if (idle_start && below_batch && r * drain_spacing <= load_cycles) begin
+      seen_low = 32'h7FFF_FFFF;
+      seen_high = 0;
       for (int p = r; p < passes; p += r) begin
         interval = pass_first[p] - pass_first[p - r];
+        seen_low = (interval < seen_low) ? interval : seen_low;
+        seen_high = (interval > seen_high) ? interval : seen_high;
         if (interval < load_cycles || interval > load_cycles + LA)
           fail($sformatf("%s: N %0d KC %0d R %0d is below the batch bound, batch at pass %0d came %0d cycles after the one before, expected %0d to %0d",
                          job_label[job], n, kc, r, p, interval, load_cycles, load_cycles + LA));
@@ -478,8 +518,8 @@ module tb_shingle_gemm;
                              job_label[job], q, pass_first[q] - pass_first[q - 1], q - 1, pass_cycles));
       end
       batch_stall_jobs++;
-      $display("pass rate: %s, N %0d KC %0d R %0d, batches %0d to %0d cycles apart as loaded", job_label[job], n, kc, r,
-               load_cycles, load_cycles + LA);
+      $display("pass rate: %s, N %0d KC %0d R %0d, batches %0d to %0d cycles apart as loaded (seen %0d to %0d)", job_label[job],
+               n, kc, r, load_cycles, load_cycles + LA, seen_low, seen_high);
     end
   endfunction
 
@@ -507,19 +547,23 @@ module tb_shingle_gemm;
       mismatches++;
       errors++;
       if (mismatches <= MAX_MISMATCH_LINES)
-        $display("ERROR (core cycle %0d): result mismatch, %s pass %0d column %0d tile %0d: got %032h expected %032h",
-                 core_cycle, job_label[job], pass, beat / BEATS_PER_COLUMN, beat % BEATS_PER_COLUMN, res_data, expected);
+        $display("ERROR (core cycle %0d): result mismatch, %s pass %0d column %0d rows %0d to %0d: got %032h expected %032h",
+                 core_cycle, job_label[job], pass, beat / BEATS_PER_COLUMN, 4 * (beat % BEATS_PER_COLUMN),
+                 4 * (beat % BEATS_PER_COLUMN) + 3, res_data, expected);
     end
 
     // the transfer happens on the coming edge
     cycle = core_cycle + 1;
-    if (beat == 0) begin
+    if (beat == 0)
       pass_first[pass] = cycle;
-    end else if (res_ready_always && cycle != previous_beat_cycle + 1) begin
-      fail($sformatf("%s pass %0d: result beat %0d came %0d cycles after the one before with res_ready high",
-                     job_label[job], pass, beat, cycle - previous_beat_cycle));
+
+    // six beats leave in the eight cycles of a column, so only column starts have a fixed spacing
+    if (beat % BEATS_PER_COLUMN == 0) begin
+      if (beat != 0 && res_ready_always && cycle != column_first_cycle + COLUMN_DRAIN_CYCLES)
+        fail($sformatf("%s pass %0d: column %0d began %0d cycles after the column before with res_ready high, expected %0d",
+                       job_label[job], pass, beat / BEATS_PER_COLUMN, cycle - column_first_cycle, COLUMN_DRAIN_CYCLES));
+      column_first_cycle = cycle;
     end
-    previous_beat_cycle = cycle;
 
     if (expect_head == status_entry) begin
       status_first_beat = 1'b1;
@@ -858,7 +902,7 @@ module tb_shingle_gemm;
     logic [31:0] value;
     expect_register(ADDR_SHAPE, '1, 32'h0, "SHAPE reset value");
     expect_register(ADDR_PASSES, '1, 32'h0, "PASSES reset value");
-    expect_register(ADDR_LANE_EN, '1, 32'hFFFF_FFFF, "LANE_EN reset value");
+    expect_register(ADDR_LANE_EN, '1, LANE_EN_RESET, "LANE_EN reset value");
     expect_register(ADDR_START, '1, 32'h0, "START read");
     wait_core_ready(value);
     if (value !== 32'h0)
@@ -872,7 +916,7 @@ module tb_shingle_gemm;
     write_register(8'h05, '1);
     expect_register(ADDR_SHAPE, '1, SHAPE_FIELDS, "SHAPE read-back");
     expect_register(ADDR_PASSES, '1, PASSES_FIELDS, "PASSES read-back");
-    expect_register(ADDR_LANE_EN, '1, 32'h5A3C_C3A5, "LANE_EN read-back");
+    expect_register(ADDR_LANE_EN, '1, 32'h5A3C_C3A5 & LANE_EN_FIELDS, "LANE_EN read-back");
     expect_register(8'h05, '1, 32'h0, "unmapped write");
 
     // start with bit 0 clear and a status write without bit 2 do nothing
@@ -1033,7 +1077,7 @@ module tb_shingle_gemm;
     if (value !== 32'h0)
       fail($sformatf("SHAPE reads %08h in the first access after the clk_reg reset, expected 0", value));
     expect_register(ADDR_PASSES, '1, 32'h0, "PASSES after the clk_reg reset");
-    expect_register(ADDR_LANE_EN, '1, 32'hFFFF_FFFF, "LANE_EN after the clk_reg reset");
+    expect_register(ADDR_LANE_EN, '1, LANE_EN_RESET, "LANE_EN after the clk_reg reset");
 
     poll_until_idle();
     start_job(job_second);
@@ -1048,7 +1092,8 @@ module tb_shingle_gemm;
     idle(300);
     poll_until_idle();
     $display("%s: %0d weight beats, %0d activation words, %0d result beats, %0d mismatches", test_name, wt_count, act_count, res_count, mismatches);
-    $display("%s: pass rate checked on %0d jobs with no stall and %0d jobs below the batch bound", test_name, no_stall_jobs, batch_stall_jobs);
+    $display("%s: pass rate checked on %0d jobs with no stall, %0d below the drain bound and %0d below the batch bound", test_name,
+             no_stall_jobs, below_drain_jobs, batch_stall_jobs);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1123,13 +1168,13 @@ module tb_shingle_gemm;
         if (batch_stall_jobs == 0)
           fail("no job below the batch bound could be checked against the load time");
       "drain":
-        if (near_drain_jobs == 0)
-          fail("no job near the drain bound could be checked against the no-stall interval");
+        if (near_drain_jobs == 0 || below_drain_jobs == 0)
+          fail("the case needs a job on each side of the drain bound for the pass interval checks");
       "small_n":
         if (job_n[0] >= 8)
           fail("the case has no job with N below 8");
       "largest":
-        if (job_n[0] != 128 || job_kc[0] != 64)
+        if (job_n[0] != 128 || job_kc[0] != MAX_KC)
           fail("the case does not hold the largest shape");
       "queued":
         if (job_count < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS))
