@@ -7,7 +7,14 @@ the requirements and the plan. They worked concrete cases through it and
 reported each fault with the case that shows it. Every finding below was
 accepted, the specification carries its fix, and each finding has a test or a
 run that covers it. Bench runs are selected with ``+test=NAME`` in
-``tb/tb_shingle_gemm.sv``. A run marked planned has not been run yet.
+``tb/tb_shingle_gemm.sv``. The SRAM wrapper assertions and the assertions at
+the top are on in every bench run.
+
+The bench runs were made with ``signoff run signoff/shingle_gemm.toml --only
+design,bench`` on commit d1adce7, and all 12 passed. A run marked passed is one
+of them, and a run marked planned has not been run yet. The cases of DR-01 to
+DR-04 are restated for LANES = 3, and the other findings keep the figures of the
+reviewed plan.
 
 .. list-table::
    :header-rows: 1
@@ -20,47 +27,52 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
      - Covering test or run
    * - DR-01
      - The first-chunk prefetch could read a batch whose last words were
-       still in the write path. With K = 8, tile 7's last four words arrive
-       in the four cycles before the first beat, and the prefetch reads
-       address l on the edge that writes word l + 1, so rows 28 to 31 are
+       still in the write path. With K = 8, tile 7's last three words arrive
+       in the three cycles before the first beat, and the prefetch reads
+       address l on the edge that writes word l + 1, so rows 21 to 23 are
        wrong or a single-port macro is read and written together.
      - high
      - A batch is complete only once its last write has landed in every tile,
        and only then is the prefetch sent. A buffer is freed only after its
        last read in every tile.
-     - ``batches`` (K = 8 and KC = 2 batches arriving just in time, back to
-       back), with the SRAM wrapper assertions on in every run, planned
+     - ``small_n`` (batches of K = 8 and K = 16 arriving just in time) and
+       ``batches``, with the SRAM wrapper assertions, passed
    * - DR-02
      - A tile with every lane disabled never pulsed ``bank_ready``, because
-       the write-back sat in the gated lanes. Rows 0 to 27 enabled hangs with
-       no results.
+       the write-back sat in the gated lanes. Rows 0 to 20 enabled (T7 off)
+       hangs with no results.
      - medium
      - ``bank_ready`` comes from the tile's ungated control pipeline.
-     - ``lanes`` (a whole tile disabled, and all lanes but one), planned
+     - ``lanes`` (T7 disabled, one lane left in T2, a random mask and every
+       lane off), passed
    * - DR-03
      - Batch reuse did not hide the activation load. N = 8, K = 512, R = 2
-       loads 2048 words during 1024 cycles of compute, so every batch waits.
+       loads 1536 words during 1024 cycles of compute, so every batch waits.
      - medium
-     - The condition is stated as R × N × KC ≥ 8 × LANES × KC + La, and the
-       workload uses N = 64, K = 256, R = 1.
-     - ``workload`` (FIGURE ``mac_per_lane_cycle``) and ``batches`` (a shape
-       below the bound, checked against the stated stall), planned
+     - The condition is stated as R × N × KC ≥ 8 × LANES × KC + La, that is
+       R × N ≥ 24 with a small margin, and the workload uses N = 64, K = 256,
+       R = 1.
+     - ``workload`` (FIGURE ``mac_per_lane_cycle`` 8.0) and ``batches``
+       (N = 8, KC = 16, R = 2, below the bound, batch interval checked
+       against the load time plus La), passed
    * - DR-04
-     - The drain did not hide at KC = 2 × LANES, because the write-back and
-       ``bank_ready`` latency were left out. N = 8, K = 64 loses at least 12
-       cycles in every 64-cycle pass.
+     - The drain did not hide at KC = 8, where a pass lasts as long as the
+       drain of eight cycles per column, because the write-back and
+       ``bank_ready`` latency were left out. N = 8, K = 64 loses 23 cycles in
+       every 64-cycle pass.
      - medium
-     - The condition is stated as N × KC ≥ 2 × LANES × N + Ld.
-     - ``workload``, and ``drain`` (pass interval against the formula at a
-       shape near the bound), planned
+     - The condition is stated as N × KC ≥ 8 × N + Ld.
+     - ``workload``, and ``drain`` (N = 8 with KC = 10 below the bound and
+       KC = 11 just above it, pass intervals checked), passed
    * - DR-05
      - Eight drain credits could not cover a request-to-free round trip of
        eight cycles or more, so the drain ran at 0.8 beats per cycle.
      - medium
-     - The skid buffer and the credits cover the counted round trip
-       (16 entries).
-     - ``workload`` (``res_ready`` high, one beat per cycle) and ``stalls``
-       (random ``res_ready``), planned
+     - Credits count beats and cover the counted round trip of 17 cycles, with
+       16 skid entries and the output register.
+     - every run with ``res_ready`` high (each column of results starts eight
+       cycles after the one before) and ``stalls`` (random ``res_ready``),
+       passed
    * - DR-06
      - A synchronous reset never reached flops behind a closed clock gate.
        A core reset with the FIFO full and ``res_ready`` low left the read
@@ -70,7 +82,7 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
      - Every gate is forced open during its domain's reset, pointers, counters
        and valid bits are reset, and resets are held for 16 cycles.
      - ``core_reset`` (reset with the FIFO full and ``res_ready`` low, then a
-       new job) and the four-state reset simulation, planned
+       new job), passed. The four-state reset simulation is planned
    * - DR-07
      - A start request survived a reset of clk_core alone. A core reset inside
        the start handshake, or a start written just after the core entered
@@ -81,7 +93,7 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
        pending start and sets ABORTED, and a start is acknowledged only after
        the core's acknowledge.
      - ``core_reset`` (reset inside the start handshake, and a start written
-       in the first cycles of a core reset), planned
+       in the first cycles of a core reset), passed
    * - DR-08
      - Activation words were steered with a stale shape. After a core reset
        ``act_ready`` rose before the next job's configuration arrived, so a
@@ -91,16 +103,17 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
        core holds a running and a queued job, so the next job's batches can
        load early.
      - ``queued`` (activation stream ready before the start, and a queued job
-       of another shape), planned
+       of another shape), passed
    * - DR-09
      - Status counters crossed bit by bit. Clearing the pass count from Gray
        0111 to 0000 could be read as 0100 with BUSY low, which looks like a
        finished job that never ran.
      - medium
-     - STATUS crosses as one held word behind its own handshake, and a read
-       after a clk_reg reset waits for a refreshed word.
+     - STATUS crosses as one held word behind its own handshake, with a count
+       of accepted starts that keeps BUSY high until the word shows the new
+       job, and a read after a clk_reg reset waits for a refreshed word.
      - ``reg_reset`` (STATUS polled across job starts, job ends and a clk_reg
-       reset), planned
+       reset), passed
    * - DR-10
      - Scan hops between tiles had no lock-up latch and no room for hold
        cells. At SS the derates over about 400 ps of unshared clock tree need
@@ -114,8 +127,9 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
      - The south corridor could not carry eight separate 128-bit drain
        returns. About 615 nets met about 527 routable tracks over T3.
      - high
-     - The returns share one registered 128-bit OR chain, and the register
-       port no longer crosses a corridor, which leaves about 160 nets.
+     - The returns share one registered OR chain, 96 bits wide, and the
+       register port no longer crosses a corridor, which leaves about 130
+       nets.
      - top global route with overflow reported per corridor, and the
        floorplan check of channel widths, planned
    * - DR-12
@@ -140,6 +154,6 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
      - The top region is at the west end. Every gap between tiles is 4 µm and
        each corridor 12 µm, and the broadcast reaches the far tiles through a
        delay-matched tree that lands on edge 5.
-     - floorplan check of channel widths, placed timing of the broadcast
-       paths, and an RTL assertion at the top that every tile samples a beat
-       on the same edge, planned
+     - an RTL assertion at the top that every tile samples a beat on the same
+       edge, passed. The floorplan check of channel widths and the placed
+       timing of the broadcast paths are planned

@@ -5,8 +5,9 @@ Shingle-GEMM integration notes
 ``shingle_gemm`` is delivered as a hard macro, to be placed as a strip between
 the shared-memory fabric on its north long edge and the vector unit on its
 south long edge. It contains eight placements of the hardened tile
-``gemm_tile``. The outline is about 830 × 138 µm until RTL freeze, when it is
-fixed from the synthesized tile area. The block uses every metal layer up to
+``gemm_tile``. The outline is about 830 × 138 µm. It rests on an estimated
+tile cell area and is derived again at RTL freeze, once the placed tile gives
+its cell area. The block uses every metal layer up to
 M9, so no chip routing may cross it.
 
 Views

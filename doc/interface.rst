@@ -55,8 +55,8 @@ block keeps these rules on the result stream and requires them on the weight
 and activation streams.
 
 The streams carry no framing. A job with shape N, KC, P and R takes exactly
-P × KC × N weight beats and ceil(P / R) × 8 × LANES × KC activation words, and
-gives P × 8 × N result beats. Each source must send exactly what its jobs take,
+P × KC × N weight beats and ceil(P / R) × 24 × KC activation words, and gives
+P × 6 × N result beats. Each source must send exactly what its jobs take,
 in job order, because every beat is counted into the job that is due.
 
 ``wt_ready`` is high while the weight FIFO has room. The FIFO does not depend on
@@ -84,9 +84,8 @@ cycle per access and never for two cycles in a row. The requester may keep
 An access is acknowledged no later than the second clk_reg edge after
 ``reg_req`` is first sampled high, except for a write to START, which waits for
 the core (see `START`_), and a START or STATUS read before the first status
-word after a clk_reg reset.
-The port carries one access at a time, so no other access can be made while a
-START waits.
+word after a clk_reg reset. The port carries one access at a time, so no other
+access can be made while a START waits.
 
 Register map
 ============
@@ -98,7 +97,7 @@ Register map
    =======  ========  ===============  ============  ===========================================
    0x00     SHAPE     read/write       0x00000000    pass shape and formats
    0x01     PASSES    read/write       0x00000000    passes in the job and passes per batch
-   0x02     LANE_EN   read/write       0xFFFFFFFF    bit r enables row r
+   0x02     LANE_EN   read/write       0x00FFFFFF    bit r enables row r
    0x03     START     write only                     bit 0 = 1 starts a job, reads return 0
    0x04     STATUS    read only, bit   see fields    job state
                       2 write 1 to
@@ -113,7 +112,7 @@ Register map
    Bits     Field     Reset  Meaning
    =======  ========  =====  =============================================
    [6:0]    COLUMNS   0      N − 1
-   [13:8]   CHUNKS    0      KC − 1
+   [14:8]   CHUNKS    0      KC − 1
    [16]     WFMT      0      weight format, 0 for E4M3, 1 for E5M2
    [17]     AFMT      0      activation format, 0 for E4M3, 1 for E5M2
    others             0      read 0, writes ignored
@@ -129,11 +128,14 @@ Register map
    others               0      read 0, writes ignored
    =======  ==========  =====  =============================================
 
-All field values are legal. R may exceed P, in which case the job has
-one batch.
+CHUNKS values above 84 are reserved, because a batch of KC above 85 does not
+fit the activation buffers, and a job started with one has undefined
+behaviour. All other field values are legal. R may exceed P, in which case the
+job has one batch.
 
-LANE_EN bit r enables row r, so tile t takes bits 4t + 3 to 4t. A job with
-all bits clear runs normally and returns +0.0 in all results.
+LANE_EN bit r enables row r for r from 0 to 23, so tile t takes bits 3t + 2
+to 3t. Bits 31:24 read 0 and writes to them are ignored. A job with all bits
+clear runs normally and returns +0.0 in all results.
 
 .. table:: STATUS fields
 
@@ -148,6 +150,7 @@ all bits clear runs normally and returns +0.0 in all results.
                            START, cleared by writing 1 to bit 2 and by a clk_reg reset
    [31:16]   PASSES_DONE   passes of the running job, or of the last job when none runs,
                            whose last result beat has been accepted on the result port
+                           (0 to 256)
    others                  read 0, writes ignored
    ========  ============  ================================================================
 
@@ -174,8 +177,8 @@ The word was captured by the core no more than 16 clk_reg periods before the
 read is acknowledged, so the order between a read and a change in the core
 less than that apart is free. A later read never returns an older word. While
 one job runs PASSES_DONE never decreases, and BUSY does not fall before the
-last held job has ended. When a read returns BUSY = 0 after a job that was not dropped, PASSES_DONE
-holds that job's P.
+last held job has ended. When a read returns BUSY = 0 after a job that was
+not dropped, PASSES_DONE holds that job's P.
 
 Resets
 ======
@@ -188,18 +191,17 @@ Core reset
 
 A reset of clk_core alone aborts the running and the queued job. It empties
 the weight FIFO and the result skid buffer, and frees both activation buffers
-and both accumulator sets. It takes effect no later than the eighth clk_core
-edge after ``rst_core_n`` falls.
-Beats transferred before it takes effect are discarded with the rest of the
-core's state. From then until it ends, ``wt_ready``, ``act_ready`` and
-``res_valid`` are low, so no beat is transferred.
+and both accumulator sets. It takes effect on the third clk_core edge after
+``rst_core_n`` falls, two synchronizer flops and one more. Beats transferred
+before then are discarded with the rest of the core's state. From that edge
+until the reset ends, ``wt_ready``, ``act_ready`` and ``res_valid`` are low, so
+no beat is transferred.
 
-The register block sees CORE_RESET for the whole reset and at least three
-clk_reg periods after it. Jobs held in the core are dropped. A START that
-waits for its acknowledge, or that is written while CORE_RESET reads 1, is
-acknowledged with its job dropped. In each case ABORTED is set, and no dropped
-job runs after the reset. While CORE_RESET reads 1, STATUS shows BUSY = 0 and
-PASSES_DONE = 0.
+Jobs held in the core are dropped. A START that waits for its acknowledge is
+acknowledged with its job dropped, and a START written while CORE_RESET reads 1
+is acknowledged at once and dropped. In each case ABORTED is set, and no
+dropped job runs after the reset. While CORE_RESET reads 1, STATUS shows
+BUSY = 0 and PASSES_DONE = 0.
 
 ``wt_ready`` rises no later than the eighth clk_core edge after
 ``rst_core_n`` rises. Software must wait until CORE_RESET reads 0 before it
@@ -215,8 +217,10 @@ not affected. A START dropped in this way may or may not have reached the core,
 and the order is free. A STATUS read after the reset shows which.
 
 The first STATUS read and the first START after a clk_reg reset are
-acknowledged once the status word has been refreshed. If the core is in reset at that time, it is
-acknowledged at once with BUSY = 0, CORE_RESET = 1 and PASSES_DONE = 0.
+acknowledged once the status word has been refreshed. If the core is in reset
+at that time, a STATUS read is acknowledged at once with BUSY = 0,
+CORE_RESET = 1 and PASSES_DONE = 0, and a START is acknowledged at once,
+dropped and sets ABORTED.
 
 First access after a reset
 --------------------------
@@ -283,8 +287,8 @@ Requests that meet
    * - two accesses on the register port
      - one at a time in the order presented
 
-Results leave in pass order and, within a pass, column by column with tiles
-T0 to T7 in order for each column. Jobs follow in the order of their START
+Results leave in pass order and, within a pass, column by column with the six
+beats of each column in row order. Jobs follow in the order of their START
 writes.
 
 Tile ports
@@ -305,29 +309,30 @@ The timing of each port follows the cycle rules in the specification
    bc_valid         in   1            north  compute beat
    bc_col           in   7            north  column n of the beat
    bc_set           in   1            north  accumulator set of the pass
-   bc_abuf          in   1            north  activation buffer of the pass, for beats and
-                                             prefetch
+   bc_abuf          in   1            north  activation buffer of the pass, or of the next
+                                             pass when ``bc_prefetch`` is 1
    bc_first         in   1            north  beat of chunk 0, writes D and reads nothing
    bc_last          in   1            north  final beat of the pass (last chunk, last column)
    bc_start         in   1            north  first beat of a chunk (column 0), the next
                                              registers become current and the reader fetches
                                              the following LANES words of ``bc_abuf``
-   bc_prefetch      in   1            north  prefetch command, only with ``bc_valid`` 0, the
-                                             reader restarts at address 0 of ``bc_abuf`` and
-                                             fetches LANES words
+   bc_prefetch      in   1            north  prefetch command, alone or with a beat that is
+                                             not a ``bc_start`` beat, the reader restarts at
+                                             address 0 of ``bc_abuf`` and fetches LANES
+                                             words
    bc_data          in   64           north  eight weights of the beat
    aw_valid         in   1            north  activation write to this tile (one per tile)
    aw_buf           in   1            north  buffer
    aw_addr          in   8            north  address
    aw_data          in   64           north  activation word
-   cfg_lane_en      in   LANES        north  lane enables, rows 4t to 4t + 3
+   cfg_lane_en      in   LANES (3)    north  lane enables, rows 3t to 3t + 2
    cfg_wfmt         in   1            north  weight format
    cfg_afmt         in   1            north  activation format
    drain_req        in   1            south  read column ``drain_col`` of set ``drain_set``
    drain_set        in   1            south  set to drain
    drain_col        in   7            south  column to drain
-   drain_data       out  32 × LANES   south  lane l in bits 32l + 31 to 32l, zero without a
-                                             return, +0.0 for a disabled lane
+   drain_data       out  32 × LANES   south  lane l in bits 32l + 31 to 32l (96 bits), zero
+                                             without a return, +0.0 for a disabled lane
    bank_ready       out  1            south  pulse when a pass's final write-back has landed
    scan_en          in   1            west   drives SE of the tile's clock gates
    scan_in          in   8            west   chain inputs, connected when the chains are

@@ -6,7 +6,7 @@ Design
 ======
 
 Shingle-GEMM is the FP8 matrix engine of the training accelerator. One pass
-computes C = A × W for 32 activation rows, a depth K and N output columns.
+computes C = A × W for 24 activation rows, a depth K and N output columns.
 Operands are FP8, in E4M3 or E5M2, chosen separately for the weights and the
 activations, and sums are accumulated in FP32. The activations of a pass
 stay in the tiles, while the weights stream in from the shared-memory fabric
@@ -17,29 +17,33 @@ The block is built on ASAP7 for 800 MHz at the long-life grade, in two levels.
 The tile ``gemm_tile`` is hardened once and placed eight times, and the top
 ``shingle_gemm`` holds the weight FIFO, the sequencer, the drain and the
 register port. Each tile has ``LANES`` lanes, and each lane owns one row of A
-and C. ``LANES`` is a constant of ``gemm_pkg`` and is 4, and the sizes in this
-document are given for that value.
+and C. ``LANES`` is a constant of ``gemm_pkg`` and is 3, and the sizes in this
+document are given for that value. Three lanes keep the tile nearest its cell
+target while it still holds four accumulator macros (see
+``runs/r01_trial_synthesis.rst``).
 
 .. table:: Sizes
 
    ========================================  ========  ====================================
    Quantity                                  Symbol    Value
    ========================================  ========  ====================================
-   lanes per tile                            LANES     4
+   lanes per tile                            LANES     3
    tiles                                               8
-   rows per pass                             M         8 × LANES = 32
+   rows per pass                             M         8 × LANES = 24
    columns per pass                          N         1 to 128
-   chunks per pass                           KC        1 to 256 / LANES = 64
-   depth per pass                            K         8 × KC, up to 512
+   chunks per pass                           KC        1 to floor(256 / LANES) = 85
+   depth per pass                            K         8 × KC, up to 680
    passes per job                            P         1 to 256
    passes per activation batch               R         1 to 256
    multiply-accumulates per lane per cycle             8
    weight FIFO                                         512 words of 64 bits
    activation buffers per tile                         2 × 256 words of 64 bits
-   accumulator macros per tile                         2 × LANES / 2 = 4
+   accumulator banks per tile                BANKS     ceil(LANES / 2) = 2
+   accumulator macros per tile                         2 × BANKS = 4
    SRAM macros                                         52
-   result skid buffer                                  16 entries of 128 bits
-   standard cells (estimate)                           24,000 per tile, 12,000 at the top,
+   result skid buffer                                  16 entries of 128 bits and the
+                                                       output register
+   standard cells (planning estimate)                  24,000 per tile, 12,000 at the top,
                                                        204,000 placed
    ========================================  ========  ====================================
 
@@ -58,7 +62,7 @@ Terms
            column, and one cycle of the broadcast
    chunk   eight consecutive values of k (chunk kc holds k = 8kc to 8kc + 7)
    pass    the product of one batch with one K × N weight matrix, KC × N beats
-   batch   the 32 × K activations that R consecutive passes share
+   batch   the 24 × K activations that R consecutive passes share
    job     P passes with one shape, one pair of formats and one set of lane
            enables, started by one write to START
    ======  ======================================================================
@@ -74,9 +78,10 @@ Activations arrive as 64-bit words. Byte j of a word holds a[r][8kc + j] for
 row r = LANES × t + l, which lane l of tile t owns. A batch is 8 × LANES × KC
 words. It is sent tile by tile from T0, each tile's words in chunk order and in
 lane order within a chunk, so word i of a tile's part is stored at address i
-(kc × LANES + l) of the loading buffer. Pass p of a job uses batch
-floor(p / R), so a job has ceil(P / R) batches and its last batch may serve
-fewer than R passes.
+(kc × LANES + l) of the loading buffer. A tile's part of LANES × KC words must
+fit a 256-word buffer, which sets the upper bound on KC. Pass p of a job uses
+batch floor(p / R), so a job has ceil(P / R) batches and its last batch may
+serve fewer than R passes.
 
 Results leave as 128-bit beats of four FP32 values. The stream protocols and
 the register port are specified in the interface document.
@@ -126,7 +131,9 @@ fills the next registers with chunk 0. The prefetch is sent only once the
 pass's batch is complete in every tile, which the top counts from the landing
 of the batch's last write. It goes at least one cycle after the previous
 pass's last ``bc_start`` and at least ``TILE_PREFETCH_LEAD`` cycles before the
-pass's first beat. A buffer is freed only after its last read in every tile.
+pass's first beat. It may share a cycle with a beat of the previous pass that
+is not a ``bc_start`` beat, which lets passes run back to back, but never with
+a ``bc_start`` beat. A buffer is freed only after its last read in every tile.
 A single-port macro is therefore never read and written in one cycle, and the
 SRAM wrappers assert it.
 
@@ -136,37 +143,43 @@ Accumulator sets and drain
 The accumulators form two sets. A pass fills one set while the previous
 pass's set drains, as in the accumulator double-buffering of the reference
 engine [ISCA17]_ [TPU1]_. Each tile pulses ``bank_ready`` once the final
-write-back of a pass has landed. The pulse comes from the tile's control pipeline, which is
-never clock-gated, so a tile with every lane disabled still reports. The top
+write-back of a pass has landed. The pulse comes from the tile's control
+pipeline, which is never clock-gated, so a tile with every lane disabled still
+reports. The top
 keeps a flag per tile, and the set is full when all eight have reported. The
 drain controller then requests the set's columns in order, and the set is free
 again after its last read. A pass starts only when its set is free, so the
 broadcast is timed to accumulator availability.
 
-The drain controller issues one request (set, column) every eight cycles,
-within a credit count of the skid buffer's free entries. The request reaches
-all tiles on the same edge, and each tile returns its column
-``TILE_DRAIN_LATENCY`` later into a registered 128-bit OR chain in the south
-corridor. Tile t's column crosses t + 1 registers of the chain, so the eight
-columns reach the top on consecutive cycles in result order and never collide.
-An idle tile returns zero, which is why an OR is enough.
+The drain controller issues at most one request (set, column) every eight
+cycles, within a credit count of the skid buffer's free entries. The request
+reaches all tiles on the same edge, and each tile returns its column of LANES
+values ``TILE_DRAIN_LATENCY`` later into a registered 96-bit OR chain in the
+south corridor. Tile t's return crosses t + 1 registers of the chain, so the
+eight returns of a column reach the top on consecutive cycles in tile order and
+never collide. An idle tile returns zero, which is why an OR is enough.
 
-.. table:: Result beat for column n of tile t
+A gearbox at the top packs the 24 values of a column into six 128-bit beats in
+row order. It forms a beat at returns 1, 2, 3, 5, 6 and 7 of each column,
+counting from 0. A column therefore takes eight cycles of the drain and leaves
+as six beats.
+
+.. table:: Result beat b (0 to 5) of column n
 
    ======================  ==========================
    Bits                    Content
    ======================  ==========================
-   32i + 31 : 32i          C[4t + i][n], i = 0 to 3
+   32i + 31 : 32i          C[4b + i][n], i = 0 to 3
    ======================  ==========================
 
-For each column n in order, the beats of tiles T0 to T7 follow in order, and
-passes and jobs follow in order. A pass gives 8 × N beats (2 × LANES × N).
+For each column n in order, beats 0 to 5 follow in order, and passes and jobs
+follow in order. A pass gives 6 × N beats (2 × LANES × N).
 
 Throughput
 ----------
 
-With N of 8 or more a pass takes N × KC cycles plus the pipeline fill, and with N below 8 it takes
-8 × KC cycles. Passes of one job run with no stall when the three conditions
+With N of 8 or more a pass takes N × KC cycles plus the pipeline fill, and
+with N below 8 it takes 8 × KC cycles. Passes of one job run with no stall when the three conditions
 below hold. The last two are derived in `Derived sizes and margins`_.
 
 .. list-table:: Conditions for back-to-back passes
@@ -178,14 +191,26 @@ below hold. The last two are derived in `Derived sizes and margins`_.
      - accumulator spacing
    * - R × N × KC ≥ 8 × LANES × KC + La
      - the next batch loads during the R passes of the current one
-   * - N × KC ≥ 2 × LANES × N + Ld
+   * - N × KC ≥ 8 × N + Ld
      - the previous set drains during a pass
 
 Throughput is measured as FIGURE ``mac_per_lane_cycle``, which is 8 × N × KC
 divided by the number of cycles between the first result beats of consecutive
 passes, averaged over the passes after the first. It is 8.0 when no pass
-stalls. The workload that measures it uses N = 64, K = 256 (KC = 32) and R = 1,
-with all streams at full rate, and it meets all three conditions.
+stalls. The workload that measures it uses N = 64, K = 256 (KC = 32), R = 1 and
+four passes, with all streams at full rate, and it meets all three conditions
+with a wide margin.
+
+.. table:: Throughput
+
+   ======================  ===============================  ========================
+   Run                     Shape                            mac_per_lane_cycle
+   ======================  ===============================  ========================
+   ``workload``            N = 64, KC = 32, R = 1, P = 4    8.0
+   ======================  ===============================  ========================
+
+The run is the testbench's ``+test=workload`` on commit d1adce7, where every
+pass followed the one before after exactly 2,048 cycles.
 
 Numerics
 ========
@@ -278,10 +303,11 @@ unit in the last place is itself a multiple of 2^-50, and below 2^-26 the
 value is k × 2^-50 with k below 2^24, which FP32 holds exactly. The same
 argument applies to the sum of two such values in the adder. An accumulator
 value is therefore zero or at least 2^-50 in magnitude, far above the smallest
-normal FP32 value, 2^-126. For the upper bound, a pass adds at most 64 values
-of magnitude at most 2^35, and each addition rounds by at most 2^-24 of its
-result, so \|acc\| stays below 64 × 2^35 × (1 + 2^-24)^64, which is less than
-2^42 and far below the FP32 overflow threshold near 2^128.
+normal FP32 value, 2^-126. For the upper bound, a pass adds at most KC = 85
+values of magnitude below 2^35, and each addition rounds by at most 2^-24 of
+its result, so \|acc\| stays below 85 × 2^35 × (1 + 2^-24)^85. That is less
+than 2^42 because 85 is below 2^7 and the rounding factor is below 1.00001,
+and it is far below the FP32 overflow threshold near 2^128.
 
 Units
 =====
@@ -315,7 +341,10 @@ Units
      - bank flags, drain requests under the credit count, pass count
    * - drain chain
      - gemm_chain_stage (× 8)
-     - registered 128-bit OR chain in the south corridor
+     - registered 96-bit OR chain in the south corridor
+   * - result gearbox
+     - gemm_result_gearbox
+     - packs the eight 96-bit returns of a column into six 128-bit beats
    * - result buffer
      - gemm_result_buffer
      - 16-entry skid buffer and output register at the result port,
@@ -341,10 +370,11 @@ Units
    * - lane (× LANES)
      - gemm_lane, gemm_fp8_decode, gemm_carry_save, gemm_leading_zeros
      - FP8 decode, eight products, alignment, adder tree, FP32 rounding
-   * - accumulator bank (× LANES / 2)
+   * - accumulator bank (× BANKS)
      - gemm_acc_bank, gemm_fp32_add
-     - two fakeregfile_128x64 (set 0 and set 1) for one lane pair,
-       read-modify-write with the FP32 adder, drain read
+     - two fakeregfile_128x64 (set 0 and set 1), read-modify-write with the
+       FP32 adders, drain read. Bank 0 holds lanes 0 and 1, and bank 1 holds
+       lane 2 alone
    * - control
      - gemm_tile_control
      - ungated pipeline that tracks beats, prefetch and final write-backs and
@@ -375,7 +405,7 @@ the FIFO read. Edges are counted from the FIFO read.
    stage 3, two copies each feeding four tiles (north corridor)     3
    stage 4, four copies each feeding two tiles (north corridor)     4
    tile input register, the same edge in all tiles (T)              5, limit 6
-   lane fan-out register                                            6
+   lane weight register, the fan-out to the lanes                   6
    ===============================================================  ==========
 
 Prefetch commands take the same path as beats. Each corridor stage is a
@@ -383,26 +413,27 @@ separate ``gemm_corridor_stage`` instance, which keeps synthesis from merging
 the copies, and the broadcast hops in the corridor are about 300 µm or less.
 
 The accumulate loop must close in seven cycles, because the spacing rule rests
-on it.
+on it. Edges below are counted from the tile input register (T).
 
 .. table:: Accumulate loop
 
-   ===============================================================  ============
+   ===============================================================  ==============
    Event                                                            Edge
-   ===============================================================  ============
-   accumulator read address sampled by the macro                    r = 4 + Lx
+   ===============================================================  ==============
+   lane weight register                                             T + 1
+   accumulator read address sampled by the macro                    r = T + 9
    read data registered, with no logic before the flop              r + 1
+   rounded dot product in the lane result register                  T + 10
    FP32 addition, three stages                                      r + 2 to r + 4
-   write address and data sampled by the macro                      r + 5,
+   write address and data sampled by the macro                      r + 5 = T + 14,
                                                                     limit r + 7
-   ===============================================================  ============
+   ===============================================================  ==============
 
-The read address is sampled at r = 4 + Lx so that the read data and the dot
-product meet at the adder. Lx is the depth of the lane pipeline, the number of
-edges from the tile input register to the register that holds the rounded dot
-product. One edge of the broadcast and two of
-the loop are held in reserve. SRAM inputs are driven directly by flops, and
-SRAM outputs are registered before any logic.
+The lane takes nine cycles from its weight register to its result register.
+The read address is sampled at r = T + 9 so that the read data and the dot
+product are registered on the same edge and meet at the adder. One edge of the
+broadcast and two of the loop are held in reserve. SRAM inputs are driven
+directly by flops, and SRAM outputs are registered before any logic.
 
 Each stage has a fixed and counted latency, so the prefetch, the drain
 requests and the credit count are scheduled without any handshake inside the
@@ -426,16 +457,19 @@ document.
      - Edge or bound
    * - activation write sampled at T lands in the macro
      - by T + ``TILE_AW_LATENCY``, which is 3
-   * - prefetch sampled at P (with ``bc_valid`` 0) fills the next registers
-       with chunk 0 of ``bc_abuf``
+   * - prefetch sampled at P fills the next registers with chunk 0 of
+       ``bc_abuf``
      - in time for a ``bc_start`` beat sampled at P + ``TILE_PREFETCH_LEAD``
-       or later, which is P + LANES + 3
+       or later, where ``TILE_PREFETCH_LEAD`` is LANES + 3 = 6
    * - ``bc_start`` beat sampled at B starts the chunk reads
      - the next registers are written by B + LANES + 3
    * - next ``bc_start`` (top guarantee)
      - at least 8 cycles after B
    * - prefetch after the last chunk's ``bc_start`` (top guarantee)
      - at least 1 cycle later
+   * - prefetch and a beat in one cycle (top guarantee)
+     - allowed for a beat that is not a ``bc_start`` beat, never for a
+       ``bc_start`` beat
    * - prefetch while a chunk fetch still runs
      - restarts the reader, and the prefetch data lands last in all next
        registers
@@ -452,16 +486,13 @@ document.
    * - drain of a set (top guarantee)
      - only after its eight ``bank_ready`` pulses, never while a pass writes it
    * - ``bank_ready``
-     - one-cycle pulse Lb cycles after the ``bc_last`` beat's T, also when
-       all lanes are disabled
+     - one-cycle pulse ``TILE_BANK_READY_LATENCY`` = 14 cycles after the
+       ``bc_last`` beat's T, also when all lanes are disabled
    * - ``cfg_*``
      - sampled into registers and used from the next cycle, changed only
        between jobs while the tile is idle
    * - ``rst_core``
      - synchronous, active high, registered once more in the tile
-
-Lb is ``TILE_BANK_READY_LATENCY``, fixed by the tile's control pipeline, and
-it is part of Ld.
 
 Clocks, resets and modes
 ========================
@@ -482,16 +513,20 @@ The two clocks are asynchronous. Three things cross between them: a start
 request as a four-phase handshake with the job's configuration held as
 qualified data, the status word as one held word behind its own four-phase
 handshake, and the core's in-reset status. Each crossing lands on a
-``gemm_sync`` of two flops.
+``gemm_sync`` of two flops. The status word carries BUSY, PASSES_DONE and a
+2-bit count of the starts the core has accepted. The register block keeps BUSY
+high until a word shows every start it has completed, so a word captured
+before the core took a job never reads as idle.
 
 Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low. Each is
 synchronized by two flops in its own domain (``gemm_reset_sync``), and the
-hold time on the pins is given in the interface document. The top registers
-the synchronized core reset once more before it enters each tile, and the tile
-registers it again. Every flop is reset synchronously, because the scan flops
+hold time on the pins is given in the interface document. The synchronized
+core reset crosses the north corridor through the two corridor stages, so the
+top registers it twice before it enters each tile, and the tile registers it
+once more. Every flop is reset synchronously, because the scan flops
 have no asynchronous reset. Datapath registers have no reset, while valid
 bits, pointers, counters and state machines do. Each clock gate is forced open
 while its domain's reset is asserted, so no reset waits on a closed gate.
@@ -500,10 +535,12 @@ A reset of clk_core alone aborts the running and the queued job. It empties
 the weight FIFO, the buffer and set state and the result skid buffer, and
 ``wt_ready``, ``act_ready`` and ``res_valid`` are low until it ends. After the
 reset the core accepts a start only once it has seen the start request low.
-Its in-reset status is stretched so that the register block sees it for at
-least three clk_reg periods. The register block then drops a pending start and
-sets ABORTED, and a start write that waits for the core's acknowledge is
-acknowledged with its job dropped.
+Its in-reset status is stretched by 24 clk_core cycles after the synchronized
+reset ends, so the register block sees it for at least three clk_reg periods.
+The register block then drops a pending start and sets ABORTED, and a start
+write that waits for the core's acknowledge is acknowledged with its job
+dropped. A START write made while CORE_RESET is visible is acknowledged at
+once, dropped, and sets ABORTED.
 
 A reset of clk_reg alone returns the registers to their reset values and drops
 a pending start request. The core's jobs run on to completion and their
@@ -530,10 +567,9 @@ clk_reg flops. No chain ends on the first flop of a synchronizer.
 Clock gating
 ------------
 
-Clock gates are ICGx1 cells behind ``gemm_clock_gate``, with SE driven by
-``scan_en``. Each lane,
-each accumulator bank, the activation loader, and the top's drain and FIFO
-read logic are gated. The tile's ingress, control pipeline and drain port are
+Clock gates are ICGx1 cells behind ``gemm_clock_gate``, with SE driven by ``scan_en``. Each lane, each
+accumulator bank, the activation loader, and the top's drain, FIFO read,
+gearbox and result buffer registers are gated. The tile's ingress, control pipeline and drain port are
 never gated.
 
 Memories
@@ -548,13 +584,15 @@ Memories
    fakeram_256x64       16     16.72 × 42.0     activation buffers 0 and 1, two per   3 mW
                                                 tile
    fakeregfile_128x64   32     8.36 × 33.6      accumulators, four per tile, set 0    4 mW
-                                                and set 1 of each lane pair, one
-                                                column per word
+                                                and set 1 of each bank, one column
+                                                per word
    ===================  =====  ===============  ====================================  ========
 
 Both macros have a clock-to-data time of 218 ps and a setup time of 50 ps in
 their Liberty views, which are typical only, so timing that rests on them is
-an estimate. The project supplies behavioural models
+an estimate. Bank 0 keeps lane 0 in bits 31:0 and lane 1 in bits 63:32 of a
+word. Bank 1 keeps lane 2 in bits 31:0 and writes zero to bits 63:32, which are
+never read as a result. The project supplies behavioural models
 (``rtl/models/fakeram_256x64.sv`` and ``rtl/models/fakeregfile_128x64.sv``),
 because the shipped register-file model has the wrong ports. The two-port
 macro must not read and write one address on the same edge, and the
@@ -582,12 +620,12 @@ on the south edge below it, and the clocks, resets, register port and scan
 ports on the west edge.
 
 The tile is 93 × 112 µm. Its four accumulator macros stand along the south edge
-as two pairs. Each lane pair's adders sit between its set-0 macro (mirrored,
+as two pairs. Each bank's adders sit between its set-0 macro (mirrored,
 pins east) and its set-1 macro (R0, pins west), so the inner two macros stand
 back to back. The activation macros take the north-west corner (mirrored) and
 the north-east corner (R0), with their pins facing the loader between them
-under the north pins. The lanes' dot-product logic fills the band between, each
-lane above its accumulator bank. The tile's clock, reset, broadcast,
+under the north pins. The lanes' dot-product logic fills the band between,
+lanes 0 and 1 above bank 0 and lane 2 above bank 1. The tile's clock, reset, broadcast,
 activation and configuration pins are on its north edge, the drain pins and
 ``bank_ready`` on its south edge, and ``scan_en`` and ``scan_in`` on the west
 edge with ``scan_out`` on the east edge. The macros' pin sides leave room for
@@ -602,7 +640,7 @@ every tile. One copy of the bundle is 154 nets shared by its tiles: 14 beat
 controls (``bc_valid``, ``bc_col``, ``bc_set``, ``bc_abuf``, ``bc_first``,
 ``bc_last``, ``bc_start`` and ``bc_prefetch``), 64 weight bits, 73 activation
 write bits, the two formats and the reset. Each tile adds its own
-``aw_valid`` and four lane enables, 40 nets at the west end. A register output
+``aw_valid`` and three lane enables, 32 nets at the west end. A register output
 is one net however many stages it feeds, so copies run side by side only where
 the outputs of different stages overlap. The stages are placed to keep that to
 two:
@@ -613,14 +651,14 @@ two:
 * each stage-4 copy at the pins of one of its tiles (T1, T2, T4 and T6), from
   where it drives the other tile of its pair one tile pitch away.
 
-The busiest point, between the pins of T0 and T1, then carries the 194 nets of
-stage 2 and the 159 nets of the stage-4 copy that drives T0, about 350 nets.
+The busiest point, between the pins of T0 and T1, then carries the 186 nets of
+stage 2 and the 158 nets of the stage-4 copy that drives T0, about 345 nets.
 The clock trunk also takes a few M6 tracks in this corridor.
 
-The south corridor carries the 128-bit drain chain, the drain request (9 nets
+The south corridor carries the 96-bit drain chain, the drain request (9 nets
 for each of the two first-stage copies of its tree), one ``bank_ready`` per
 tile (8 at the west end), the eight scan returns and ``scan_en``, which is
-about 160 nets at its busiest point.
+about 130 nets at its busiest point.
 
 .. table:: Routing tracks in a 12 µm corridor
 
@@ -635,8 +673,8 @@ about 160 nets at its busiest point.
                                           capacity reduction
    =====  ==========  ==========  ======  ============================================
 
-The north corridor therefore uses about 66% of its routable tracks and the
-south corridor about 30%.
+The north corridor therefore uses about 65% of its routable tracks and the
+south corridor about 25%.
 
 Timing budgets
 ==============
@@ -735,8 +773,11 @@ Derived sizes and margins
 Tile area
 ---------
 
-Utilisation counts cells, taps and macros over the core. The cell area is an
-estimate until synthesis, when it is replaced by the synthesized area.
+Utilisation counts cells, taps and macros over the core. The cell area below
+is an estimate, the planning figure of 24,000 cells. Trial synthesis of the
+four-lane tile came out well above it, which is why LANES is 3
+(``runs/r01_trial_synthesis.rst``), and the three-lane tile has not been placed
+yet.
 
 .. table:: Tile area
 
@@ -755,7 +796,31 @@ estimate until synthesis, when it is replaced by the synthesized area.
 The strip's 6:1 ratio fixes the shape. With the tile w wide and h high, the
 strip is 45 + 8 × (w + 4) µm long and h + 24 µm high, and w × h = 10,430 µm²
 gives w = 93 µm and h = 112 µm. The strip is then 821 × 136 µm inside its edge
-margins. The outline is fixed at RTL freeze from the synthesized tile area.
+margins. The outline stays at 93 × 112 µm until the placed tile gives its cell
+area, and it is derived again from that area at RTL freeze.
+
+Pass timing
+-----------
+
+Cycles in this section are counted from the edge at which the sequencer's
+issue register takes a beat, six edges before the tile input register samples
+it. The figures were measured on the RTL, and the testbench checks La and Ld
+through the intervals between passes.
+
+.. table:: Pass timing (clk_core cycles)
+
+   ==================================================  ================
+   Interval                                            Value
+   ==================================================  ================
+   first beat of a pass to its first result beat       N × KC + 33
+   last beat of a pass to its first drain request      24
+   La, batch load latency                              25
+   Ld, drain latency                                   23
+   ==================================================  ================
+
+The 24 cycles to the first drain request are the broadcast to the tile (6),
+``TILE_BANK_READY_LATENCY`` (14), the two south corridor stages that carry
+``bank_ready`` back, the top's flags and the request register.
 
 Batch load latency
 ------------------
@@ -766,50 +831,72 @@ current batch's first pass. The load itself takes 8 × LANES × KC cycles at one
 word per cycle, and the prefetch can follow only when the last word has
 landed. No pass waits for its batch when
 
-   R × N × KC ≥ 8 × LANES × KC + La.
+   R × N × KC ≥ 8 × LANES × KC + La,
 
-La is the sum of three parts. The first is the release of the buffer, whose
-last read comes LANES + 3 edges after the final beat reaches the tiles (five
-edges after the sequencer issues it), up to the rise of ``act_ready``. The
-second is the activation write path from the port to the macros, through the
-broadcast tree and ``TILE_AW_LATENCY``. The third is ``TILE_PREFETCH_LEAD``. The condition is
-R × N ≥ 8 × LANES with a margin of La / KC.
+that is when R × N ≥ 24 with a margin of La / KC. La adds up as follows.
 
-   La = (to be measured)
+.. table:: Parts of La
+
+   ======================================================================  ======
+   Part                                                                    Cycles
+   ======================================================================  ======
+   release of the old buffer, the broadcast (6) and the last chunk read    11
+   (LANES + 3) after the previous batch's final beat, less the cycle by
+   which that beat precedes the current batch
+   rise of ``act_ready`` for the new batch                                 1
+   landing of the last word, the distributor register, two corridor        6
+   stages and the tile input register, then ``TILE_AW_LATENCY``
+   batch marked complete and the prefetch issued                           1
+   ``TILE_PREFETCH_LEAD``                                                  6
+   La                                                                      25
+   ======================================================================  ======
+
+The ``batches`` run checks La on a job below the bound. Its first job (N = 8,
+KC = 16, R = 2) is started into an idle core, and each of its batches must
+start 8 × LANES × KC to 8 × LANES × KC + La cycles after the one before. The
+batches came 385 cycles apart, against a limit of 409. Note that this job does
+not reach the limit, because its loads follow one another without waiting for
+a buffer to be released.
 
 Drain latency
 -------------
 
-A pass must last long enough for the previous set to drain. The drain takes
-8 × N cycles at one beat per cycle, so no pass waits for its set when
+A pass must last long enough for the previous set to drain. A column drains in
+eight cycles, so no pass waits for its set when
 
-   N × KC ≥ 2 × LANES × N + Ld.
+   N × KC ≥ 8 × N + Ld.
 
-Ld is the time from the issue of a pass's last beat to its first drain
-request, plus the drain pipeline from a request to the read that frees its set.
-The first part is the broadcast to the tile, Lb, the return of ``bank_ready``
-through the south corridor and the top's flags.
+The set of pass j − 1 gets its first drain request 24 cycles after that pass's
+last beat, which issues one cycle before pass j starts. Its N requests come
+eight cycles apart. The first beat of pass j + 1, which reuses the set, can
+issue eight cycles after the last request, once the request has crossed the
+three stages to the tile, the tile has read the column out
+(``TILE_DRAIN_LATENCY``) and the sequencer has seen the set freed. Pass j + 1
+therefore starts at least 8 × N + 23 cycles after pass j, which gives Ld.
 
-   Ld = (to be measured)
+The ``drain`` run checks Ld at N = 8. With KC = 10, below the bound, the passes
+came 80 to 87 cycles apart, and with KC = 11 every pass came exactly 88 cycles
+after the one before.
 
 Result skid buffer
 ------------------
 
-The drain controller reserves eight entries when it issues a column request,
-and an entry's credit comes back when its beat leaves on the result port. With
-one request every eight cycles, the drain keeps one beat per cycle only if the
-credits cover the round trip RT from a request to the reuse of the credit of
-its last beat, which is T7's. Counted on the drain path,
+Credits count beats. The drain controller reserves six credits, one for each
+beat of the column, when it issues a column request, and a credit comes back
+when its beat leaves on the result port. The controller starts with 17
+credits, the 16 entries of the skid buffer and one for its output register,
+and a returned credit can be reserved in the cycle in which its beat leaves.
+The round trip RT from a request to the reuse of the credit of its last beat,
+which T7's return completes, is
 
-   RT = Sd + 1 + TILE_DRAIN_LATENCY + 8 + 2,
+   RT = Sd + 1 + TILE_DRAIN_LATENCY + 8 + 2 = 17 cycles,
 
-where Sd is the number of request stages in the south corridor, 8 is the OR
-chain from T7 to the top, and 2 covers the load of the output register and
-the port transfer. The request path is a delay-matched tree of two stages like
-the broadcast (Sd = 2), which gives RT = 17. The skid buffer holds 16 entries
-and its output register one more beat, so the drain controller starts with 17
-credits and a returned credit can be reserved in the cycle in which its beat
-leaves. With 16 credits the drain could issue only every ninth cycle.
+where Sd = 2 is the number of request stages in the south corridor, 8 is the
+OR chain from T7 to the top, and 2 covers the load of the output register and
+the port transfer. At one request every eight cycles a request therefore
+meets the six beats of the column before and at most two of the column before
+that, so no more than 14 credits are reserved at any time and the credits
+never hold back the drain while ``res_ready`` is high.
 
 Weight FIFO depth
 -----------------
