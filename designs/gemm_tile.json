@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/gemm_tile/config.mk",
     "sdc": [
-      "constraints/gemm_tile.func.sdc",
-      "constraints/gemm_tile.shift.sdc"
+      "constraints/gemm_tile.func.sdc"
     ]
   },
   "goal": {

@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/shingle_gemm/config.mk",
     "sdc": [
-      "constraints/shingle_gemm.func.sdc",
-      "constraints/shingle_gemm.shift.sdc"
+      "constraints/shingle_gemm.func.sdc"
     ]
   },
   "goal": {

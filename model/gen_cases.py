@@ -149,6 +149,20 @@ def infinite_sum_job(rng):
     return job
 
 
+def cancelling_sum_job(rng):
+    # chunk 1 repeats chunk 0 with the weight signs flipped, so every accumulator returns
+    # exactly to zero through the FP32 adder
+    job = random_job(rng, columns=8, chunks=2, wfmt=E4M3, afmt=E5M2, pick=any_finite_code)
+    for column in range(8):
+        for byte in range(8):
+            job.weights[0][8 + byte][column] = job.weights[0][byte][column] ^ 0x80
+    for row in range(ROWS):
+        for byte in range(8):
+            job.activations[0][row][8 + byte] = job.activations[0][row][byte]
+    job.check()
+    return job
+
+
 def sprinkled_job(rng, wfmt, afmt):
     # one chunk, so an infinity or NaN in a dot product reaches the result unmixed
     def pick(rng, fmt):
@@ -174,7 +188,8 @@ def build_cases():
         "Every format pair with zeros of both signs, subnormals, max normals, NaN, infinities, "
         "inf x 0 and cancellation.",
         [special_job(rng, wfmt, afmt) for wfmt in (E4M3, E5M2) for afmt in (E4M3, E5M2)]
-        + [zero_product_job(rng, E5M2, E4M3), zero_product_job(rng, E4M3, E5M2), infinite_sum_job(rng)]
+        + [zero_product_job(rng, E5M2, E4M3), zero_product_job(rng, E4M3, E5M2), infinite_sum_job(rng),
+           cancelling_sum_job(rng)]
         + [sprinkled_job(rng, wfmt, afmt) for wfmt in (E4M3, E5M2) for afmt in (E4M3, E5M2)])
 
     rng = random.Random(303)

@@ -14,6 +14,23 @@ sdc = ["constraints/gemm_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/gemm_tile.shift.sdc"]
 
+# tile pin budgets: the top takes 60% of the period on each side of a tile pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
