@@ -1,0 +1,70 @@
+export DESIGN_NAME = gemm_tile
+export PLATFORM = asap7
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+
+# sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/gemm_pkg.sv \
+                       $(filter-out %/gemm_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gemm_tile.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# OpenSTA derates are not per corner, so a session that holds both corners takes the slow set.
+export GRADE_CORNER = slow
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# The first Vt named gives the flops, tie cells and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+# With three lanes the scan netlist holds 6519 um2 of cells and macros, and placement repair brings
+# it to 6936 um2. The 106.3 x 127.4 um core (the plan's aspect) puts that at 51%, which leaves two
+# points for the clock tree and hold buffers under the 53% target. It is on the M5 pitch across and
+# whole rows up.
+export DIE_AREA = 0 0 107.352 128.52
+export CORE_AREA = 0.54 0.54 106.812 127.98
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+# Cells spread over the free core at its lower-bound density, plus a tenth of the headroom for timing.
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_check.tcl
+export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable.tcl
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW)/clock_layers.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+
+# routing
+export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/clock_layers.tcl
