@@ -34,4 +34,9 @@ tile-place-report: tile-place
 tile-clean:
 	rm -rf $(TILE_WORK)
 
-ci: tile-gate
+include scripts/checks.mk
+-include flow/shingle_gemm/shingle_gemm.mk
+
+# every landing, as .ci/run calls it
+ci:
+	bash scripts/ci.sh

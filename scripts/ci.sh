@@ -1,48 +1,83 @@
 #!/usr/bin/env bash
-# every landing: model, documents, sign-off of sources and bench, mutants, the tile through
-# global placement, early constraint checks and the floorplan rules
+# every landing: model, documents, sign-off of sources and bench with mutants, the tile through
+# placement, early constraint checks of both levels, the floorplan rules and the reset check
 set -uo pipefail
 cd "$(dirname "$0")/.."
+mkdir -p build/ci
+rm -f build/ci/*.status
 
-passed=0
-failed=0
-failures=""
-
+# a step runs with its log in build/ci and leaves its exit status beside it
 step() {
   local name=$1
   shift
-  echo "== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "-- $name passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "-- $name FAILED ($((SECONDS - start)) s)"
-  fi
+  "$@" > "build/ci/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - start))" > "build/ci/$name.status"
 }
 
-# signoff prints its verdict last; PARTIAL is the best an --only or --early run can give
-verdict() {
+# signoff prints its verdict last; PARTIAL is the best that an --only or --early run can give
+signoff_partial() {
   local log=$1
   shift
   signoff run "$@" -j 4 2>&1 | tee "$log"
   tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-mkdir -p build/ci
+tile_lane() {
+  step tile-place make tile-place || return
+  [ "$(cut -d' ' -f1 build/ci/tile-place.status)" = 0 ] || return
+  step tile-early signoff_partial build/ci/tile-early.signoff signoff/gemm_tile.toml \
+    --early build/flow/gemm_tile/results/asap7/gemm_tile/base/3_place.odb --out build/signoff/ci_tile_early
+  step floorplan-rules make check-floorplan
+  step floorplan-rules-fault make check-floorplan-fault
+}
 
-step model python3 -m unittest model.test_model
-step documents python3 scripts/check_docs.py doc/*.rst README.rst runs/*.rst
-step tile-sources verdict build/ci/tile_sources.log signoff/gemm_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_gemm_tile
-step top-sources verdict build/ci/top_sources.log signoff/shingle_gemm.toml --only lock,design,bench,mutants --out build/signoff/ci_shingle_gemm
-step tile-place make tile-gate
-step tile-early verdict build/ci/tile_early.log signoff/gemm_tile.toml --early build/flow/gemm_tile/results/asap7/gemm_tile/base/3_3_place_gp.odb
-step top-synth make top-synth
-step top-early verdict build/ci/top_early.log signoff/shingle_gemm.toml --early build/flow/shingle_gemm/results/asap7/shingle_gemm/base/1_2_yosys.v
-step floorplan-rules make check-floorplan
+top_lane() {
+  step top-synth make top-synth || return
+  [ "$(cut -d' ' -f1 build/ci/top-synth.status)" = 0 ] || return
+  step top-early signoff_partial build/ci/top-early.signoff signoff/shingle_gemm.toml \
+    --early build/flow/shingle_gemm/results/asap7/shingle_gemm/base/1_2_yosys.v --out build/signoff/ci_top_early
+}
 
-echo "ci: failed steps:${failures:- none}"
+sources_lane() {
+  step top-sources signoff_partial build/ci/top-sources.signoff signoff/shingle_gemm.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_shingle_gemm
+  step tile-sources signoff_partial build/ci/tile-sources.signoff signoff/gemm_tile.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_gemm_tile
+}
+
+quick_lane() {
+  step model make model-test
+  step documents make docs-check
+  step reset-xcheck make reset-xcheck
+  step reset-xcheck-fault make reset-xcheck-fault
+}
+
+tile_lane &
+top_lane &
+sources_lane &
+quick_lane &
+wait
+
+passed=0
+failed=0
+for name in model documents reset-xcheck reset-xcheck-fault top-sources tile-sources \
+            tile-place tile-early floorplan-rules floorplan-rules-fault top-synth top-early; do
+  if [ -f "build/ci/$name.status" ]; then
+    read -r status seconds < "build/ci/$name.status"
+  else
+    status=missing
+    seconds=0
+  fi
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED ($status, $seconds s); last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" 2>/dev/null | sed 's/^/    /'
+  fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
