@@ -35,7 +35,7 @@ tile-clean:
 	rm -rf $(TILE_WORK)
 
 include scripts/checks.mk
--include flow/shingle_gemm/shingle_gemm.mk
+include flow/shingle_gemm/shingle_gemm.mk
 
 # every landing, as .ci/run calls it
 ci:

@@ -24,20 +24,27 @@ signoff_partial() {
   tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
 }
 
-tile_lane() {
-  step tile-place make tile-place || return
-  [ "$(cut -d' ' -f1 build/ci/tile-place.status)" = 0 ] || return
+tile_checks() {
   step tile-early signoff_partial build/ci/tile-early.signoff signoff/gemm_tile.toml \
     --early build/flow/gemm_tile/results/asap7/gemm_tile/base/3_place.odb --out build/signoff/ci_tile_early
   step floorplan-rules make check-floorplan
   step floorplan-rules-fault make check-floorplan-fault
 }
 
-top_lane() {
-  step top-synth make top-synth || return
+# the top is synthesized against views written from the placed tile
+top_checks() {
+  step top-synth make shingle_gemm-synth SHINGLE_GEMM_TILE_VIEW=placed
   [ "$(cut -d' ' -f1 build/ci/top-synth.status)" = 0 ] || return
   step top-early signoff_partial build/ci/top-early.signoff signoff/shingle_gemm.toml \
     --early build/flow/shingle_gemm/results/asap7/shingle_gemm/base/1_2_yosys.v --out build/signoff/ci_top_early
+}
+
+tile_lane() {
+  step tile-place make tile-place
+  [ "$(cut -d' ' -f1 build/ci/tile-place.status)" = 0 ] || return
+  tile_checks &
+  top_checks &
+  wait
 }
 
 sources_lane() {
@@ -55,7 +62,6 @@ quick_lane() {
 }
 
 tile_lane &
-top_lane &
 sources_lane &
 quick_lane &
 wait

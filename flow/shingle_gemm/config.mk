@@ -1,0 +1,72 @@
+export PLATFORM = asap7
+export DESIGN_NAME = shingle_gemm
+export DESIGN_NICKNAME = shingle_gemm
+
+SHINGLE_ROOT := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+SHINGLE_FLOW := $(SHINGLE_ROOT)/flow/shingle_gemm
+
+# tile views, chosen in shingle_gemm.mk
+TILE_VIEW_DIR ?= $(SHINGLE_ROOT)/build/flow/shingle_gemm/tile_views/preliminary
+TILE_LEF = $(TILE_VIEW_DIR)/gemm_tile.lef
+TILE_SLOW_LIB = $(TILE_VIEW_DIR)/gemm_tile_slow.lib
+TILE_FAST_LIB = $(TILE_VIEW_DIR)/gemm_tile_fast.lib
+
+FIFO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FIFO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# synthesis
+# The tile comes in as a black box from its Liberty view, so gemm_tile.sv stays out. The rest of the
+# tile's RTL is still read, and with it the model of its activation SRAM, a macro the top does not load.
+export VERILOG_FILES = $(SHINGLE_ROOT)/rtl/gemm_pkg.sv \
+                       $(filter-out %/gemm_pkg.sv %/gemm_tile.sv,$(sort $(wildcard $(SHINGLE_ROOT)/rtl/*.sv))) \
+                       $(SHINGLE_ROOT)/rtl/models/fakeram_256x64.sv
+export SDC_FILE = $(SHINGLE_ROOT)/constraints/shingle_gemm.func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# macros
+export ADDITIONAL_LEFS = $(TILE_LEF) $(FIFO_LEF)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(FIFO_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(FIFO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(FIFO_LIB)
+export GRADE_CORNER = slow
+
+# floorplan
+TILE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
+export TOP_REGION_WIDTH = 45
+export TILE_GAP = 4
+export CORRIDOR_HEIGHT = 12
+# The corridors are sized one row under the limit, since the tiles then snap to the track grid.
+DIE_SIZE := $(shell echo $(TILE_SIZE) | awk '{ \
+    row = 0.27; \
+    south = (int($(CORRIDOR_HEIGHT) / row) - 1) * row; \
+    height = int((2 * south + $$2) / row + 0.999) * row; \
+    width = $(TOP_REGION_WIDTH) + 8 * ($$1 + $(TILE_GAP)) + $(TILE_GAP); \
+    printf "%.3f %.3f", int(width / 0.054 + 0.999) * 0.054, height }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = $(shell echo $(DIE_SIZE) | awk '{ printf "0.54 0.54 %.3f %.3f", $$1 - 0.54, $$2 - 0.54 }')
+export POST_FLOORPLAN_TCL = $(SHINGLE_ROOT)/flow/common/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACEMENT_TCL = $(SHINGLE_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(SHINGLE_FLOW)/pins.tcl
+export PDN_TCL = $(SHINGLE_FLOW)/pdn.tcl
+export CORRIDOR_MODULES = gemm_corridor_stage gemm_chain_stage
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.75
+export GPL_TIMING_DRIVEN = 1
+# The routability mode reads the tiles, which block M1 to M6, as 72% of the strip overflowed and
+# does not converge, so global placement is driven by timing alone.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(SHINGLE_ROOT)/flow/common/scan_enable.tcl

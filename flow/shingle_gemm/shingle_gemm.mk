@@ -1,0 +1,89 @@
+SHINGLE_GEMM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SHINGLE_GEMM_BUILD := $(SHINGLE_GEMM_ROOT)/build/flow/shingle_gemm
+FLOW_HOME ?= /opt/orfs/flow
+
+# tile views
+#   preliminary  written here from an own run of the tile flow up to its pins
+#   placed       written here from the tile flow's placed database
+#   tile         the tile flow's own views
+SHINGLE_GEMM_TILE_VIEW ?= preliminary
+SHINGLE_GEMM_TILE_RUN := $(SHINGLE_GEMM_BUILD)/tile_abstract
+ifeq ($(SHINGLE_GEMM_TILE_VIEW),preliminary)
+SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_BUILD)/tile_views/preliminary
+SHINGLE_GEMM_TILE_ODB ?= $(SHINGLE_GEMM_TILE_RUN)/results/asap7/gemm_tile/base/3_2_place_iop.odb
+else ifeq ($(SHINGLE_GEMM_TILE_VIEW),placed)
+SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_BUILD)/tile_views/placed
+SHINGLE_GEMM_TILE_ODB ?= $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/base/3_place.odb
+else ifeq ($(SHINGLE_GEMM_TILE_VIEW),tile)
+SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/views
+else
+$(error SHINGLE_GEMM_TILE_VIEW must be preliminary, placed or tile)
+endif
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+SHINGLE_GEMM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SHINGLE_GEMM_ORFS = cd $(SHINGLE_GEMM_ROOT) && env -u MAKEFLAGS -u MFLAGS \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 TMPDIR=/tmp \
+	DONT_USE_CELLS='$(SHINGLE_GEMM_DONT_USE)'
+
+SHINGLE_GEMM_TOP = $(SHINGLE_GEMM_ORFS) \
+	DESIGN_CONFIG=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/config.mk \
+	WORK_HOME=$(SHINGLE_GEMM_BUILD) \
+	TILE_VIEW_DIR=$(SHINGLE_GEMM_VIEWS)
+
+SHINGLE_GEMM_TILE = $(SHINGLE_GEMM_ORFS) \
+	DESIGN_CONFIG=$(SHINGLE_GEMM_ROOT)/flow/gemm_tile/config.mk
+
+SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
+
+.PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
+	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean
+
+# own run of the tile flow up to its pins
+# It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
+# its own. Remove the folder to remake it.
+$(SHINGLE_GEMM_TILE_RUN)/results/asap7/gemm_tile/base/3_2_place_iop.odb:
+	$(SHINGLE_GEMM_TILE) WORK_HOME=$(SHINGLE_GEMM_TILE_RUN) 3_2_place_iop
+
+ifneq ($(SHINGLE_GEMM_TILE_VIEW),tile)
+$(SHINGLE_GEMM_VIEWS)/gemm_tile.lef: $(SHINGLE_GEMM_TILE_ODB) $(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/tile_views.tcl
+	mkdir -p $(SHINGLE_GEMM_VIEWS)
+	sed '/set_driving_cell/d' $(SHINGLE_GEMM_ROOT)/constraints/gemm_tile.func.sdc > $(SHINGLE_GEMM_VIEWS)/gemm_tile.views.sdc
+	for corner in slow fast; do \
+		$(SHINGLE_GEMM_TILE) WORK_HOME=$(SHINGLE_GEMM_VIEWS)/work run \
+			RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/tile_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=$(SHINGLE_GEMM_TILE_ODB) VIEW_DIR=$(SHINGLE_GEMM_VIEWS) || exit 1; \
+	done
+endif
+
+shingle_gemm-views: $(SHINGLE_GEMM_VIEWS)/gemm_tile.lef
+
+shingle_gemm-synth: shingle_gemm-views
+	$(SHINGLE_GEMM_TOP) synth
+
+shingle_gemm-floorplan: shingle_gemm-synth
+	$(SHINGLE_GEMM_TOP) floorplan
+
+shingle_gemm-place: shingle_gemm-floorplan
+	$(SHINGLE_GEMM_TOP) place
+
+# global route straight after placement, for a congestion estimate before the clock tree
+shingle_gemm-grt: shingle_gemm-place
+	$(SHINGLE_GEMM_TOP) run RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/corridor_route.tcl \
+		RUN_LOG_NAME_STEM=corridor_route
+
+shingle_gemm-report: shingle_gemm-place
+	$(SHINGLE_GEMM_TOP) run RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/place_report.tcl \
+		RUN_LOG_NAME_STEM=place_report
+
+shingle_gemm-image: shingle_gemm-place
+	mkdir -p $(SHINGLE_GEMM_ROOT)/runs/img
+	cd $(SHINGLE_GEMM_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SHINGLE_GEMM_RESULTS)/3_place.odb \
+		IMAGE_FILE=$(SHINGLE_GEMM_ROOT)/runs/img/shingle_gemm_place.png \
+		openroad -no_init -no_splash -gui -exit $(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/place_image.tcl
+
+shingle_gemm-clean:
+	rm -rf $(SHINGLE_GEMM_BUILD)/results $(SHINGLE_GEMM_BUILD)/logs $(SHINGLE_GEMM_BUILD)/reports \
+		$(SHINGLE_GEMM_BUILD)/objects
