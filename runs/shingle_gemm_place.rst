@@ -33,15 +33,15 @@ flow, as the script reports:
    [INFO FLW-0311] u_broadcast/gen_second[3].u_stage: 351 cells, 70 um2, fence x 806.5 to 846.5 on the north side, tiles {6 7}.
    [INFO FLW-0311] gen_chain[7].u_stage: 384 cells, 62 um2, fence x 862.2 to 902.2 on the south side, tiles {7}.
 
-=======================  ==========  =============  ===============
-stage                    centre, um  serves         longest hop, um
-=======================  ==========  =============  ===============
-broadcast stage 3, 0     213         stage 4, 0-1   168
-broadcast stage 3, 1     436         stage 4, 2-3   391
-broadcast stage 4, p     158 to 826  tiles 2p, 2p+1 56 (to tile centre)
-drain request stage 3    256, 479    stage 4        211, 434
-chain stage t            tile centre tile t         0
-=======================  ==========  =============  ===============
+=======================  ===========  ==============  ==================
+stage                    centre, um   serves          longest hop, um
+=======================  ===========  ==============  ==================
+broadcast stage 3, 0     213          stage 4, 0-1    168
+broadcast stage 3, 1     436          stage 4, 2-3    391
+broadcast stage 4, p     158 to 826   tiles 2p, 2p+1  56 (to tile centre)
+drain request stage 3    256, 479     stage 4         211, 434
+chain stage t            tile centre  tile t          0
+=======================  ===========  ==============  ==================
 
 A stage 3 copy sits halfway between the launch at the top region's edge
 (x = 45 um) and its farther stage 4 copy. With the larger tile the far hop of

@@ -49,9 +49,9 @@ tile_lane() {
 
 sources_lane() {
   step top-sources signoff_partial build/ci/top-sources.signoff signoff/shingle_gemm.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_shingle_gemm
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_shingle_gemm
   step tile-sources signoff_partial build/ci/tile-sources.signoff signoff/gemm_tile.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_gemm_tile
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_gemm_tile
 }
 
 quick_lane() {
