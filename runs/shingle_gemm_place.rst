@@ -72,20 +72,20 @@ logic after the port. It is set by the RTL, not by distance. The hold misses
 are the FIFO write data at the fast corner before the clock tree, which hold
 repair is expected to take.
 
-===========================  =====================  =====================
-                             run 1                  run 2
-===========================  =====================  =====================
-top RTL                      three lanes (d1adce7)  three lanes (dcab4cf)
-tile views                   four lanes             three lanes
-PLACE_DENSITY                0.60                   0.75
-scan_en repair before resize no                     yes
-die, um                      827.5 x 136.1          939.8 x 151.7
-placed cells                 32,536                 36,094
-top region utilization       45.4%                  41.2%
-WNS at SS, ps                -81.0                  +96.2
-TNS at SS, ps                -496.5                 0.0
-worst hold at FF, ps         -13.0                  -12.9
-===========================  =====================  =====================
+=============================  =====================  =====================
+figure                         run 1                  run 2
+=============================  =====================  =====================
+top RTL                        three lanes (d1adce7)  three lanes (dcab4cf)
+tile views                     four lanes             three lanes
+PLACE_DENSITY                  0.60                   0.75
+scan_en repair before resize   no                     yes
+die, um                        827.5 x 136.1          939.8 x 151.7
+placed cells                   32,536                 36,094
+top region utilization         45.4%                  41.2%
+WNS at SS, ps                  -81.0                  +96.2
+TNS at SS, ps                  -496.5                 0.0
+worst hold at FF, ps           -13.0                  -12.9
+=============================  =====================  =====================
 
 Run 1 used views written from the tile before it went to three lanes, so
 ``cfg_lane_en[3]`` of each tile was tied low and 32 drain outputs were open.
