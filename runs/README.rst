@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+Each row is a run that decided something, failed ones too. Its record is the
+file named in the first column. Slacks are at SS with the long-life grade in
+the functional mode unless the record says otherwise, and hold is at FF.
+A dash means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Commit
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Area, um2
+   * - r01_trial_synthesis
+     - tile, 4 lanes
+     - 440d558
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,223
+   * - gemm_tile_place
+     - tile
+     - dcab4cf
+     - detailed placement
+     - +100.2
+     - 0
+     - +11.7 (ideal clock, SS)
+     - \-
+     - \-
+     - 6,936
+   * - shingle_gemm_place, run 1
+     - top
+     - d1adce7
+     - detailed placement
+     - −81.0
+     - −496.5
+     - −13.0 (ideal clock)
+     - \-
+     - \-
+     - 112,623 (die)
+   * - shingle_gemm_place, run 2
+     - top
+     - dcab4cf
+     - detailed placement
+     - +96.2
+     - 0
+     - −12.9 (ideal clock)
+     - \-
+     - \-
+     - 142,566 (die)
