@@ -59,4 +59,4 @@ A dash means that the stage was not reached.
      - −12.9 (ideal clock)
      - \-
      - \-
-     - 142,566 (die)
+     - 142,568 (die)
