@@ -37,3 +37,8 @@ set_input_delay {*}$outside -max $pin_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $pin_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The chain ports reach only SI pins and the lock-up latches. With scan_en held at 0 every scan flop
+# captures D, so no functional capture depends on these paths; they are timed in the shift mode.
+set_false_path -from [get_ports scan_in*]
+# see above: scan_out is read only by the next tile's SI pins, which scan_en = 0 deselects
+set_false_path -to [get_ports scan_out*]
