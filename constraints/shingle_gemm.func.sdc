@@ -75,3 +75,10 @@ set_input_delay {*}$reg_outside -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$reg_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
+# The chains reach only SI pins and lock-up latches. With scan_en held at 0 every scan flop captures D,
+# so no functional capture depends on the chain ports or on the tiles' chain pins; the shift mode times them.
+set_false_path -from [get_ports {scan_in[*]}]
+# see above: scan_out is never read in the functional mode
+set_false_path -to [get_ports {scan_out[*]}]
+# see above: a tile's chain output reaches only the SI pin of the next tile or of a top flop
+set_false_path -through [get_pins {gen_tile*/scan_out*}]
