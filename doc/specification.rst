@@ -725,6 +725,12 @@ with ``set_max_delay`` of 1.25 ns and ``-ignore_clock_latency``, and have no
 hold check. The reason for each is that the path ends on a synchronizer or
 carries data that is held stable for the whole handshake.
 
+In the functional mode the scan chain ports of both levels, and the paths
+through the tiles' ``scan_out`` pins, are false paths. They reach only the SI
+pins of scan flops and the lock-up latches, and with ``scan_en`` held at 0
+(case analysis, and the testbench in every run) each scan flop captures D, so
+no functional capture depends on them. The shift mode times them in full.
+
 Clock skew is measured flat over both levels at each corner, in two ways, and
 each must stay within 100 ps:
 
