@@ -45,3 +45,131 @@ check-floorplan-fault:
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/floorplan_fault_check.log 2>&1; \
 	then echo "check_floorplan passed a turned macro"; exit 1; \
 	else grep FAILED build/floorplan_fault_check.log | head -3; echo "check-floorplan-fault: the turned macro was caught"; fi
+
+# own checks of the hardened levels
+# Each reads the level's final database or netlist and fails when that does not exist yet. A -fault
+# target runs the same check on a broken copy or with a wrong setting, and fails unless the check fails.
+LEVEL ?= gemm_tile
+OWN_CHECKS = build/own_checks
+level_results = build/flow/$(1)/results/asap7/$(1)/base
+first_file = $(firstword $(foreach file,$(1),$(wildcard $(file))) $(lastword $(1)))
+final_netlist = $(call first_file,build/signoff/$(1)/layout/final.v $(call level_results,$(1))/6_final.v)
+
+.PHONY: scan-shift scan-shift-fault clock-layers clock-layers-fault flat-timing flat-timing-placed \
+	slvt-share slvt-share-fault grade-present grade-present-fault
+
+# scan shift through every chain of a level
+SCAN_NETLIST ?= $(call final_netlist,$(LEVEL))
+SCAN_TILE_NETLIST ?= $(call final_netlist,gemm_tile)
+# At the top each tile is its netlist, or with SCAN_TILE_MODEL=chains its eight chains alone, which
+# Verilator builds far faster.
+SCAN_TILE_MODEL ?= netlist
+SCAN_SHIFT = python3 scripts/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
+	--chains build/flow/$(LEVEL)/scan_chains.txt --tile-model $(SCAN_TILE_MODEL) \
+	--tile-netlist $(SCAN_TILE_NETLIST) --tile-chains build/flow/gemm_tile/scan_chains.txt
+
+scan-shift:
+	mkdir -p $(OWN_CHECKS)/scan_shift
+	$(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_shift/$(LEVEL) 2>&1 | tee $(OWN_CHECKS)/scan_shift/$(LEVEL).log
+	grep -q '^scan-shift: passed' $(OWN_CHECKS)/scan_shift/$(LEVEL).log
+
+# the same level with one SI of chain 0 taken from the flop before its predecessor
+scan-shift-fault:
+	mkdir -p $(OWN_CHECKS)/scan_shift
+	if $(SCAN_SHIFT) --fault --work $(OWN_CHECKS)/scan_shift/$(LEVEL)_fault > $(OWN_CHECKS)/scan_shift/$(LEVEL)_fault.log 2>&1; \
+	then echo "scan-shift-fault: FAILED, scan-shift passed a broken chain"; exit 1; fi
+	grep -E '^(info    fault|FAILED  chain)' $(OWN_CHECKS)/scan_shift/$(LEVEL)_fault.log
+	grep -q '^FAILED  chain 0:' $(OWN_CHECKS)/scan_shift/$(LEVEL)_fault.log
+	echo "scan-shift-fault: passed, the broken chain 0 of $(LEVEL) was caught"
+
+# wire of the clock trunks by layer on the routed level
+CLOCK_ODB ?= $(call level_results,$(LEVEL))/6_final.odb
+
+clock-layers:
+	mkdir -p $(OWN_CHECKS)
+	LEVEL=$(LEVEL) ODB=$(CLOCK_ODB) openroad -exit -no_splash scripts/clock_layers_report.tcl 2>&1 \
+	  | tee $(OWN_CHECKS)/clock_layers_$(LEVEL).rpt
+	grep -q '^clock-layers: passed' $(OWN_CHECKS)/clock_layers_$(LEVEL).rpt
+
+# the same database judged against the two layers under the assigned ones
+clock-layers-fault:
+	mkdir -p $(OWN_CHECKS)
+	if LEVEL=$(LEVEL) ODB=$(CLOCK_ODB) CLOCK_LAYERS="$(if $(filter gemm_tile,$(LEVEL)),M3 M4,M4 M5)" \
+	  openroad -exit -no_splash scripts/clock_layers_report.tcl > $(OWN_CHECKS)/clock_layers_$(LEVEL)_fault.rpt 2>&1; \
+	then echo "clock-layers-fault: FAILED, clock-layers passed trunks off their layers"; exit 1; fi
+	grep -q '^clock-layers: FAILED, $(LEVEL): [1-9]' $(OWN_CHECKS)/clock_layers_$(LEVEL)_fault.rpt
+	tail -n 1 $(OWN_CHECKS)/clock_layers_$(LEVEL)_fault.rpt
+	echo "clock-layers-fault: passed, trunks off the wrong layers were caught"
+
+# flat setup, hold and skew over both levels, one session for each mode and corner
+FLAT = $(OWN_CHECKS)/flat_timing
+FLAT_TILE_NETLIST ?= build/signoff/gemm_tile/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/shingle_gemm/layout/final.v
+FLAT_TILE_SPEF ?= build/signoff/gemm_tile/parasitics/CORNER.spef
+FLAT_TOP_SPEF ?= build/signoff/shingle_gemm/parasitics/CORNER.spef
+FLAT_OUT ?= $(FLAT)/signoff
+
+flat-timing:
+	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner SKEW_LIMIT=100 REPORT=$(FLAT_OUT)/$$mode.$$corner.rpt \
+	  TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	cat $(FLAT_OUT)/*.log | grep '^flat_timing:' | tee $(FLAT_OUT)/summary.log
+	awk -f scripts/flat_timing_summary.awk $(FLAT_OUT)/summary.log | tee -a $(FLAT_OUT)/summary.log
+	grep -q '^flat-timing: passed' $(FLAT_OUT)/summary.log
+
+# stand-in from the clock-tree or else the placed databases, with placement parasitics for both corners
+FLAT_KIT = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_PLACED_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLAT_KIT)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(FLAT_KIT)/fakeram_256x64.lib $(FLAT_KIT)/fakeregfile_128x64.lib
+
+flat-timing-placed:
+	mkdir -p $(FLAT)/placed
+	for level in gemm_tile shingle_gemm; do \
+	  odb=build/flow/$$level/results/asap7/$$level/base/4_cts.odb; \
+	  [ -f $$odb ] || odb=build/flow/$$level/results/asap7/$$level/base/3_place.odb; \
+	  echo "flat-timing-placed: $$level from $$odb"; \
+	  LIBERTY="$(FLAT_PLACED_LIBERTY)" ODB=$$odb NETLIST=$(FLAT)/placed/$$level.v SPEF=$(FLAT)/placed/$$level.spef \
+	    openroad -exit -no_splash scripts/flat_timing_placed.tcl > $(FLAT)/placed/$$level.log 2>&1 || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f scripts/checks.mk flat-timing FLAT_OUT=$(FLAT)/placed/timing \
+	  FLAT_TILE_NETLIST=$(FLAT)/placed/gemm_tile.v FLAT_TOP_NETLIST=$(FLAT)/placed/shingle_gemm.v \
+	  FLAT_TILE_SPEF=$(FLAT)/placed/gemm_tile.spef FLAT_TOP_SPEF=$(FLAT)/placed/shingle_gemm.spef
+
+# SLVT share of each level and of the whole block
+SLVT_LIMIT ?= 32
+slvt_odb = $(call first_file,$(foreach stage,6_final 3_place,$(call level_results,$(1))/$(stage).odb))
+SLVT_SHARE = TILE_ODB=$(call slvt_odb,gemm_tile) TOP_ODB=$(call slvt_odb,shingle_gemm) \
+	openroad -exit -no_splash scripts/slvt_share.tcl
+
+slvt-share:
+	mkdir -p $(OWN_CHECKS)
+	SLVT_LIMIT=$(SLVT_LIMIT) $(SLVT_SHARE) 2>&1 | tee $(OWN_CHECKS)/slvt_share.log
+	grep -q '^slvt-share: passed' $(OWN_CHECKS)/slvt_share.log
+
+# the same databases against a limit of 10%
+slvt-share-fault:
+	mkdir -p $(OWN_CHECKS)
+	if SLVT_LIMIT=10 $(SLVT_SHARE) > $(OWN_CHECKS)/slvt_share_fault.log 2>&1; \
+	then echo "slvt-share-fault: FAILED, slvt-share passed at a limit of 10%"; exit 1; fi
+	grep -E '^(FAILED|slvt-share:)' $(OWN_CHECKS)/slvt_share_fault.log
+	grep -q '^slvt-share: FAILED, whole block' $(OWN_CHECKS)/slvt_share_fault.log
+	echo "slvt-share-fault: passed, a share over 10% was caught"
+
+# every mode's SDC reads the long-life grade
+grade-present:
+	python3 scripts/grade_present.py
+
+# a copy of the configurations in which the functional tile SDC has lost its grade line
+grade-present-fault:
+	rm -rf $(OWN_CHECKS)/grade_fault && mkdir -p $(OWN_CHECKS)/grade_fault
+	cp -r signoff constraints designs $(OWN_CHECKS)/grade_fault/
+	sed -i '/^source constraints\/grade.tcl/d' $(OWN_CHECKS)/grade_fault/constraints/gemm_tile.func.sdc
+	if python3 scripts/grade_present.py --root $(OWN_CHECKS)/grade_fault > $(OWN_CHECKS)/grade_fault.log 2>&1; \
+	then echo "grade-present-fault: FAILED, grade-present passed an SDC without the grade"; exit 1; fi
+	grep -E '^(FAILED|grade-present:)' $(OWN_CHECKS)/grade_fault.log
+	grep -q '^FAILED  constraints/gemm_tile.func.sdc' $(OWN_CHECKS)/grade_fault.log
+	echo "grade-present-fault: passed, the missing grade line was caught"
