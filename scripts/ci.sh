@@ -59,6 +59,8 @@ quick_lane() {
   step documents make docs-check
   step reset-xcheck make reset-xcheck
   step reset-xcheck-fault make reset-xcheck-fault
+  step grade-present make grade-present
+  step grade-present-fault make grade-present-fault
 }
 
 tile_lane &
@@ -68,7 +70,7 @@ wait
 
 passed=0
 failed=0
-for name in model documents reset-xcheck reset-xcheck-fault top-sources tile-sources \
+for name in model documents reset-xcheck reset-xcheck-fault grade-present grade-present-fault top-sources tile-sources \
             tile-place tile-early floorplan-rules floorplan-rules-fault top-synth top-early; do
   if [ -f "build/ci/$name.status" ]; then
     read -r status seconds < "build/ci/$name.status"
