@@ -35,5 +35,9 @@ set_output_delay {*}$outside -min 0 $drain_outputs
 # scan
 set_input_delay {*}$outside -max $pin_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $pin_budget [get_ports scan_out*]
+# The lock-up latch moves scan_out at the falling edge and the next tile captures at the rising edge,
+# so the hop has half a period. The top takes 60% of it, and the tile's share ends 0.6 x 5000 ps
+# before the rising edge.
+set lockup_budget [expr {0.6 * 10000 / 2}]
+set_output_delay {*}$outside -max $lockup_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
