@@ -13,7 +13,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
-.PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-clean ci
+.PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-cts tile-route tile-final \
+	tile-eco tile-views tile-signoff tile-clean ci
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -31,11 +32,52 @@ tile-place:
 tile-place-report: tile-place
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
+tile-cts:
+	$(TILE_ORFS) cts
+
+tile-route:
+	$(TILE_ORFS) route
+
+tile-final:
+	$(TILE_ORFS) finish
+
+# memory clock leaves on the routed tile, as a variant of its own
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/eco
+
+tile-eco:
+	test -f $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# views for the top, one corner a session, from the routed tile and its extracted parasitics
+# It reads the routed database as it stands, so that a newer SDC or RTL does not start the whole flow again.
+TILE_VIEWS = $(TILE_WORK)/views
+
+tile-views:
+	test -f $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_VIEWS)
+	sed '/set_driving_cell/d' constraints/gemm_tile.func.sdc > $(TILE_VIEWS)/gemm_tile.views.sdc
+	for corner in slow fast typical; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	done
+
+tile-signoff:
+	signoff run signoff/gemm_tile.toml -j 4
+
 tile-clean:
 	rm -rf $(TILE_WORK)
 
 include scripts/checks.mk
 include flow/shingle_gemm/shingle_gemm.mk
+
+# every level to GDS and sign-off, with the own checks; hours, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
 
 # every landing, as .ci/run calls it
 ci:

@@ -40,8 +40,21 @@ expect {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROU
 set tech [ord::get_db_tech]
 set upper [$tech findLayer $top_layer]
 set lower [$tech findRoutingLayer [expr {[$upper getRoutingLevel] - 1}]]
-expect {[dict exists $settings PRE_CTS_TCL] && [string match *clock_layers.tcl [dict get $settings PRE_CTS_TCL]]} \
-    "clock trunks set to [$lower getName] and [$upper getName] before the clock tree"
+# the hook is clock_layers.tcl itself or a level script that sources it
+set pre_cts ""
+if {[dict exists $settings PRE_CTS_TCL]} {
+    set pre_cts [dict get $settings PRE_CTS_TCL]
+    foreach {make_name path} [list {$(TILE_FLOW)} [file dirname $::env(CONFIG)] {$(COMMON_FLOW)} flow/common] {
+        set pre_cts [string map [list $make_name $path] $pre_cts]
+    }
+}
+set sources_layers [expr {[string match *clock_layers.tcl $pre_cts]}]
+if {!$sources_layers && [file exists $pre_cts]} {
+    set channel [open $pre_cts]
+    set sources_layers [regexp {(?n)^\s*source\s.*clock_layers\.tcl} [read $channel]]
+    close $channel
+}
+expect {$sources_layers} "clock trunks set to [$lower getName] and [$upper getName] before the clock tree ($pre_cts)"
 
 # areas
 set core [$block getCoreArea]

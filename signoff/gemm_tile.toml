@@ -1,10 +1,14 @@
 include = "signoff/gemm_tile.limits.toml"
 design = "designs/gemm_tile.json"
 
+# the routed tile: base, or eco after make tile-eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/gemm_tile/results/asap7/gemm_tile/base/1_2_yosys.v"
-odb = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.odb"
-gds = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
+odb = "build/flow/gemm_tile/results/asap7/gemm_tile/$variant/6_final.odb"
+gds = "build/flow/gemm_tile/results/asap7/gemm_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +19,15 @@ name = "shift"
 sdc = ["constraints/gemm_tile.shift.sdc"]
 
 # tile pin budgets: the top takes 60% of the period on each side of a tile pin
+# scan_out moves at the falling edge behind its lock-up latch, so its shift budget is 60% of half a period
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -39,8 +52,140 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a DLLx1 lock-up latch, open while clk_core is low, so that scan_out gives the next tile half a shift period of hold margin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+# feed points where the top grid M7 straps cross the tile M6 supply pins (flow/gemm_tile/power_sources.tcl)
+[power]
+sources.VDD = [
+    ["M6", 2.272, 125.637], ["M6", 13.072, 125.637], ["M6", 23.872, 125.637], ["M6", 34.672, 125.637],
+    ["M6", 45.472, 125.637], ["M6", 56.272, 125.637], ["M6", 67.072, 125.637], ["M6", 77.872, 125.637],
+    ["M6", 88.672, 125.637], ["M6", 99.472, 125.637], ["M6", 2.272, 120.237], ["M6", 13.072, 120.237],
+    ["M6", 23.872, 120.237], ["M6", 34.672, 120.237], ["M6", 45.472, 120.237], ["M6", 56.272, 120.237],
+    ["M6", 67.072, 120.237], ["M6", 77.872, 120.237], ["M6", 88.672, 120.237], ["M6", 99.472, 120.237],
+    ["M6", 2.272, 114.837], ["M6", 13.072, 114.837], ["M6", 23.872, 114.837], ["M6", 34.672, 114.837],
+    ["M6", 45.472, 114.837], ["M6", 56.272, 114.837], ["M6", 67.072, 114.837], ["M6", 77.872, 114.837],
+    ["M6", 88.672, 114.837], ["M6", 99.472, 114.837], ["M6", 2.272, 109.437], ["M6", 13.072, 109.437],
+    ["M6", 23.872, 109.437], ["M6", 34.672, 109.437], ["M6", 45.472, 109.437], ["M6", 56.272, 109.437],
+    ["M6", 67.072, 109.437], ["M6", 77.872, 109.437], ["M6", 88.672, 109.437], ["M6", 99.472, 109.437],
+    ["M6", 2.272, 104.037], ["M6", 13.072, 104.037], ["M6", 23.872, 104.037], ["M6", 34.672, 104.037],
+    ["M6", 45.472, 104.037], ["M6", 56.272, 104.037], ["M6", 67.072, 104.037], ["M6", 77.872, 104.037],
+    ["M6", 88.672, 104.037], ["M6", 99.472, 104.037], ["M6", 2.272, 98.637], ["M6", 13.072, 98.637],
+    ["M6", 23.872, 98.637], ["M6", 34.672, 98.637], ["M6", 45.472, 98.637], ["M6", 56.272, 98.637],
+    ["M6", 67.072, 98.637], ["M6", 77.872, 98.637], ["M6", 88.672, 98.637], ["M6", 99.472, 98.637],
+    ["M6", 2.272, 93.237], ["M6", 13.072, 93.237], ["M6", 23.872, 93.237], ["M6", 34.672, 93.237],
+    ["M6", 45.472, 93.237], ["M6", 56.272, 93.237], ["M6", 67.072, 93.237], ["M6", 77.872, 93.237],
+    ["M6", 88.672, 93.237], ["M6", 99.472, 93.237], ["M6", 2.272, 87.837], ["M6", 13.072, 87.837],
+    ["M6", 23.872, 87.837], ["M6", 34.672, 87.837], ["M6", 45.472, 87.837], ["M6", 56.272, 87.837],
+    ["M6", 67.072, 87.837], ["M6", 77.872, 87.837], ["M6", 88.672, 87.837], ["M6", 99.472, 87.837],
+    ["M6", 2.272, 82.437], ["M6", 13.072, 82.437], ["M6", 23.872, 82.437], ["M6", 34.672, 82.437],
+    ["M6", 45.472, 82.437], ["M6", 56.272, 82.437], ["M6", 67.072, 82.437], ["M6", 77.872, 82.437],
+    ["M6", 88.672, 82.437], ["M6", 99.472, 82.437], ["M6", 2.272, 77.037], ["M6", 13.072, 77.037],
+    ["M6", 23.872, 77.037], ["M6", 34.672, 77.037], ["M6", 45.472, 77.037], ["M6", 56.272, 77.037],
+    ["M6", 67.072, 77.037], ["M6", 77.872, 77.037], ["M6", 88.672, 77.037], ["M6", 99.472, 77.037],
+    ["M6", 2.272, 71.637], ["M6", 13.072, 71.637], ["M6", 23.872, 71.637], ["M6", 34.672, 71.637],
+    ["M6", 45.472, 71.637], ["M6", 56.272, 71.637], ["M6", 67.072, 71.637], ["M6", 77.872, 71.637],
+    ["M6", 88.672, 71.637], ["M6", 99.472, 71.637], ["M6", 2.272, 66.237], ["M6", 13.072, 66.237],
+    ["M6", 23.872, 66.237], ["M6", 34.672, 66.237], ["M6", 45.472, 66.237], ["M6", 56.272, 66.237],
+    ["M6", 67.072, 66.237], ["M6", 77.872, 66.237], ["M6", 88.672, 66.237], ["M6", 99.472, 66.237],
+    ["M6", 2.272, 60.837], ["M6", 13.072, 60.837], ["M6", 23.872, 60.837], ["M6", 34.672, 60.837],
+    ["M6", 45.472, 60.837], ["M6", 56.272, 60.837], ["M6", 67.072, 60.837], ["M6", 77.872, 60.837],
+    ["M6", 88.672, 60.837], ["M6", 99.472, 60.837], ["M6", 2.272, 55.437], ["M6", 13.072, 55.437],
+    ["M6", 23.872, 55.437], ["M6", 34.672, 55.437], ["M6", 45.472, 55.437], ["M6", 56.272, 55.437],
+    ["M6", 67.072, 55.437], ["M6", 77.872, 55.437], ["M6", 88.672, 55.437], ["M6", 99.472, 55.437],
+    ["M6", 2.272, 50.037], ["M6", 13.072, 50.037], ["M6", 23.872, 50.037], ["M6", 34.672, 50.037],
+    ["M6", 45.472, 50.037], ["M6", 56.272, 50.037], ["M6", 67.072, 50.037], ["M6", 77.872, 50.037],
+    ["M6", 88.672, 50.037], ["M6", 99.472, 50.037], ["M6", 2.272, 44.637], ["M6", 13.072, 44.637],
+    ["M6", 23.872, 44.637], ["M6", 34.672, 44.637], ["M6", 45.472, 44.637], ["M6", 56.272, 44.637],
+    ["M6", 67.072, 44.637], ["M6", 77.872, 44.637], ["M6", 88.672, 44.637], ["M6", 99.472, 44.637],
+    ["M6", 2.272, 39.237], ["M6", 13.072, 39.237], ["M6", 23.872, 39.237], ["M6", 34.672, 39.237],
+    ["M6", 45.472, 39.237], ["M6", 56.272, 39.237], ["M6", 67.072, 39.237], ["M6", 77.872, 39.237],
+    ["M6", 88.672, 39.237], ["M6", 99.472, 39.237], ["M6", 2.272, 33.837], ["M6", 13.072, 33.837],
+    ["M6", 23.872, 33.837], ["M6", 34.672, 33.837], ["M6", 45.472, 33.837], ["M6", 56.272, 33.837],
+    ["M6", 67.072, 33.837], ["M6", 77.872, 33.837], ["M6", 88.672, 33.837], ["M6", 99.472, 33.837],
+    ["M6", 2.272, 28.437], ["M6", 13.072, 28.437], ["M6", 23.872, 28.437], ["M6", 34.672, 28.437],
+    ["M6", 45.472, 28.437], ["M6", 56.272, 28.437], ["M6", 67.072, 28.437], ["M6", 77.872, 28.437],
+    ["M6", 88.672, 28.437], ["M6", 99.472, 28.437], ["M6", 2.272, 23.037], ["M6", 13.072, 23.037],
+    ["M6", 23.872, 23.037], ["M6", 34.672, 23.037], ["M6", 45.472, 23.037], ["M6", 56.272, 23.037],
+    ["M6", 67.072, 23.037], ["M6", 77.872, 23.037], ["M6", 88.672, 23.037], ["M6", 99.472, 23.037],
+    ["M6", 2.272, 17.637], ["M6", 13.072, 17.637], ["M6", 23.872, 17.637], ["M6", 34.672, 17.637],
+    ["M6", 45.472, 17.637], ["M6", 56.272, 17.637], ["M6", 67.072, 17.637], ["M6", 77.872, 17.637],
+    ["M6", 88.672, 17.637], ["M6", 99.472, 17.637], ["M6", 2.272, 12.237], ["M6", 13.072, 12.237],
+    ["M6", 23.872, 12.237], ["M6", 34.672, 12.237], ["M6", 45.472, 12.237], ["M6", 56.272, 12.237],
+    ["M6", 67.072, 12.237], ["M6", 77.872, 12.237], ["M6", 88.672, 12.237], ["M6", 99.472, 12.237],
+    ["M6", 2.272, 6.837], ["M6", 13.072, 6.837], ["M6", 23.872, 6.837], ["M6", 34.672, 6.837],
+    ["M6", 45.472, 6.837], ["M6", 56.272, 6.837], ["M6", 67.072, 6.837], ["M6", 77.872, 6.837],
+    ["M6", 88.672, 6.837], ["M6", 99.472, 6.837], ["M6", 2.272, 1.437], ["M6", 13.072, 1.437],
+    ["M6", 23.872, 1.437], ["M6", 34.672, 1.437], ["M6", 45.472, 1.437], ["M6", 56.272, 1.437],
+    ["M6", 67.072, 1.437], ["M6", 77.872, 1.437], ["M6", 88.672, 1.437], ["M6", 99.472, 1.437],
+]
+sources.VSS = [
+    ["M6", 7.672, 125.253], ["M6", 18.472, 125.253], ["M6", 29.272, 125.253], ["M6", 40.072, 125.253],
+    ["M6", 50.872, 125.253], ["M6", 61.672, 125.253], ["M6", 72.472, 125.253], ["M6", 83.272, 125.253],
+    ["M6", 94.072, 125.253], ["M6", 104.872, 125.253], ["M6", 7.672, 119.853], ["M6", 18.472, 119.853],
+    ["M6", 29.272, 119.853], ["M6", 40.072, 119.853], ["M6", 50.872, 119.853], ["M6", 61.672, 119.853],
+    ["M6", 72.472, 119.853], ["M6", 83.272, 119.853], ["M6", 94.072, 119.853], ["M6", 104.872, 119.853],
+    ["M6", 7.672, 114.453], ["M6", 18.472, 114.453], ["M6", 29.272, 114.453], ["M6", 40.072, 114.453],
+    ["M6", 50.872, 114.453], ["M6", 61.672, 114.453], ["M6", 72.472, 114.453], ["M6", 83.272, 114.453],
+    ["M6", 94.072, 114.453], ["M6", 104.872, 114.453], ["M6", 7.672, 109.053], ["M6", 18.472, 109.053],
+    ["M6", 29.272, 109.053], ["M6", 40.072, 109.053], ["M6", 50.872, 109.053], ["M6", 61.672, 109.053],
+    ["M6", 72.472, 109.053], ["M6", 83.272, 109.053], ["M6", 94.072, 109.053], ["M6", 104.872, 109.053],
+    ["M6", 7.672, 103.653], ["M6", 18.472, 103.653], ["M6", 29.272, 103.653], ["M6", 40.072, 103.653],
+    ["M6", 50.872, 103.653], ["M6", 61.672, 103.653], ["M6", 72.472, 103.653], ["M6", 83.272, 103.653],
+    ["M6", 94.072, 103.653], ["M6", 104.872, 103.653], ["M6", 7.672, 98.253], ["M6", 18.472, 98.253],
+    ["M6", 29.272, 98.253], ["M6", 40.072, 98.253], ["M6", 50.872, 98.253], ["M6", 61.672, 98.253],
+    ["M6", 72.472, 98.253], ["M6", 83.272, 98.253], ["M6", 94.072, 98.253], ["M6", 104.872, 98.253],
+    ["M6", 7.672, 92.853], ["M6", 18.472, 92.853], ["M6", 29.272, 92.853], ["M6", 40.072, 92.853],
+    ["M6", 50.872, 92.853], ["M6", 61.672, 92.853], ["M6", 72.472, 92.853], ["M6", 83.272, 92.853],
+    ["M6", 94.072, 92.853], ["M6", 104.872, 92.853], ["M6", 7.672, 87.453], ["M6", 18.472, 87.453],
+    ["M6", 29.272, 87.453], ["M6", 40.072, 87.453], ["M6", 50.872, 87.453], ["M6", 61.672, 87.453],
+    ["M6", 72.472, 87.453], ["M6", 83.272, 87.453], ["M6", 94.072, 87.453], ["M6", 104.872, 87.453],
+    ["M6", 7.672, 82.053], ["M6", 18.472, 82.053], ["M6", 29.272, 82.053], ["M6", 40.072, 82.053],
+    ["M6", 50.872, 82.053], ["M6", 61.672, 82.053], ["M6", 72.472, 82.053], ["M6", 83.272, 82.053],
+    ["M6", 94.072, 82.053], ["M6", 104.872, 82.053], ["M6", 7.672, 76.653], ["M6", 18.472, 76.653],
+    ["M6", 29.272, 76.653], ["M6", 40.072, 76.653], ["M6", 50.872, 76.653], ["M6", 61.672, 76.653],
+    ["M6", 72.472, 76.653], ["M6", 83.272, 76.653], ["M6", 94.072, 76.653], ["M6", 104.872, 76.653],
+    ["M6", 7.672, 71.253], ["M6", 18.472, 71.253], ["M6", 29.272, 71.253], ["M6", 40.072, 71.253],
+    ["M6", 50.872, 71.253], ["M6", 61.672, 71.253], ["M6", 72.472, 71.253], ["M6", 83.272, 71.253],
+    ["M6", 94.072, 71.253], ["M6", 104.872, 71.253], ["M6", 7.672, 65.853], ["M6", 18.472, 65.853],
+    ["M6", 29.272, 65.853], ["M6", 40.072, 65.853], ["M6", 50.872, 65.853], ["M6", 61.672, 65.853],
+    ["M6", 72.472, 65.853], ["M6", 83.272, 65.853], ["M6", 94.072, 65.853], ["M6", 104.872, 65.853],
+    ["M6", 7.672, 60.453], ["M6", 18.472, 60.453], ["M6", 29.272, 60.453], ["M6", 40.072, 60.453],
+    ["M6", 50.872, 60.453], ["M6", 61.672, 60.453], ["M6", 72.472, 60.453], ["M6", 83.272, 60.453],
+    ["M6", 94.072, 60.453], ["M6", 104.872, 60.453], ["M6", 7.672, 55.053], ["M6", 18.472, 55.053],
+    ["M6", 29.272, 55.053], ["M6", 40.072, 55.053], ["M6", 50.872, 55.053], ["M6", 61.672, 55.053],
+    ["M6", 72.472, 55.053], ["M6", 83.272, 55.053], ["M6", 94.072, 55.053], ["M6", 104.872, 55.053],
+    ["M6", 7.672, 49.653], ["M6", 18.472, 49.653], ["M6", 29.272, 49.653], ["M6", 40.072, 49.653],
+    ["M6", 50.872, 49.653], ["M6", 61.672, 49.653], ["M6", 72.472, 49.653], ["M6", 83.272, 49.653],
+    ["M6", 94.072, 49.653], ["M6", 104.872, 49.653], ["M6", 7.672, 44.253], ["M6", 18.472, 44.253],
+    ["M6", 29.272, 44.253], ["M6", 40.072, 44.253], ["M6", 50.872, 44.253], ["M6", 61.672, 44.253],
+    ["M6", 72.472, 44.253], ["M6", 83.272, 44.253], ["M6", 94.072, 44.253], ["M6", 104.872, 44.253],
+    ["M6", 7.672, 38.853], ["M6", 18.472, 38.853], ["M6", 29.272, 38.853], ["M6", 40.072, 38.853],
+    ["M6", 50.872, 38.853], ["M6", 61.672, 38.853], ["M6", 72.472, 38.853], ["M6", 83.272, 38.853],
+    ["M6", 94.072, 38.853], ["M6", 104.872, 38.853], ["M6", 7.672, 33.453], ["M6", 18.472, 33.453],
+    ["M6", 29.272, 33.453], ["M6", 40.072, 33.453], ["M6", 50.872, 33.453], ["M6", 61.672, 33.453],
+    ["M6", 72.472, 33.453], ["M6", 83.272, 33.453], ["M6", 94.072, 33.453], ["M6", 104.872, 33.453],
+    ["M6", 7.672, 28.053], ["M6", 18.472, 28.053], ["M6", 29.272, 28.053], ["M6", 40.072, 28.053],
+    ["M6", 50.872, 28.053], ["M6", 61.672, 28.053], ["M6", 72.472, 28.053], ["M6", 83.272, 28.053],
+    ["M6", 94.072, 28.053], ["M6", 104.872, 28.053], ["M6", 7.672, 22.653], ["M6", 18.472, 22.653],
+    ["M6", 29.272, 22.653], ["M6", 40.072, 22.653], ["M6", 50.872, 22.653], ["M6", 61.672, 22.653],
+    ["M6", 72.472, 22.653], ["M6", 83.272, 22.653], ["M6", 94.072, 22.653], ["M6", 104.872, 22.653],
+    ["M6", 7.672, 17.253], ["M6", 18.472, 17.253], ["M6", 29.272, 17.253], ["M6", 40.072, 17.253],
+    ["M6", 50.872, 17.253], ["M6", 61.672, 17.253], ["M6", 72.472, 17.253], ["M6", 83.272, 17.253],
+    ["M6", 94.072, 17.253], ["M6", 104.872, 17.253], ["M6", 7.672, 11.853], ["M6", 18.472, 11.853],
+    ["M6", 29.272, 11.853], ["M6", 40.072, 11.853], ["M6", 50.872, 11.853], ["M6", 61.672, 11.853],
+    ["M6", 72.472, 11.853], ["M6", 83.272, 11.853], ["M6", 94.072, 11.853], ["M6", 104.872, 11.853],
+    ["M6", 7.672, 6.453], ["M6", 18.472, 6.453], ["M6", 29.272, 6.453], ["M6", 40.072, 6.453],
+    ["M6", 50.872, 6.453], ["M6", 61.672, 6.453], ["M6", 72.472, 6.453], ["M6", 83.272, 6.453],
+    ["M6", 94.072, 6.453], ["M6", 104.872, 6.453], ["M6", 7.672, 1.053], ["M6", 18.472, 1.053],
+    ["M6", 29.272, 1.053], ["M6", 40.072, 1.053], ["M6", 50.872, 1.053], ["M6", 61.672, 1.053],
+    ["M6", 72.472, 1.053], ["M6", 83.272, 1.053], ["M6", 94.072, 1.053], ["M6", 104.872, 1.053],
+]

@@ -27,6 +27,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 # The first Vt named gives the flops, tie cells and clock buffers.
@@ -58,13 +59,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_check.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable.tcl
+# eight chains by location, each closed by a lock-up latch, legalised before the tree is built
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 
 # clock tree and repair
+# Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, and the margin covers that.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(COMMON_FLOW)/clock_layers.tcl
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+# The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
+export REPAIR_FREE_PORTS = scan_en
 
 # routing
 export MAX_ROUTING_LAYER = M6
+export CLOCK_TOP_LAYER = $(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/clock_layers.tcl
