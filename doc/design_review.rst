@@ -12,9 +12,9 @@ the top are on in every bench run.
 
 The bench runs were made with ``signoff run signoff/shingle_gemm.toml --only
 design,bench`` on commit d1adce7, and all 12 passed. A run marked passed is one
-of them, and a run marked planned has not been run yet. The cases of DR-01 to
-DR-04 are restated for LANES = 3, and the other findings keep the figures of the
-reviewed plan.
+of them. The layout findings DR-10 to DR-13 name the runs of commit 725e865
+and what is still open. The cases of DR-01 to DR-04 are restated for
+LANES = 3, and the other findings keep the figures of the reviewed plan.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +121,10 @@ reviewed plan.
        clock-to-output.
      - medium
      - Each tile chain ends in a lock-up latch before ``scan_out``.
-     - flat shift-mode hold timing at SS and FF, and the scan shift
-       simulation through every chain, planned
+     - ``make scan-shift`` passed on the routed tile (eight chains of 575
+       and 576 stages) and on the top's stitched trial database (nine
+       chains); the tile's sign-off met shift hold at every corner. Flat
+       shift-mode hold over both levels waits for a routed top
    * - DR-11
      - The south corridor could not carry eight separate 128-bit drain
        returns. About 615 nets met about 527 routable tracks over T3.
@@ -130,15 +132,20 @@ reviewed plan.
      - The returns share one registered OR chain, 96 bits wide, and the
        register port no longer crosses a corridor, which leaves about 130
        nets.
-     - top global route with overflow reported per corridor, and the
-       floorplan check of channel widths, planned
+     - top global route per corridor (runs/shingle_gemm_route.rst): the
+       south corridor carries 115 to 190 nets over 652 tracks with no
+       overflow; the north corridor overflows over T1 and T2, which stays
+       open. Channel widths of 11.84 and 11.38 um pass the floorplan check
    * - DR-12
      - Aging derates on the unshared tile tree used most of the 100 ps skew.
        A 300 ps tile tree and a 160 ps top branch give 0.18 × 460 = 83 ps.
      - medium
      - The tile's insertion delay is held near 150 ps, corridor stages are
        clocked from their tiles' branch, and skew is measured in two ways.
-     - flat timing and skew script, both measures at every corner, planned
+     - ``make flat-timing`` written and seen to run on placement-level
+       stand-ins, where both measures missed by four to five times with
+       the trial top tree; it waits for the sign-off netlists and SPEF of
+       a routed top. The tile's insertion delay is about 299 ps, not 150
    * - DR-13
      - Bumps used as single feed points at 40 µm pitch could not hold 1.4%
        of drop. Scaled from the kit's figures, a tile at 3.2 W/mm² reads
@@ -146,7 +153,9 @@ reviewed plan.
      - high
      - Pads at 30 µm pitch or finer for each rail, fed at points under each
        pad's footprint, and a split of 0.5% in the tile and 1.5% at the top.
-     - ``signoff`` ir at both levels with the stated feed points, planned
+     - ``signoff`` ir on the routed tile with 240 feed points a rail where
+       the top's M7 straps cross its M6 pins: 2.32% on VDD against 0.5%,
+       open (denser straps over the memories); the top waits for routing
    * - DR-14
      - A 45 µm top region between T3 and T4 broke the 12 µm channel limit,
        and the FIFO stacks did not fit its north half.
