@@ -82,7 +82,9 @@ LANES = 3, and the other findings keep the figures of the reviewed plan.
      - Every gate is forced open during its domain's reset, pointers, counters
        and valid bits are reset, and resets are held for 16 cycles.
      - ``core_reset`` (reset with the FIFO full and ``res_ready`` low, then a
-       new job), passed. The four-state reset simulation is planned
+       new job), passed. ``make reset-xcheck`` (Icarus, four-state) finds no
+       control output unknown after reset, and fails on a copy whose
+       ``res_valid`` lost its reset
    * - DR-07
      - A start request survived a reset of clk_core alone. A core reset inside
        the start handshake, or a start written just after the core entered
@@ -164,5 +166,6 @@ LANES = 3, and the other findings keep the figures of the reviewed plan.
        each corridor 12 µm, and the broadcast reaches the far tiles through a
        delay-matched tree that lands on edge 5.
      - an RTL assertion at the top that every tile samples a beat on the same
-       edge, passed. The floorplan check of channel widths and the placed
-       timing of the broadcast paths are planned
+       edge, passed. The floorplan check reads channels of 11.84 and
+       11.38 um, and the top placed with +96 ps at SS with the broadcast
+       paths outside the worst ten (runs/shingle_gemm_place.rst)
