@@ -5,9 +5,8 @@ Shingle-GEMM integration notes
 ``shingle_gemm`` is delivered as a hard macro, to be placed as a strip between
 the shared-memory fabric on its north long edge and the vector unit on its
 south long edge. It contains eight placements of the hardened tile
-``gemm_tile``. The outline is about 830 × 138 µm. It rests on an estimated
-tile cell area and is derived again at RTL freeze, once the placed tile gives
-its cell area. The block uses every metal layer up to
+``gemm_tile``. The outline is 939.8 × 151.7 µm, derived at RTL freeze from
+tiles of 107.352 × 128.52 µm. The block uses every metal layer up to
 M9, so no chip routing may cross it.
 
 Views

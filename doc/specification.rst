@@ -602,7 +602,7 @@ assert both.
 Floorplan
 =========
 
-The top is a strip about 830 × 138 µm (6:1) between the shared-memory fabric on
+The top is a strip of 939.8 × 151.7 µm (6.2:1) between the shared-memory fabric on
 the north long edge and the vector unit on the south. The top region,
 45 µm wide and the full height, is placed at the west end beside the register
 port and the clock pins. The eight tiles follow it in one row, all in R0, with
@@ -619,7 +619,7 @@ and activation pins are on the north edge above the top region, the result pins
 on the south edge below it, and the clocks, resets, register port and scan
 ports on the west edge.
 
-The tile is 93 × 112 µm. Its four accumulator macros stand along the south edge
+The tile is 107.352 × 128.52 µm. Its four accumulator macros stand along the south edge
 as two pairs. Each bank's adders sit between its set-0 macro (mirrored,
 pins east) and its set-1 macro (R0, pins west), so the inner two macros stand
 back to back. The activation macros take the north-west corner (mirrored) and
@@ -779,31 +779,33 @@ Derived sizes and margins
 Tile area
 ---------
 
-Utilisation counts cells, taps and macros over the core. The cell area below
-is an estimate, the planning figure of 24,000 cells. Trial synthesis of the
-four-lane tile came out well above it, which is why LANES is 3
-(``runs/r01_trial_synthesis.rst``), and the three-lane tile has not been placed
-yet.
+Utilisation counts cells, taps and macros over the core. The outline was
+derived at RTL freeze (commit d1adce7) from the placed three-lane tile of
+``runs/gemm_tile_place.rst``. The planning estimate of 24,000 cells gave
+93 × 112 µm, and trial synthesis of the four-lane tile came out well above it,
+which is why LANES is 3 (``runs/r01_trial_synthesis.rst``).
 
-.. table:: Tile area
+.. table:: Tile area at RTL freeze
 
    =====================================  ===============================================
    Item                                   Value
    =====================================  ===============================================
-   standard cells (estimate)              24,000
-   average cell area (estimate)           0.125 µm², with about one cell in six a scan
-                                          flop (SDFHx1, 0.36 µm²)
-   cell area (estimate)                   3,000 µm²
+   standard cells, placed                 33,052, 4,408 µm²
    macros                                 2 × 702.2 + 4 × 280.9 = 2,528 µm²
-   utilisation                            53%
-   core area                              (3,000 + 2,528) / 0.53 = 10,430 µm²
+   cells and macros, placed               6,936 µm²
+   core at 51% placed                     13,543 µm²
+   tile outline                           107.352 × 128.52 µm
    =====================================  ===============================================
 
-The strip's 6:1 ratio fixes the shape. With the tile w wide and h high, the
-strip is 45 + 8 × (w + 4) µm long and h + 24 µm high, and w × h = 10,430 µm²
-gives w = 93 µm and h = 112 µm. The strip is then 821 × 136 µm inside its edge
-margins. The outline stays at 93 × 112 µm until the placed tile gives its cell
-area, and it is derived again from that area at RTL freeze.
+The tile is sized for 51% at placement, two points below the 53% target, for
+the clock tree and the hold buffers that follow it. The routed tile stands at
+57% (7,654 µm²), because hold repair of the shift paths added 5,489 buffers,
+most of them in front of SI pins. That miss is open.
+
+The strip's 6:1 ratio fixes the shape only roughly once the tile is set. With
+the tile w wide and h high, the strip is 45 + 8 × (w + 4) µm long and
+h + 2 × 12 µm high at most, which gives 939.8 × 151.7 µm (6.2:1) with corridors
+of 11.84 µm on the north and 11.38 µm on the south.
 
 Pass timing
 -----------
