@@ -60,3 +60,33 @@ A dash means that the stage was not reached.
      - \-
      - \-
      - 142,568 (die)
+   * - gemm_tile_route
+     - tile
+     - 138b4b2
+     - detailed route, GDS
+     - +5.9 (global route)
+     - scan_out only
+     - \-
+     - 0
+     - 0
+     - 7,654
+   * - gemm_tile_signoff
+     - tile
+     - 138b4b2
+     - full sign-off, FAIL
+     - +38 (func), −1,170 (shift, scan_out)
+     - \-
+     - +7
+     - 0
+     - 0 (stock markers aside)
+     - 5,072 (cells)
+   * - shingle_gemm_route
+     - top
+     - 5dad3be
+     - global route after the tree, not converged
+     - −270
+     - \-
+     - −110
+     - 833
+     - \-
+     - 142,568 (die)

@@ -29,18 +29,18 @@ edge 1 is held by flop k after edge k, inverted k times, and shows at
 ``scan_out`` from the falling edge after edge n. The placement is legalised
 again with the latches (``Placement violations .``, largest move 0.5 um).
 
-=====  ======  =========  ===================================================  ====================================================
-chain  flops   inverting  first flop                                           last flop
-=====  ======  =========  ===================================================  ====================================================
-0      576     no         act_buffer/buffer[0].sram/write_data_q[44]           act_buffer/buffer[1].sram/write_data_q[42]
-1      575     yes        act_buffer/buffer[0].sram/write_data_q[25]           lane[2].datapath/s2_product[17]
-2      575     yes        lane[1].datapath/s4_sign[4]                          lane[2].datapath/s3_shift[13]
-3      575     yes        lane[1].datapath/s4_sign[6]                          lane[2].datapath/operand[77]
-4      575     yes        bank[0].accumulators/adder[1].fp32_add/s1_small[10]  lane[2].datapath/s5_sum[13]
-5      575     yes        bank[0].accumulators/adder[1].fp32_add/s1_small[7]   lane[2].datapath/s7_magnitude[18]
-6      575     yes        bank[0].accumulators/adder[1].fp32_add/s1_large[16]  lane[2].datapath/s8_normal[22]
-7      575     yes        bank[0].accumulators/set_macro[0].sram/write_data_q[46]  bank[1].accumulators/set_macro[1].sram/write_data_q[46]
-=====  ======  =========  ===================================================  ====================================================
+=====  ======  =========  ==========================================================  ==========================================================
+chain  flops   inverting  first flop                                                  last flop
+=====  ======  =========  ==========================================================  ==========================================================
+0      576     no         act_buffer/buffer[0].sram/write_data_q[44]                  act_buffer/buffer[1].sram/write_data_q[42]
+1      575     yes        act_buffer/buffer[0].sram/write_data_q[25]                  lane[2].datapath/s2_product[17]
+2      575     yes        lane[1].datapath/s4_sign[4]                                 lane[2].datapath/s3_shift[13]
+3      575     yes        lane[1].datapath/s4_sign[6]                                 lane[2].datapath/operand[77]
+4      575     yes        bank[0].accumulators/adder[1].fp32_add/s1_small[10]         lane[2].datapath/s5_sum[13]
+5      575     yes        bank[0].accumulators/adder[1].fp32_add/s1_small[7]          lane[2].datapath/s7_magnitude[18]
+6      575     yes        bank[0].accumulators/adder[1].fp32_add/s1_large[16]         lane[2].datapath/s8_normal[22]
+7      575     yes        bank[0].accumulators/set_macro[0].sram/write_data_q[46]     bank[1].accumulators/set_macro[1].sram/write_data_q[46]
+=====  ======  =========  ==========================================================  ==========================================================
 
 The register names carry Yosys suffixes (``$_DFF_P_``, ``$_SDFF_PP0_``), left
 out here. ``build/flow/gemm_tile/scan_chains.txt`` holds the full order of each
