@@ -8,7 +8,7 @@ SHINGLE_FLOW := $(SHINGLE_ROOT)/flow/shingle_gemm
 # tile views, chosen in shingle_gemm.mk
 TILE_VIEW_DIR ?= $(SHINGLE_ROOT)/build/flow/shingle_gemm/tile_views/preliminary
 TILE_LEF = $(TILE_VIEW_DIR)/gemm_tile.lef
-TILE_SLOW_LIB = $(TILE_VIEW_DIR)/gemm_tile_slow.lib
+export TILE_SLOW_LIB = $(TILE_VIEW_DIR)/gemm_tile_slow.lib
 TILE_FAST_LIB = $(TILE_VIEW_DIR)/gemm_tile_fast.lib
 
 FIFO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -70,3 +70,27 @@ export GPL_TIMING_DRIVEN = 1
 # does not converge, so global placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(SHINGLE_ROOT)/flow/common/scan_enable.tcl
+
+# clock tree
+# The SDC is read again once the tree is built, so the port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+# The setup misses left after the tree come from its 1.2 ns latency against the port budgets and the
+# reset bound, which sizing and buffering cannot mend, and repair spent over half an hour on them
+# without gain. Setup repair therefore stops at -200 ps and leaves them to sign-off.
+export SETUP_SLACK_MARGIN = -200
+export PRE_CTS_TCL = $(SHINGLE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(SHINGLE_FLOW)/post_cts.tcl
+# The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
+export REPAIR_FREE_PORTS = scan_en
+
+# routing
+export CLOCK_TOP_LAYER = $(MAX_ROUTING_LAYER)
+export PRE_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/corridor_report.tcl
+
+# final
+TILE_GDS ?=
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY ?= fake.*
+export PRE_FINAL_REPORT_TCL = $(SHINGLE_FLOW)/final_rc.tcl

@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # tile views
 #   preliminary  written here from an own run of the tile flow up to its pins
 #   placed       written here from the tile flow's placed database
+#   cts          written here from the tile flow's database after its clock tree
 #   tile         the tile flow's own views
 SHINGLE_GEMM_TILE_VIEW ?= preliminary
 SHINGLE_GEMM_TILE_RUN := $(SHINGLE_GEMM_BUILD)/tile_abstract
@@ -14,10 +15,14 @@ SHINGLE_GEMM_TILE_ODB ?= $(SHINGLE_GEMM_TILE_RUN)/results/asap7/gemm_tile/base/3
 else ifeq ($(SHINGLE_GEMM_TILE_VIEW),placed)
 SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_BUILD)/tile_views/placed
 SHINGLE_GEMM_TILE_ODB ?= $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/base/3_place.odb
+else ifeq ($(SHINGLE_GEMM_TILE_VIEW),cts)
+SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_BUILD)/tile_views/cts
+SHINGLE_GEMM_TILE_ODB ?= $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/base/4_cts.odb
 else ifeq ($(SHINGLE_GEMM_TILE_VIEW),tile)
 SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/views
+SHINGLE_GEMM_TILE_GDS := $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds
 else
-$(error SHINGLE_GEMM_TILE_VIEW must be preliminary, placed or tile)
+$(error SHINGLE_GEMM_TILE_VIEW must be preliminary, placed, cts or tile)
 endif
 
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -28,10 +33,12 @@ SHINGLE_GEMM_ORFS = cd $(SHINGLE_GEMM_ROOT) && env -u MAKEFLAGS -u MFLAGS \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 TMPDIR=/tmp \
 	DONT_USE_CELLS='$(SHINGLE_GEMM_DONT_USE)'
 
+# Views other than the tile's own have no tile GDS, so the merged GDS of such a run leaves the tiles empty.
 SHINGLE_GEMM_TOP = $(SHINGLE_GEMM_ORFS) \
 	DESIGN_CONFIG=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/config.mk \
 	WORK_HOME=$(SHINGLE_GEMM_BUILD) \
-	TILE_VIEW_DIR=$(SHINGLE_GEMM_VIEWS)
+	TILE_VIEW_DIR=$(SHINGLE_GEMM_VIEWS) \
+	$(if $(SHINGLE_GEMM_TILE_GDS),TILE_GDS=$(SHINGLE_GEMM_TILE_GDS),GDS_ALLOW_EMPTY='fake.*|gemm_tile')
 
 SHINGLE_GEMM_TILE = $(SHINGLE_GEMM_ORFS) \
 	DESIGN_CONFIG=$(SHINGLE_GEMM_ROOT)/flow/gemm_tile/config.mk
@@ -39,7 +46,9 @@ SHINGLE_GEMM_TILE = $(SHINGLE_GEMM_ORFS) \
 SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
 
 .PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
-	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean
+	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean \
+	shingle_gemm-cts shingle_gemm-route shingle_gemm-final shingle_gemm-signoff \
+	shingle_gemm-route-image shingle_gemm-clock-report
 
 # own run of the tile flow up to its pins
 # It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
@@ -73,6 +82,32 @@ shingle_gemm-place: shingle_gemm-floorplan
 shingle_gemm-grt: shingle_gemm-place
 	$(SHINGLE_GEMM_TOP) run RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/corridor_route.tcl \
 		RUN_LOG_NAME_STEM=corridor_route
+
+# scan chains are stitched at the start of the tree step
+shingle_gemm-cts: shingle_gemm-place
+	$(SHINGLE_GEMM_TOP) cts
+
+shingle_gemm-route: shingle_gemm-cts
+	$(SHINGLE_GEMM_TOP) route
+
+shingle_gemm-final: shingle_gemm-route
+	$(SHINGLE_GEMM_TOP) finish
+
+# The tile's own sign-off must have run, since the top's levels check reads its report.
+shingle_gemm-signoff: shingle_gemm-final
+	cd $(SHINGLE_GEMM_ROOT) && signoff run signoff/shingle_gemm.toml -j 4
+
+# clock arrivals by tile branch and the skew across the tile edge, on the tree or a later stage
+SHINGLE_GEMM_CLOCK_STAGE ?= 4_cts
+shingle_gemm-clock-report:
+	$(SHINGLE_GEMM_TOP) run RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/clock_report.tcl \
+		RUN_LOG_NAME_STEM=clock_report_$(SHINGLE_GEMM_CLOCK_STAGE) CLOCK_REPORT_STAGE=$(SHINGLE_GEMM_CLOCK_STAGE)
+
+shingle_gemm-route-image: shingle_gemm-final
+	mkdir -p $(SHINGLE_GEMM_ROOT)/runs/img
+	cd $(SHINGLE_GEMM_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SHINGLE_GEMM_RESULTS)/6_final.odb \
+		IMAGE_FILE=$(SHINGLE_GEMM_ROOT)/runs/img/shingle_gemm_route.png \
+		openroad -no_init -no_splash -gui -exit $(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/route_image.tcl
 
 shingle_gemm-report: shingle_gemm-place
 	$(SHINGLE_GEMM_TOP) run RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/place_report.tcl \

@@ -1,0 +1,17 @@
+set flow_dir [file dirname [info script]]
+set common [file normalize $flow_dir/../common]
+source $common/macro_clock_attach.tcl
+source $flow_dir/tile_clock_attach.tcl
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+
+# shift paths too
+unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
+
+repair_timing_helper
+
+# The hold buffers and resized flops crowd the result buffer, which the default displacement of
+# 500 sites could not legalise (DPL-0034 on 53 of its flops).
+detailed_placement -max_displacement {2000 200}
