@@ -7,8 +7,11 @@ COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 # sources and constraints
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/gemm_pkg.sv \
-                       $(filter-out %/gemm_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# the tile's own files only, so that a change in the top's RTL leaves the hardened tile alone
+TILE_MODULES = gemm_pkg gemm_tile gemm_tile_ingress gemm_act_buffer gemm_lane gemm_fp8_decode \
+               gemm_carry_save gemm_leading_zeros gemm_fp32_add gemm_acc_bank gemm_tile_control \
+               gemm_drain_port gemm_sram_sp256x64 gemm_sram_tp128x64 gemm_clock_gate
+export VERILOG_FILES = $(foreach module,$(TILE_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/gemm_tile.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 
