@@ -83,9 +83,11 @@ cycle per access and never for two cycles in a row. The requester may keep
 
 An access is acknowledged no later than the second clk_reg edge after
 ``reg_req`` is first sampled high, except for a write to START, which waits for
-the core (see `START`_), and a START or STATUS read before the first status
-word after a clk_reg reset. The port carries one access at a time, so no other
-access can be made while a START waits.
+the core's answer (see `START`_), and a START or STATUS read before the first
+status word after a clk_reg reset. A START is acknowledged no later than the
+16th clk_reg edge after ``reg_req`` is first sampled high, once the status word
+has been refreshed after a clk_reg reset. The port carries one access at a
+time, so no other access can be made while a START waits.
 
 Register map
 ============
@@ -148,6 +150,8 @@ clear runs normally and returns +0.0 in all results.
                            periods after
    [2]       ABORTED       sticky, set when a core reset drops a running or queued job or a
                            START, cleared by writing 1 to bit 2 and by a clk_reg reset
+   [3]       REJECTED      sticky, set when a START finds both job places taken and starts
+                           nothing, cleared by writing 1 to bit 3 and by a clk_reg reset
    [31:16]   PASSES_DONE   passes of the running job, or of the last job when none runs,
                            whose last result beat has been accepted on the result port
                            (0 to 256)
@@ -159,9 +163,20 @@ START
 
 A write to START with bit 0 set starts a job with the values of SHAPE, PASSES
 and LANE_EN at that write. The core holds a running job and one queued job. The
-write is acknowledged only after the core has taken the job into one of these
-two places, so it waits while both are taken. A write with bit 0 clear is
-acknowledged and does nothing.
+write is acknowledged only after the core has answered it, and the core answers
+every start at once. If one of the two places is free the job takes it. If both
+are taken the job is refused: the write is acknowledged, nothing starts and
+REJECTED is set, so software that keeps two jobs in flight must read STATUS
+(BUSY and PASSES_DONE) or REJECTED before it repeats the start. A write with
+bit 0 clear is acknowledged and does nothing.
+
+The start crosses to clk_core as a four-phase handshake. The register block
+copies SHAPE, PASSES and LANE_EN into the held data only in the cycle in which
+it raises the request, and the core answers with its acknowledge and one held
+bit that says whether the job was taken. After a core reset the core takes no
+request until its held in-reset status has ended and it has then seen the
+request low. A request that the register block raised before it saw the reset
+is dropped there, so a start that is reported as dropped never runs.
 
 A queued job becomes the running job once the running job's last result beat
 has been accepted on the result port. PASSES_DONE is cleared at that point and
@@ -249,7 +264,7 @@ Requests that meet
      - the job is queued and the write is acknowledged once the core has
        taken it
    * - START while a job runs and another is queued
-     - the acknowledge waits until the running job ends
+     - acknowledged at once, nothing starts, REJECTED set
    * - START during a core reset, or while CORE_RESET still reads 1
      - acknowledged without a job, ABORTED set
    * - core reset while a START waits for its acknowledge
@@ -257,8 +272,9 @@ Requests that meet
    * - core reset after a START has been acknowledged
      - the job is dropped, ABORTED set
    * - clk_reg reset while a START waits for its acknowledge
-     - order free, the job runs if the core had taken it and is dropped
-       otherwise
+     - order free, the job runs once, with the values written before the
+       START, if the core had taken it, and is dropped otherwise. It never
+       runs with the reset values.
    * - activation words offered before their job's START
      - ``act_ready`` stays low and the words wait at the port
    * - activation words offered while no buffer is free

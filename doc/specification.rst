@@ -99,7 +99,11 @@ The core holds the running job and one queued job. The queued job's weights
 and batches can arrive while the running job computes. It becomes the running
 job once the running job's last result beat has left on the result port, and
 its configuration then goes to the tiles. Passes of one job run back to back,
-and jobs never overlap.
+and jobs never overlap. A job's lane enables and formats therefore reach the
+tiles only after every beat and every drain of the job before it has ended,
+and a queued job that differs from the running one in both computes and drains
+with its own settings. A START that finds both places taken is refused at once
+and sets REJECTED.
 
 Sequencer and spacing rule
 --------------------------
@@ -513,7 +517,10 @@ The two clocks are asynchronous. Three things cross between them: a start
 request as a four-phase handshake with the job's configuration held as
 qualified data, the status word as one held word behind its own four-phase
 handshake, and the core's in-reset status. Each crossing lands on a
-``gemm_sync`` of two flops. The status word carries BUSY, PASSES_DONE and a
+``gemm_sync`` of two flops. The register block copies the configuration into
+the held data only in the cycle in which it raises the request, and the core
+answers every request at once with its acknowledge and a held bit that says
+whether the job was taken or refused, so no request waits for a free place. The status word carries BUSY, PASSES_DONE and a
 2-bit count of the starts the core has accepted. The register block keeps BUSY
 high until a word shows every start it has completed, so a word captured
 before the core took a job never reads as idle.
@@ -533,10 +540,14 @@ while its domain's reset is asserted, so no reset waits on a closed gate.
 
 A reset of clk_core alone aborts the running and the queued job. It empties
 the weight FIFO, the buffer and set state and the result skid buffer, and
-``wt_ready``, ``act_ready`` and ``res_valid`` are low until it ends. After the
-reset the core accepts a start only once it has seen the start request low.
-Its in-reset status is stretched by 24 clk_core cycles after the synchronized
-reset ends, so the register block sees it for at least three clk_reg periods.
+``wt_ready``, ``act_ready`` and ``res_valid`` are low until it ends. Its
+in-reset status is stretched by 24 clk_core cycles after the synchronized reset
+ends, so the register block sees it for at least three clk_reg periods. The
+core ignores the start request until that stretched status has ended, and then
+takes a start only once it has seen the request low. The request's
+synchronizer has no reset, so the core reset cannot fake a low. A request that
+the register block raised before it saw the reset is therefore never taken,
+and a start reported as dropped never runs.
 The register block then drops a pending start and sets ABORTED, and a start
 write that waits for the core's acknowledge is acknowledged with its job
 dropped. A START write made while CORE_RESET is visible is acknowledged at
@@ -544,7 +555,9 @@ once, dropped, and sets ABORTED.
 
 A reset of clk_reg alone returns the registers to their reset values and drops
 a pending start request. The core's jobs run on to completion and their
-results still flow.
+results still flow. A start that the core took before the reset reached it
+runs once, with the configuration copied as the request rose, because that
+copy is never changed while the core may still see the request high.
 
 While a domain is in reset, none of its ports accepts a transfer. The ready
 signals and ``res_valid`` of the core are low, and so is ``reg_ack``.

@@ -17,6 +17,7 @@ module gemm_reg_block
   output logic [15:0]     start_passes,
   output logic [ROWS-1:0] start_lane_en,
   input  logic            start_ack,
+  input  logic            start_taken,
   input  logic            status_req,
   input  logic [11:0]     status_word,
   output logic            status_ack,
@@ -38,12 +39,14 @@ module gemm_reg_block
   logic [15:0]     passes;
   logic [ROWS-1:0] lane_en;
   logic            aborted;
+  logic            rejected;
   logic [11:0]     word;
   logic            word_valid;
   logic [1:0]      issued;
   logic            busy;
   logic            request;
   logic            start_write;
+  logic            start_raise;
   logic            start_drop;
   logic            start_done;
   logic [31:0]     shape_view;
@@ -73,13 +76,14 @@ module gemm_reg_block
   assign busy = word[0] | start_req | (issued != word[11:10]);
 
   assign shape_view = {14'b0, shape[15:14], 1'b0, shape[13:7], 1'b0, shape[6:0]};
-  assign status_view = core_reset ? {29'b0, aborted, 2'b10}
-                                  : {7'b0, word[9:1], 13'b0, aborted, 1'b0, busy};
+  assign status_view = core_reset ? {28'b0, rejected, aborted, 2'b10}
+                                  : {7'b0, word[9:1], 12'b0, rejected, aborted, 1'b0, busy};
 
   assign request = reg_req && !reg_ack;
   assign start_write = request && reg_we && reg_addr == ADDR_START && reg_wdata[0];
   assign start_drop = start_write && core_reset;
   assign start_done = start_write && !core_reset && start_req && started;
+  assign start_raise = start_write && !core_reset && !start_req && !started && word_valid;
 
   // register port
   always_ff @(posedge clk) begin
@@ -143,16 +147,20 @@ module gemm_reg_block
       issued <= '0;
     end else if (start_done) begin
       start_req <= 1'b0;
-      issued <= issued + 1'b1;
-    end else if (start_write && !start_req && !started && word_valid) begin
+      if (start_taken) begin
+        issued <= issued + 1'b1;
+      end
+    end else if (start_raise) begin
       start_req <= 1'b1;
     end else if (word_ready && !status_ack && !word_valid) begin
       issued <= status_word[11:10];
     end
   end
 
+  // The job's configuration is copied only as the request rises, so it
+  // never changes while the core may still see an earlier request high.
   always_ff @(posedge clk) begin
-    if (start_write && !start_req) begin
+    if (!rst && start_raise) begin
       start_shape <= shape;
       start_passes <= passes;
       start_lane_en <= lane_en;
@@ -194,6 +202,17 @@ module gemm_reg_block
       end else if (request && reg_we && reg_addr == ADDR_STATUS && reg_wdata[2]) begin
         aborted <= 1'b0;
       end
+    end
+  end
+
+  // start refused with both job slots full
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rejected <= 1'b0;
+    end else if (start_done && !start_taken) begin
+      rejected <= 1'b1;
+    end else if (request && reg_we && reg_addr == ADDR_STATUS && reg_wdata[3]) begin
+      rejected <= 1'b0;
     end
   end
 

@@ -47,6 +47,7 @@ module shingle_gemm
   logic [15:0]     start_passes;
   logic [ROWS-1:0] start_lane_en;
   logic            start_ack;
+  logic            start_taken;
   logic            push;
   logic [1:0]      accepted;
   logic            room;
@@ -141,6 +142,7 @@ module shingle_gemm
     .start_passes  (start_passes),
     .start_lane_en (start_lane_en),
     .start_ack     (start_ack),
+    .start_taken   (start_taken),
     .status_req    (status_req),
     .status_word   (status_word),
     .status_ack    (status_ack),
@@ -148,13 +150,15 @@ module shingle_gemm
   );
 
   gemm_start_bridge u_start_bridge (
-    .clk       (clk_core),
-    .rst       (rst_core),
-    .start_req (start_req),
-    .room      (room),
-    .start_ack (start_ack),
-    .push      (push),
-    .accepted  (accepted)
+    .clk         (clk_core),
+    .rst         (rst_core),
+    .in_reset    (core_in_reset),
+    .start_req   (start_req),
+    .room        (room),
+    .start_ack   (start_ack),
+    .start_taken (start_taken),
+    .push        (push),
+    .accepted    (accepted)
   );
 
   gemm_status_bridge u_status_bridge (

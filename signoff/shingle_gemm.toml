@@ -378,6 +378,11 @@ reason = "job configuration, held by the register block from before start_req ri
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_start_bridge/start_taken*"]
+reason = "answer to a start (taken or refused), set with start_ack and held until the request falls; the register block reads it only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_status_bridge/status_word*"]
 reason = "status word, held while status_req is high; the register block loads it only after the synchronised request"
 
