@@ -42,6 +42,7 @@ module gemm_reg_block
   logic            rejected;
   logic [11:0]     word;
   logic            word_valid;
+  logic            word_seen;
   logic [1:0]      issued;
   logic            busy;
   logic            request;
@@ -168,11 +169,15 @@ module gemm_reg_block
   end
 
   // status word
+  // The first word after a clk_reg reset may have been captured before a
+  // start that the reset cut off reached the core, so only the second one
+  // is used.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_ack <= 1'b0;
       word <= '0;
       word_valid <= 1'b0;
+      word_seen <= 1'b0;
     end else begin
       if (word_ready && !status_ack) begin
         status_ack <= 1'b1;
@@ -185,7 +190,10 @@ module gemm_reg_block
         word_valid <= 1'b1;
       end else if (word_ready && !status_ack) begin
         word <= status_word;
-        word_valid <= 1'b1;
+        word_seen <= 1'b1;
+        if (word_seen) begin
+          word_valid <= 1'b1;
+        end
       end
     end
   end

@@ -33,7 +33,6 @@ module gemm_start_bridge (
     if (rst) begin
       seen_low <= 1'b0;
       start_ack <= 1'b0;
-      start_taken <= 1'b0;
       accepted <= '0;
     end else begin
       if (!request && !in_reset) begin
@@ -41,13 +40,21 @@ module gemm_start_bridge (
       end
       if (answer) begin
         start_ack <= 1'b1;
-        start_taken <= room;
       end else if (!request) begin
         start_ack <= 1'b0;
       end
       if (push) begin
         accepted <= accepted + 1'b1;
       end
+    end
+  end
+
+  // The answer is held through a core reset, because the register block can
+  // still see the acknowledge for two clk_reg edges after the reset has
+  // cleared it, and must then read the job as taken.
+  always_ff @(posedge clk) begin
+    if (!rst && answer) begin
+      start_taken <= room;
     end
   end
 

@@ -21,11 +21,14 @@ module gemm_status_bridge #(
     .q   (acknowledged)
   );
 
-  // the word is loaded as the request rises and held until it falls
+  // The word is loaded as the request rises and held until it falls. A reset
+  // drops the request before the register block has seen it fall, so the word
+  // is also held while the core is in reset, and no new word is offered until
+  // the in-reset status has ended.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_req <= 1'b0;
-    end else if (!status_req && !acknowledged) begin
+    end else if (!status_req && !acknowledged && !in_reset) begin
       status_req <= 1'b1;
     end else if (status_req && acknowledged) begin
       status_req <= 1'b0;
@@ -33,7 +36,7 @@ module gemm_status_bridge #(
   end
 
   always_ff @(posedge clk) begin
-    if (!status_req && !acknowledged) begin
+    if (!rst && !in_reset && !status_req && !acknowledged) begin
       status_word <= {accepted, passes_done, busy};
     end
   end
