@@ -70,7 +70,11 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=largest",
-      "+test=stalls +seed=2 +case=queued"
+      "+test=stalls +seed=2 +case=queued",
+      "+test=queued +case=queued_config",
+      "+test=start_race",
+      "+test=start_abort",
+      "+test=third_start"
     ],
     "instance": "dut.gen_tile[0].u_tile"
   },

@@ -14,6 +14,9 @@ MAX_WEIGHT_BEATS = 16384
 MAX_ACTIVATION_WORDS = 8192
 MAX_RESULT_BEATS = 8192
 
+ROW_12_OFF = 0x00FFEFFF
+TILE_7_OFF = 0x001FFFFF
+
 CODES = {
     E4M3: {"one": 0x38, "max": 0x7E, "subnormal": range(0x01, 0x08), "nan": (0x7F, 0xFF)},
     E5M2: {"one": 0x3C, "max": 0x7B, "subnormal": range(0x01, 0x04), "nan": (0x7D, 0x7E, 0x7F, 0xFD, 0xFE, 0xFF),
@@ -223,7 +226,7 @@ def build_cases():
     one_lane_of_tile_2 = (ALL_LANES & ~(0x7 << 6)) | (1 << 7)
     cases["lanes"] = (
         "Lane enables with tile 7 off, one lane left in tile 2, a random mask and every lane off.",
-        [random_job(rng, 8, 2, passes=2, lane_en=0x001FFFFF),
+        [random_job(rng, 8, 2, passes=2, lane_en=TILE_7_OFF),
          random_job(rng, 8, 2, passes=2, lane_en=one_lane_of_tile_2),
          random_job(rng, 8, 2, passes=2, lane_en=rng.getrandbits(ROWS)),
          random_job(rng, 8, 2, passes=2, lane_en=0x00000000)])
@@ -234,6 +237,15 @@ def build_cases():
         [random_job(rng, 16, 8, passes=3, afmt=E5M2),
          random_job(rng, 24, 3, passes=2, per_batch=2, wfmt=E5M2, lane_en=rng.getrandbits(ROWS),
                     pick=any_finite_code)])
+
+    # N = 64 gives a long drain, during which the next job already waits with other settings
+    rng = random.Random(1010)
+    cases["queued_config"] = (
+        "Three jobs queued one behind the other with N = 64 and settings of their own: every row with "
+        "E4M3 x E4M3, then row 12 off with E5M2 weights, then tile 7 off with E5M2 activations.",
+        [random_job(rng, 64, 2, passes=2),
+         random_job(rng, 64, 3, passes=2, per_batch=2, wfmt=E5M2, lane_en=ROW_12_OFF),
+         random_job(rng, 64, 2, afmt=E5M2, lane_en=TILE_7_OFF)])
 
     rng = random.Random(808)
     cases["largest"] = (

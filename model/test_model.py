@@ -1,3 +1,4 @@
+import dataclasses
 import random
 import struct
 import unittest
@@ -6,6 +7,7 @@ from fractions import Fraction
 from .fp8 import (CANONICAL_NAN, E4M3, E5M2, FINITE, INFINITE, NAN, NEGATIVE_INFINITY, POSITIVE_INFINITY,
                   decode, dot8, fp8_value, fp32_add, fp32_value, round_to_fp32)
 from .gemm import ALL_LANES, MAX_CHUNKS, ROWS, Job
+from .gen_cases import ROW_12_OFF, TILE_7_OFF, build_cases
 
 
 def bits(value):
@@ -271,6 +273,26 @@ class JobTest(unittest.TestCase):
                         activation = fp8_value((0x80 if pass_index == 2 else 0) | (0x20 + row), E4M3)
                         expected = activation * 2 ** column + Fraction(1, 2) * fp8_value(0x38 + pass_index, E4M3)
                         self.assertEqual(single(value), float(expected), (pass_index, column, row))
+
+
+class QueuedConfigTest(unittest.TestCase):
+
+    def setUp(self):
+        self.jobs = build_cases()["queued_config"][1]
+
+    def test_settings(self):
+        settings = [(job.columns, job.lane_en, job.wfmt, job.afmt) for job in self.jobs]
+        self.assertEqual(settings, [(64, ALL_LANES, E4M3, E4M3), (64, ROW_12_OFF, E5M2, E4M3),
+                                    (64, TILE_7_OFF, E4M3, E5M2)])
+
+    def test_neighbour_settings_change_results(self):
+        # a job that ran with the lane enables or the formats of the job beside it must give other results
+        for before, after in zip(self.jobs, self.jobs[1:]):
+            for job, other, pass_index in ((after, before, 0), (before, after, before.passes - 1)):
+                own = job.pass_result(pass_index)
+                for changes in ({"lane_en": other.lane_en}, {"wfmt": other.wfmt, "afmt": other.afmt}):
+                    swapped = dataclasses.replace(job, **changes)
+                    self.assertNotEqual(swapped.pass_result(pass_index), own, (job.describe(), changes))
 
 
 if __name__ == "__main__":

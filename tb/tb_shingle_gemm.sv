@@ -14,7 +14,7 @@ module tb_shingle_gemm;
   localparam int MAX_ACT = 8192;
   localparam int MAX_RES = 8192;
   localparam int MAX_PASSES = 256;
-  localparam int MAX_STARTS = 64;
+  localparam int MAX_STARTS = 512;
 
   localparam logic [7:0] ADDR_SHAPE = 8'h00;
   localparam logic [7:0] ADDR_PASSES = 8'h01;
@@ -41,6 +41,28 @@ module tb_shingle_gemm;
 
   localparam int REG_ACK_EDGES = 2;
   localparam realtime STATUS_AGE_LIMIT = 120ns;
+
+  // a START is acknowledged by the 16th clk_reg edge after it is first sampled. A START
+  // that meets a core reset is also held to 16 edges from when the register block sees
+  // the reset, which is allowed four edges after rst_core_n falls (three clk_core
+  // edges, a two-flop synchroniser and one register).
+  localparam int START_ACK_EDGES = 16;
+  localparam int CORE_RESET_SEEN_EDGES = 4;
+  localparam logic [31:0] STATUS_ABORTED = 32'h4;
+  localparam logic [31:0] STATUS_REJECTED = 32'h8;
+
+  // sweeps of a reset across a START, in clk_core cycles for the core reset and
+  // clk_reg cycles for the register reset, both from the edge that first samples the START.
+  // The core reset sweep must begin with a START that runs at every clk_reg phase,
+  // and it ends once the START has been acknowledged before the reset at every phase.
+  localparam int REG_PHASES = 8;
+  localparam int RACE_FIRST = -104;
+  localparam int RACE_LIMIT = REG_PHASES * (START_ACK_EDGES + 1);
+  localparam int REG_RACE_FIRST = -3;
+  localparam int REG_RACE_LAST = START_ACK_EDGES + 1;
+  localparam int SHORT_RESET_CYCLES = 16;
+  localparam int QUIET_CYCLES = 64;
+  localparam realtime REG_PERIOD = 10ns;
 
   localparam int IDLE_LIMIT = 20000;
   localparam int REG_LIMIT = 4000;
@@ -145,6 +167,8 @@ module tb_shingle_gemm;
   int core_high_edges = 0;
   int reg_low_edges = 0;
   int reg_high_edges = 0;
+  int reg_edge = 0;
+  int core_fall_reg_edge = -1000;
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -157,7 +181,11 @@ module tb_shingle_gemm;
     end
   end
 
+  always @(negedge rst_core_n)
+    core_fall_reg_edge = reg_edge;
+
   always @(posedge clk_reg) begin
+    reg_edge++;
     if (rst_reg_n) begin
       reg_high_edges++;
       reg_low_edges = 0;
@@ -704,6 +732,17 @@ module tb_shingle_gemm;
   int reg_wait_cycles = 0;
   bit reg_access_disturbed = 1'b0;
   bit status_read_waits = 1'b1;
+  bit reg_cancel_in_reset = 1'b0;
+  bit reg_cancelled = 1'b0;
+  int access_first_edge = 0;
+  int start_first_edge = 0;
+  int start_ack_edge = 0;
+  bit start_late_reported = 1'b0;
+  bit rejected_expected = 1'b0;
+
+  function automatic bit start_write();
+    return reg_we && reg_addr == ADDR_START && reg_wdata[0];
+  endfunction
 
   always @(reg_drive) begin
     if (reg_pending) begin
@@ -736,7 +775,17 @@ module tb_shingle_gemm;
       fail("reg_ack during clk_reg reset");
     reg_ack_before = reg_ack;
 
+    if (reg_req && reg_wait_cycles == 0) begin
+      access_first_edge = reg_edge + 1;
+      if (start_write()) begin
+        start_first_edge = access_first_edge;
+        start_late_reported = 1'b0;
+      end
+    end
+
     if (reg_req && reg_ack) begin
+      if (start_write())
+        start_ack_edge = reg_edge + 1;
       if (!reg_we && $isunknown(reg_rdata))
         fail($sformatf("reg_rdata unknown in the acknowledge of a read at 0x%02h", reg_addr));
       if (!reg_we && reg_addr == ADDR_STATUS)
@@ -752,10 +801,26 @@ module tb_shingle_gemm;
       if (reg_wait_cycles == REG_ACK_EDGES + 1 && !reg_access_disturbed && !(reg_we && reg_addr == ADDR_START)
           && !(!reg_we && reg_addr == ADDR_STATUS && status_read_waits))
         fail($sformatf("access (write %b) at 0x%02h not acknowledged by the second clk_reg edge", reg_we, reg_addr));
+
+      // START bound, lifted until the first status word after a clk_reg reset
+      if (start_write() && !reg_access_disturbed && !status_read_waits && !start_late_reported
+          && reg_edge + 1 > start_first_edge + START_ACK_EDGES) begin
+        fail($sformatf("START first sampled at clk_reg edge %0d not acknowledged by edge %0d", start_first_edge,
+                       start_first_edge + START_ACK_EDGES));
+        start_late_reported = 1'b1;
+      end
       if (reg_wait_cycles > REG_LIMIT) begin
         $display("BENCH FAIL: %s: watchdog, register access at 0x%02h not acknowledged in %0d clk_reg cycles", test_name, reg_addr, REG_LIMIT);
         $finish;
       end
+    end
+
+    // a requester in reset gives up its access
+    if (reg_pending && reg_cancel_in_reset && reg_in_reset()) begin
+      reg_pending = 1'b0;
+      reg_cancelled = 1'b1;
+      reg_wait_cycles = 0;
+      -> reg_done;
     end
   end
 
@@ -765,6 +830,7 @@ module tb_shingle_gemm;
     reg_pending_addr = address;
     reg_pending_wdata = data;
     reg_access_disturbed = 1'b0;
+    reg_cancelled = 1'b0;
     reg_pending = 1'b1;
     @(reg_done);
     read_data = reg_result;
@@ -795,8 +861,10 @@ module tb_shingle_gemm;
     int passes_done;
     int fresh_passes;
     passes_done = int'(value[31:16]);
-    if (value[15:3] != 0)
+    if (value[15:4] != 0)
       fail($sformatf("STATUS %08h has unused bits set", value));
+    if (value[3] && !rejected_expected)
+      fail($sformatf("STATUS %08h shows REJECTED with no START into a full core", value));
     if (value[1])
       fail($sformatf("STATUS %08h shows CORE_RESET with no core reset", value));
     if (value[2])
@@ -875,11 +943,56 @@ module tb_shingle_gemm;
     write_register(ADDR_LANE_EN, job_lanes[job]);
   endtask
 
+  // software reads STATUS after every START, and a refused START is repeated once a job has ended
+  bit start_found_busy = 1'b0;
+  int starts_refused = 0;
+
   task automatic start_job(input int job);
+    logic [31:0] value;
     int entry;
+    int held;
+    int saved_entry;
+    int saved_previous;
+    int saved_accepted;
+    int saved_seen;
+    bit saved_first_beat;
+    bit refused;
     write_job(job);
-    entry = push_expectation(job);
-    write_register(ADDR_START, 32'h1);
+    do begin
+      held = expect_tail - expect_head;
+      saved_entry = status_entry;
+      saved_previous = status_previous_passes;
+      saved_accepted = status_passes_accepted;
+      saved_seen = status_passes_seen;
+      saved_first_beat = status_first_beat;
+      entry = push_expectation(job);
+      write_register(ADDR_START, 32'h1);
+      start_found_busy = expect_head < entry;
+
+      // PASSES_DONE belongs to the running job here, so only the flags are checked
+      read_register(ADDR_STATUS, value);
+      refused = value[3];
+      if (value[15:4] != 0 || value[2:1] != 0)
+        fail($sformatf("STATUS reads %08h after the START of %s, expected BUSY and REJECTED alone", value, job_label[job]));
+      if (refused && held < 2)
+        fail($sformatf("START of %s refused with %0d jobs held", job_label[job], held));
+      if (!refused && !value[0])
+        fail($sformatf("STATUS reads %08h after the START of %s was taken, BUSY is low", value, job_label[job]));
+
+      if (refused) begin
+        starts_refused++;
+        expect_tail--;
+        act_allowed -= job_act_len[job];
+        status_entry = saved_entry;
+        status_previous_passes = saved_previous;
+        status_passes_accepted = saved_accepted;
+        status_passes_seen = saved_seen;
+        status_first_beat = saved_first_beat;
+        write_register(ADDR_STATUS, STATUS_REJECTED);
+        while (expect_tail - expect_head >= 2)
+          @(core_drive);
+      end
+    end while (refused);
 
     // two jobs are held at most, and a queued job runs only after the last beat of the one before
     if (entry - 2 >= first_live_entry && expect_head <= entry - 2)
@@ -941,7 +1054,9 @@ module tb_shingle_gemm;
     wait_core_ready(value);
     if (value !== 32'h4)
       fail($sformatf("%s: STATUS reads %08h once out of reset, expected ABORTED alone", what, value));
-    write_register(ADDR_STATUS, 32'h4);
+
+    // a wrong REJECTED is cleared as well, so that later STARTs read their own
+    write_register(ADDR_STATUS, value[3] ? STATUS_ABORTED | STATUS_REJECTED : STATUS_ABORTED);
     expect_register(ADDR_STATUS, '1, 32'h0, {what, ": STATUS after clearing ABORTED"});
   endtask
 
@@ -1021,19 +1136,35 @@ module tb_shingle_gemm;
     wait_results();
   endtask
 
-  // a third start waits for a free slot
+  // every job queued behind the one before, and a two-job case starts its first job again
   task automatic test_queued();
+    int order [MAX_JOBS + 1];
+    int starts;
+    int total;
+    starts = 0;
+    for (int j = 0; j < job_count; j++) begin
+      order[starts] = j;
+      starts++;
+    end
+    if (job_count == 2) begin
+      order[starts] = 0;
+      starts++;
+    end
+
     plan_clear();
-    plan_add(0);
-    plan_add(1);
-    plan_add(0);
+    for (int i = 0; i < starts; i++)
+      plan_add(order[i]);
     idle(400);
-    start_job(0);
-    start_job(1);
-    start_job(0);
+    total = 0;
+    for (int i = 0; i < starts; i++) begin
+      start_job(order[i]);
+      total += job_res_len[order[i]];
+      if (i > 0 && !start_found_busy)
+        fail($sformatf("START of %s found the core idle, so the job was not queued", job_label[order[i]]));
+    end
     wait_results();
-    if (res_count != 2 * job_res_len[0] + job_res_len[1])
-      fail($sformatf("%0d result beats accepted, the three jobs give %0d", res_count, 2 * job_res_len[0] + job_res_len[1]));
+    if (res_count != total)
+      fail($sformatf("%0d result beats accepted, the %0d jobs give %0d", res_count, starts, total));
   endtask
 
   // clk_reg reset
@@ -1086,6 +1217,363 @@ module tb_shingle_gemm;
       fail($sformatf("%0d result beats accepted, the cases hold %0d", res_count, case_res_total));
   endtask
 
+  // a job taken from a START before a core reset may load its batch until the reset takes hold
+  task automatic allow_batch_before_reset(input int job);
+    wait (reg_req);
+    @(posedge clk_reg);
+    if (rst_core_n)
+      act_allowed = act_count + job_act_len[job];
+  endtask
+
+  // START dropped by a core reset
+  task automatic test_start_abort();
+    logic [31:0] value;
+    int job;
+    int acts_before;
+    int results_before;
+    int polls;
+    job = 0;
+    write_job(job);
+
+    // reset 0, 8 and 16 clk_core cycles after the START is first sampled
+    for (int delay = 0; delay <= 16; delay += 8) begin
+      acts_before = act_count;
+      results_before = res_count;
+      @(reg_drive);
+      #1ns;
+      fork
+        write_register(ADDR_START, 32'h1);
+        allow_batch_before_reset(job);
+        begin
+          #(REG_PERIOD + 6.5ns + delay * core_period_ps * 1ps + 433ps);
+          if (!reg_pending)
+            fail("START acknowledged before the core reset fell, so no START was pending");
+          rst_core_n = 1'b0;
+          #(SHORT_RESET_CYCLES * core_period_ps * 1ps);
+          rst_core_n = 1'b1;
+          acts_before = act_count;
+          plan_clear();
+          plan_add(job);
+        end
+      join
+      $display("start_abort: core reset %0d clk_core cycles into a START, acknowledged %0d clk_reg edges after rst_core_n fell",
+               delay, start_ack_edge - core_fall_reg_edge);
+      if (start_ack_edge > core_fall_reg_edge + CORE_RESET_SEEN_EDGES + START_ACK_EDGES)
+        fail($sformatf("START pending at a core reset acknowledged %0d clk_reg edges after rst_core_n fell, the bound is %0d",
+                       start_ack_edge - core_fall_reg_edge, CORE_RESET_SEEN_EDGES + START_ACK_EDGES));
+      expect_abort($sformatf("START pending at a core reset %0d cycles in", delay));
+      idle(QUIET_CYCLES);
+      if (act_count != acts_before || res_count != results_before)
+        fail($sformatf("dropped START took %0d activation words after the reset and gave %0d result beats", act_count - acts_before,
+                       res_count - results_before));
+    end
+
+    // START written while the core is held in reset
+    acts_before = act_count;
+    results_before = res_count;
+    #(1379ps);
+    rst_core_n = 1'b0;
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, value);
+      polls++;
+      if (polls > POLL_LIMIT) begin
+        $display("BENCH FAIL: %s: watchdog, STATUS.CORE_RESET not set after %0d reads in a core reset", test_name, POLL_LIMIT);
+        $finish;
+      end
+    end while (!value[1]);
+    if (value !== 32'h2)
+      fail($sformatf("STATUS reads %08h in a core reset, expected CORE_RESET alone", value));
+    write_register(ADDR_START, 32'h1);
+    $display("start_abort: START written in a core reset, acknowledged %0d clk_reg edges after it was first sampled",
+             start_ack_edge - start_first_edge);
+    if (start_ack_edge - start_first_edge > START_ACK_EDGES)
+      fail($sformatf("START written in a core reset acknowledged %0d clk_reg edges after it was first sampled, the bound is %0d",
+                     start_ack_edge - start_first_edge, START_ACK_EDGES));
+    plan_clear();
+    plan_add(job);
+    while (core_low_edges < SHORT_RESET_CYCLES)
+      @(core_drive);
+    #(1013ps);
+    rst_core_n = 1'b1;
+    expect_abort("START written in a core reset");
+    idle(QUIET_CYCLES);
+    if (act_count != acts_before || res_count != results_before)
+      fail($sformatf("START written in a core reset took %0d activation words and gave %0d result beats", act_count - acts_before,
+                     res_count - results_before));
+
+    // a later start runs
+    start_job(job);
+    wait_results();
+    if (res_count - results_before != job_res_len[job])
+      fail($sformatf("the start after the dropped ones gave %0d result beats, expected %0d", res_count - results_before, job_res_len[job]));
+
+    // a core reset with nothing to drop leaves ABORTED clear, at every clk_reg phase and each after a job
+    for (int phase = 0; phase < REG_PHASES; phase++) begin
+      poll_until_idle();
+      @(reg_drive);
+      #(phase * core_period_ps * 1ps + 433ps);
+      rst_core_n = 1'b0;
+      #(SHORT_RESET_CYCLES * core_period_ps * 1ps);
+      rst_core_n = 1'b1;
+      plan_clear();
+      plan_add(job);
+      wait_core_ready(value);
+      if (value !== 32'h0) begin
+        fail($sformatf("STATUS reads %08h after a core reset of an idle core at phase %0d, expected 0", value, phase));
+        write_register(ADDR_STATUS, STATUS_ABORTED);
+      end
+      start_job(job);
+      wait_results();
+    end
+  endtask
+
+  // core reset swept across a START in clk_core steps
+  task automatic test_start_race();
+    logic [31:0] value;
+    int outcome [RACE_LIMIT - RACE_FIRST + 1];
+    string outcome_text [5];
+    int job;
+    int lead;
+    int last;
+    int acts_after_reset;
+    int results_before;
+    int range_first;
+    int acknowledged_before;
+    bit acknowledged;
+    bit ran;
+    outcome_text[0] = "ran once";
+    outcome_text[1] = "START cut, ABORTED, run again by software";
+    outcome_text[2] = "job taken before the reset, ABORTED, run again by software";
+    outcome_text[3] = "ran once, yet ABORTED was set";
+    outcome_text[4] = "dropped, ABORTED not set";
+    job = 0;
+    write_job(job);
+    acknowledged_before = 0;
+    last = RACE_LIMIT;
+
+    for (int offset = RACE_FIRST; offset <= last; offset++) begin
+      lead = (offset < 0) ? 1 + (-offset * core_period_ps) / 10000 : 1;
+      results_before = res_count;
+      acts_after_reset = act_count;
+      res_block = 1'b1;
+      @(reg_drive);
+      #1ns;
+      fork
+        begin
+          #((lead - 1) * REG_PERIOD);
+          write_register(ADDR_START, 32'h1);
+        end
+        if (offset >= 0)
+          allow_batch_before_reset(job);
+        begin
+          #(lead * REG_PERIOD + 6.5ns + offset * core_period_ps * 1ps + 433ps);
+          rst_core_n = 1'b0;
+          #(SHORT_RESET_CYCLES * core_period_ps * 1ps);
+          rst_core_n = 1'b1;
+          plan_clear();
+          plan_add(job);
+          plan_add(job);
+          act_allowed = act_count + job_act_len[job];
+          acts_after_reset = act_count;
+        end
+      join
+
+      // results are held back until the outcome is known
+      wait_core_ready(value);
+      acknowledged = start_ack_edge <= core_fall_reg_edge;
+      ran = act_count != acts_after_reset || (!value[2] && offset < 0);
+      if (value[3])
+        fail($sformatf("core reset %0d clk_core cycles from a START: STATUS reads %08h, REJECTED with no job held", offset, value));
+      if (value[2] && ran) begin
+        outcome[offset - RACE_FIRST] = 3;
+        fail($sformatf("core reset %0d clk_core cycles from a START: ABORTED is set, yet %0d activation words were taken after the reset",
+                       offset, act_count - acts_after_reset));
+      end else if (!value[2] && !ran) begin
+        outcome[offset - RACE_FIRST] = 4;
+        fail($sformatf("core reset %0d clk_core cycles after a START was sampled: STATUS reads %08h, ABORTED is not set", offset, value));
+      end else if (!value[2]) begin
+        outcome[offset - RACE_FIRST] = 0;
+        if (offset >= 0)
+          fail($sformatf("core reset %0d clk_core cycles after a START was sampled: the job ran after the reset and ABORTED is not set", offset));
+      end else begin
+        outcome[offset - RACE_FIRST] = acknowledged ? 2 : 1;
+        if (offset - RACE_FIRST < REG_PHASES)
+          fail($sformatf("START %0d clk_core cycles after a core reset was aborted, so the sweep does not begin clear of the reset", -offset));
+      end
+
+      // flags are cleared and the sweep carries on whatever the outcome
+      if (value[3:2] != 0)
+        write_register(ADDR_STATUS, value & (STATUS_ABORTED | STATUS_REJECTED));
+      if (ran) begin
+        act_allowed -= job_act_len[job];
+        void'(push_expectation(job));
+        res_block = 1'b0;
+      end else begin
+        act_allowed = act_count;
+        res_block = 1'b0;
+        idle(QUIET_CYCLES);
+        start_job(job);
+      end
+      wait_results();
+      if (res_count - results_before != job_res_len[job] || act_count - acts_after_reset != job_act_len[job])
+        fail($sformatf("core reset %0d clk_core cycles from a START: %0d result beats and %0d activation words after the reset, one job takes %0d and %0d",
+                       offset, res_count - results_before, act_count - acts_after_reset, job_res_len[job], job_act_len[job]));
+      idle(QUIET_CYCLES);
+      poll_until_idle();
+
+      acknowledged_before = acknowledged ? acknowledged_before + 1 : 0;
+      if (acknowledged_before == REG_PHASES && last == RACE_LIMIT)
+        last = offset;
+    end
+    if (acknowledged_before < REG_PHASES)
+      fail($sformatf("the START was still pending at a core reset %0d clk_core cycles after it was sampled", last));
+
+    range_first = RACE_FIRST;
+    for (int offset = RACE_FIRST + 1; offset <= last + 1; offset++)
+      if (offset > last || outcome[offset - RACE_FIRST] != outcome[range_first - RACE_FIRST]) begin
+        $display("start_race: rst_core_n fell %0d to %0d clk_core cycles from the START: %s", range_first, offset - 1,
+                 outcome_text[outcome[range_first - RACE_FIRST]]);
+        range_first = offset;
+      end
+  endtask
+
+  // START into a full core, then a clk_reg reset swept across a START
+  task automatic test_third_start();
+    logic [31:0] value;
+    bit ran [REG_RACE_LAST - REG_RACE_FIRST + 1];
+    bit acknowledged [REG_RACE_LAST - REG_RACE_FIRST + 1];
+    int job;
+    int lead;
+    int acts_before;
+    int results_before;
+    int ran_count;
+    bit third_acked;
+    string handshake;
+    string result;
+
+    // run, queue and a third START while the results are held back
+    plan_clear();
+    plan_add(0);
+    plan_add(1);
+    plan_add(0);
+    res_block = 1'b1;
+    idle(200);
+    start_job(0);
+    start_job(1);
+    write_job(0);
+    third_acked = 1'b0;
+    fork
+      begin
+        write_register(ADDR_START, 32'h1);
+        third_acked = 1'b1;
+      end
+      begin
+        for (int i = 0; i < START_ACK_EDGES + 4 && !third_acked; i++)
+          @(reg_sample);
+
+        // results are let go, so a START left waiting ends in failures and not a hang
+        if (!third_acked) begin
+          fail($sformatf("START into a full core not acknowledged within %0d clk_reg cycles", START_ACK_EDGES + 4));
+          res_block = 1'b0;
+        end
+      end
+    join
+    $display("third_start: START into a full core acknowledged %0d clk_reg edges after it was first sampled", start_ack_edge - start_first_edge);
+    if (start_ack_edge - start_first_edge > START_ACK_EDGES)
+      fail($sformatf("START into a full core acknowledged %0d clk_reg edges after it was first sampled, the bound is %0d",
+                     start_ack_edge - start_first_edge, START_ACK_EDGES));
+    rejected_expected = 1'b1;
+    read_register(ADDR_STATUS, value);
+    if (value[15:0] !== 16'(STATUS_REJECTED | 32'h1))
+      fail($sformatf("STATUS reads %08h after a START into a full core, expected BUSY and REJECTED", value));
+
+    res_block = 1'b0;
+    wait_results();
+    idle(QUIET_CYCLES);
+    if (res_count != job_res_len[0] + job_res_len[1] || act_count != job_act_len[0] + job_act_len[1])
+      fail($sformatf("%0d result beats and %0d activation words after a rejected START, the two jobs take %0d and %0d", res_count, act_count,
+                     job_res_len[0] + job_res_len[1], job_act_len[0] + job_act_len[1]));
+    poll_until_idle();
+    expect_register(ADDR_STATUS, '1, (job_p[1] << 16) | STATUS_REJECTED, "STATUS once the two jobs have ended");
+    write_register(ADDR_STATUS, STATUS_ABORTED);
+    expect_register(ADDR_STATUS, '1, (job_p[1] << 16) | STATUS_REJECTED, "STATUS after writing 1 to bit 2");
+    write_register(ADDR_STATUS, STATUS_REJECTED);
+    rejected_expected = 1'b0;
+    expect_register(ADDR_STATUS, '1, job_p[1] << 16, "STATUS after writing 1 to bit 3");
+
+    // software starts the rejected job again
+    start_job(0);
+    wait_results();
+
+    // clk_reg reset swept across a START in clk_reg steps
+    job = 1;
+    ran_count = 0;
+    for (int position = REG_RACE_FIRST; position <= REG_RACE_LAST; position++) begin
+      write_job(job);
+
+      // a copy left by a dropped START feeds the next job, which is the same
+      plan_add(job);
+      acts_before = act_count;
+      results_before = res_count;
+      act_allowed = act_count + job_act_len[job];
+      res_block = 1'b1;
+      lead = (position < 0) ? 1 - position : 1;
+      reg_cancel_in_reset = 1'b1;
+      @(reg_drive);
+      #1ns;
+      fork
+        begin
+          #((lead - 1) * REG_PERIOD);
+          write_register(ADDR_START, 32'h1);
+        end
+        begin
+          #((lead + position) * REG_PERIOD + 11.5ns);
+          rst_reg_n = 1'b0;
+          #(SHORT_RESET_CYCLES * REG_PERIOD);
+          rst_reg_n = 1'b1;
+        end
+      join
+      reg_cancel_in_reset = 1'b0;
+      acknowledged[position - REG_RACE_FIRST] = !reg_cancelled;
+
+      // the first STATUS read waits for a word captured after the reset
+      read_register(ADDR_STATUS, value);
+      ran[position - REG_RACE_FIRST] = value[0];
+      if (value[15:1] != 0)
+        fail($sformatf("STATUS reads %08h after a clk_reg reset, expected BUSY and PASSES_DONE alone", value));
+      if (acknowledged[position - REG_RACE_FIRST] && !value[0])
+        fail($sformatf("START acknowledged before a clk_reg reset %0d cycles from it, yet STATUS shows no job", position));
+      if (!value[0] && act_count != acts_before) begin
+        fail($sformatf("clk_reg reset %0d cycles from a START: STATUS shows no job, yet %0d activation words were taken", position,
+                       act_count - acts_before));
+
+        // the job runs, so the sweep carries on with it
+        ran[position - REG_RACE_FIRST] = 1'b1;
+      end
+      if (ran[position - REG_RACE_FIRST]) begin
+        ran_count++;
+        act_allowed -= job_act_len[job];
+        void'(push_expectation(job));
+        res_block = 1'b0;
+        wait_results();
+        if (res_count - results_before != job_res_len[job] || act_count - acts_before != job_act_len[job])
+          fail($sformatf("clk_reg reset %0d cycles from a START: %0d result beats and %0d activation words, one job takes %0d and %0d",
+                         position, res_count - results_before, act_count - acts_before, job_res_len[job], job_act_len[job]));
+      end else begin
+        act_allowed = act_count;
+        res_block = 1'b0;
+        idle(QUIET_CYCLES);
+      end
+      poll_until_idle();
+      handshake = acknowledged[position - REG_RACE_FIRST] ? "START acknowledged" : "START cut";
+      result = ran[position - REG_RACE_FIRST] ? "job ran once" : "no job";
+      $display("third_start: clk_reg reset %0d clk_reg cycles from the START: %s, %s", position, handshake, result);
+    end
+    if (ran_count == 0 || ran_count == REG_RACE_LAST - REG_RACE_FIRST + 1)
+      fail("the clk_reg reset sweep saw only one outcome, so it does not span the handshake");
+  endtask
+
   // every run ends here
   task automatic finish_run();
     wait_results();
@@ -1094,6 +1582,7 @@ module tb_shingle_gemm;
     $display("%s: %0d weight beats, %0d activation words, %0d result beats, %0d mismatches", test_name, wt_count, act_count, res_count, mismatches);
     $display("%s: pass rate checked on %0d jobs with no stall, %0d below the drain bound and %0d below the batch bound", test_name,
              no_stall_jobs, below_drain_jobs, batch_stall_jobs);
+    $display("%s: %0d START writes refused with two jobs held and repeated", test_name, starts_refused);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1104,7 +1593,7 @@ module tb_shingle_gemm;
   endtask
 
   initial begin
-    #(2ms);
+    #(500us);
     $display("BENCH FAIL: %s: watchdog, run time limit reached", test_name);
     $finish;
   end
@@ -1129,6 +1618,8 @@ module tb_shingle_gemm;
         case (test_name)
           "stalls": case_name = "batches";
           "drain": case_name = "drain_bound";
+          "start_race", "start_abort": case_name = "formats";
+          "third_start": case_name = "queued";
           default: case_name = test_name;
         endcase
         void'($value$plusargs("case=%s", case_name));
@@ -1141,7 +1632,7 @@ module tb_shingle_gemm;
       act_stall = 30;
       res_stall = 35;
       stall_bursts = 1'b1;
-    end else begin
+    end else if (test_name != "start_race" && test_name != "start_abort" && test_name != "third_start") begin
       timing_checks = 1'b1;
     end
 
@@ -1157,6 +1648,9 @@ module tb_shingle_gemm;
       "queued": test_queued();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
+      "start_abort": test_start_abort();
+      "start_race": test_start_race();
+      "third_start": test_third_start();
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -1179,6 +1673,9 @@ module tb_shingle_gemm;
       "queued":
         if (job_count < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS))
           fail("the case needs a queued job of another shape");
+      "third_start":
+        if (job_count < 2)
+          fail("the case needs two jobs to fill the core");
       default: ;
     endcase
 
