@@ -232,7 +232,10 @@ not affected. A START dropped in this way may or may not have reached the core,
 and the order is free. A STATUS read after the reset shows which.
 
 The first STATUS read and the first START after a clk_reg reset are
-acknowledged once the status word has been refreshed. If the core is in reset
+acknowledged once the status word has been refreshed. The word that is in
+flight when the reset ends is discarded, because it may have been captured
+before a START that the reset cut off reached the core, so the second word
+after the reset is the first one used. If the core is in reset
 at that time, a STATUS read is acknowledged at once with BUSY = 0,
 CORE_RESET = 1 and PASSES_DONE = 0, and a START is acknowledged at once,
 dropped and sets ABORTED.
@@ -246,7 +249,7 @@ next job's weights. An activation word offered then waits until its job is
 started. An access offered in the first clk_reg cycle after ``rst_reg_n``
 rises is acknowledged no later than the fifth clk_reg edge after that rise,
 and a read of SHAPE, PASSES or LANE_EN returns the reset value. A START or a
-STATUS read at that time waits for the first status word after the reset.
+STATUS read at that time waits for the second status word after the reset.
 
 Requests that meet
 ==================

@@ -520,7 +520,17 @@ handshake, and the core's in-reset status. Each crossing lands on a
 ``gemm_sync`` of two flops. The register block copies the configuration into
 the held data only in the cycle in which it raises the request, and the core
 answers every request at once with its acknowledge and a held bit that says
-whether the job was taken or refused, so no request waits for a free place. The status word carries BUSY, PASSES_DONE and a
+whether the job was taken or refused, so no request waits for a free place.
+That bit has no reset, because the register block can still see the
+acknowledge for two clk_reg edges after a core reset has cleared it, and must
+then read the job as taken (the reset then reports it as aborted).
+
+A core reset drops the status request without the handshake, so the core
+holds the status word, and offers no new word, from the first reset cycle until
+its stretched in-reset status ends. The register block, for its part, uses no
+status word until it has seen a second one after its own reset, because the
+first may have been captured before a start that the reset cut off reached
+the core. The status word carries BUSY, PASSES_DONE and a
 2-bit count of the starts the core has accepted. The register block keeps BUSY
 high until a word shows every start it has completed, so a word captured
 before the core took a job never reads as idle.
