@@ -70,11 +70,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=largest",
-      "+test=stalls +seed=2 +case=queued",
-      "+test=queued +case=queued_config",
-      "+test=start_race",
-      "+test=start_abort",
-      "+test=third_start"
+      "+test=stalls +seed=2 +case=queued"
     ],
     "instance": "dut.gen_tile[0].u_tile"
   },

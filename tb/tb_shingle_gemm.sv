@@ -147,17 +147,30 @@ module tb_shingle_gemm;
     end
   end
 
+  // With drift on, each clk_reg period is drawn between 9.5 and 10 ns. A fixed ratio of eight
+  // clk_core periods would give every crossing the same cycle count, which hides errors in
+  // qualified data that is sampled a fixed number of edges after its request.
+  bit reg_clock_drift = 1'b0;
+  logic [31:0] drift_state = 32'h6C07_8965;
+  int reg_quarter_ps = 2500;
+
   initial begin
     #(3371ps);
     forever begin
       clk_reg = 1'b1;
-      #(2500ps);
+      #(reg_quarter_ps * 1ps);
       -> reg_drive;
-      #(2500ps);
+      #(reg_quarter_ps * 1ps);
       clk_reg = 1'b0;
-      #(2500ps);
+      #(reg_quarter_ps * 1ps);
       -> reg_sample;
-      #(2500ps);
+      #(reg_quarter_ps * 1ps);
+      if (reg_clock_drift) begin
+        drift_state ^= drift_state << 13;
+        drift_state ^= drift_state >> 17;
+        drift_state ^= drift_state << 5;
+        reg_quarter_ps = 2375 + int'(drift_state % 126);
+      end
     end
   end
 
@@ -209,14 +222,15 @@ module tb_shingle_gemm;
 
   // errors
   string test_name = "";
+  string part_name = "";
   int errors = 0;
   int mismatches = 0;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR (core cycle %0d): %s", core_cycle, message);
+    $display("ERROR (core cycle %0d, %s): %s", core_cycle, part_name, message);
     if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL: %s stopped after %0d errors", test_name, errors);
+      $display("BENCH FAIL: %s stopped after %0d errors in %s", test_name, errors, part_name);
       $finish;
     end
   endfunction
@@ -575,8 +589,8 @@ module tb_shingle_gemm;
       mismatches++;
       errors++;
       if (mismatches <= MAX_MISMATCH_LINES)
-        $display("ERROR (core cycle %0d): result mismatch, %s pass %0d column %0d rows %0d to %0d: got %032h expected %032h",
-                 core_cycle, job_label[job], pass, beat / BEATS_PER_COLUMN, 4 * (beat % BEATS_PER_COLUMN),
+        $display("ERROR (core cycle %0d, %s): result mismatch, %s pass %0d column %0d rows %0d to %0d: got %032h expected %032h",
+                 core_cycle, part_name, job_label[job], pass, beat / BEATS_PER_COLUMN, 4 * (beat % BEATS_PER_COLUMN),
                  4 * (beat % BEATS_PER_COLUMN) + 3, res_data, expected);
     end
 
@@ -716,7 +730,7 @@ module tb_shingle_gemm;
 
     if (expect_head != expect_tail && core_cycle - last_transfer_cycle > IDLE_LIMIT) begin
       $display("BENCH FAIL: %s: watchdog, no stream transfer for %0d cycles with %s waiting at result beat %0d (weights %0d, activations %0d, results %0d)",
-               test_name, IDLE_LIMIT, job_label[expect_job[expect_head]], expect_beat, wt_count, act_count, res_count);
+               part_name, IDLE_LIMIT, job_label[expect_job[expect_head]], expect_beat, wt_count, act_count, res_count);
       $finish;
     end
   end
@@ -810,7 +824,7 @@ module tb_shingle_gemm;
         start_late_reported = 1'b1;
       end
       if (reg_wait_cycles > REG_LIMIT) begin
-        $display("BENCH FAIL: %s: watchdog, register access at 0x%02h not acknowledged in %0d clk_reg cycles", test_name, reg_addr, REG_LIMIT);
+        $display("BENCH FAIL: %s: watchdog, register access at 0x%02h not acknowledged in %0d clk_reg cycles", part_name, reg_addr, REG_LIMIT);
         $finish;
       end
     end
@@ -912,7 +926,7 @@ module tb_shingle_gemm;
       poll_status(value);
       polls++;
       if (polls > POLL_LIMIT) begin
-        $display("BENCH FAIL: %s: watchdog, STATUS still %08h after %0d reads", test_name, value, POLL_LIMIT);
+        $display("BENCH FAIL: %s: watchdog, STATUS still %08h after %0d reads", part_name, value, POLL_LIMIT);
         $finish;
       end
     end while (value[0] || expect_head != expect_tail);
@@ -925,7 +939,7 @@ module tb_shingle_gemm;
       read_register(ADDR_STATUS, value);
       polls++;
       if (polls > POLL_LIMIT) begin
-        $display("BENCH FAIL: %s: watchdog, STATUS.CORE_RESET still set after %0d reads", test_name, POLL_LIMIT);
+        $display("BENCH FAIL: %s: watchdog, STATUS.CORE_RESET still set after %0d reads", part_name, POLL_LIMIT);
         $finish;
       end
     end while (value[1]);
@@ -1060,12 +1074,7 @@ module tb_shingle_gemm;
     expect_register(ADDR_STATUS, '1, 32'h0, {what, ": STATUS after clearing ABORTED"});
   endtask
 
-  task automatic test_core_reset();
-    int job_cut;
-    int job_fresh;
-    job_cut = 0;
-    job_fresh = job_count - 1;
-
+  task automatic test_core_reset(input int job_cut, input int job_fresh);
     // traffic backs up into a full weight FIFO behind a stopped result port
     res_block = 1'b1;
     plan_clear();
@@ -1136,18 +1145,19 @@ module tb_shingle_gemm;
     wait_results();
   endtask
 
-  // every job queued behind the one before, and a two-job case starts its first job again
-  task automatic test_queued();
+  // every job of a case queued behind the one before, and a two-job case starts its first job again
+  task automatic test_queued(input int first, input int jobs);
     int order [MAX_JOBS + 1];
     int starts;
     int total;
+    int results_before;
     starts = 0;
-    for (int j = 0; j < job_count; j++) begin
+    for (int j = first; j < first + jobs; j++) begin
       order[starts] = j;
       starts++;
     end
-    if (job_count == 2) begin
-      order[starts] = 0;
+    if (jobs == 2) begin
+      order[starts] = first;
       starts++;
     end
 
@@ -1156,6 +1166,7 @@ module tb_shingle_gemm;
       plan_add(order[i]);
     idle(400);
     total = 0;
+    results_before = res_count;
     for (int i = 0; i < starts; i++) begin
       start_job(order[i]);
       total += job_res_len[order[i]];
@@ -1163,17 +1174,15 @@ module tb_shingle_gemm;
         fail($sformatf("START of %s found the core idle, so the job was not queued", job_label[order[i]]));
     end
     wait_results();
-    if (res_count != total)
-      fail($sformatf("%0d result beats accepted, the %0d jobs give %0d", res_count, starts, total));
+    if (res_count - results_before != total)
+      fail($sformatf("%0d result beats accepted, the %0d jobs give %0d", res_count - results_before, starts, total));
   endtask
 
   // clk_reg reset
-  task automatic test_reg_reset();
+  task automatic test_reg_reset(input int job_first, input int job_second);
     logic [31:0] value;
-    int job_first;
-    int job_second;
-    job_first = 0;
-    job_second = job_count - 1;
+    int results_before;
+    results_before = res_count;
 
     plan_clear();
     plan_add(job_first);
@@ -1213,8 +1222,9 @@ module tb_shingle_gemm;
     poll_until_idle();
     start_job(job_second);
     poll_until_idle();
-    if (res_count != case_res_total)
-      fail($sformatf("%0d result beats accepted, the cases hold %0d", res_count, case_res_total));
+    if (res_count - results_before != job_res_len[job_first] + job_res_len[job_second])
+      fail($sformatf("%0d result beats accepted, the two jobs give %0d", res_count - results_before,
+                     job_res_len[job_first] + job_res_len[job_second]));
   endtask
 
   // a job taken from a START before a core reset may load its batch until the reset takes hold
@@ -1226,13 +1236,11 @@ module tb_shingle_gemm;
   endtask
 
   // START dropped by a core reset
-  task automatic test_start_abort();
+  task automatic test_start_abort(input int job);
     logic [31:0] value;
-    int job;
     int acts_before;
     int results_before;
     int polls;
-    job = 0;
     write_job(job);
 
     // reset 0, 8 and 16 clk_core cycles after the START is first sampled
@@ -1278,7 +1286,7 @@ module tb_shingle_gemm;
       read_register(ADDR_STATUS, value);
       polls++;
       if (polls > POLL_LIMIT) begin
-        $display("BENCH FAIL: %s: watchdog, STATUS.CORE_RESET not set after %0d reads in a core reset", test_name, POLL_LIMIT);
+        $display("BENCH FAIL: %s: watchdog, STATUS.CORE_RESET not set after %0d reads in a core reset", part_name, POLL_LIMIT);
         $finish;
       end
     end while (!value[1]);
@@ -1329,11 +1337,10 @@ module tb_shingle_gemm;
   endtask
 
   // core reset swept across a START in clk_core steps
-  task automatic test_start_race();
+  task automatic test_start_race(input int job);
     logic [31:0] value;
     int outcome [RACE_LIMIT - RACE_FIRST + 1];
     string outcome_text [5];
-    int job;
     int lead;
     int last;
     int acts_after_reset;
@@ -1347,7 +1354,6 @@ module tb_shingle_gemm;
     outcome_text[2] = "job taken before the reset, ABORTED, run again by software";
     outcome_text[3] = "ran once, yet ABORTED was set";
     outcome_text[4] = "dropped, ABORTED not set";
-    job = 0;
     write_job(job);
     acknowledged_before = 0;
     last = RACE_LIMIT;
@@ -1438,30 +1444,25 @@ module tb_shingle_gemm;
       end
   endtask
 
-  // START into a full core, then a clk_reg reset swept across a START
-  task automatic test_third_start();
+  // START into a full core
+  task automatic test_third_start(input int job_first, input int job_second);
     logic [31:0] value;
-    bit ran [REG_RACE_LAST - REG_RACE_FIRST + 1];
-    bit acknowledged [REG_RACE_LAST - REG_RACE_FIRST + 1];
-    int job;
-    int lead;
     int acts_before;
     int results_before;
-    int ran_count;
     bit third_acked;
-    string handshake;
-    string result;
 
     // run, queue and a third START while the results are held back
+    acts_before = act_count;
+    results_before = res_count;
     plan_clear();
-    plan_add(0);
-    plan_add(1);
-    plan_add(0);
+    plan_add(job_first);
+    plan_add(job_second);
+    plan_add(job_first);
     res_block = 1'b1;
     idle(200);
-    start_job(0);
-    start_job(1);
-    write_job(0);
+    start_job(job_first);
+    start_job(job_second);
+    write_job(job_first);
     third_acked = 1'b0;
     fork
       begin
@@ -1491,23 +1492,37 @@ module tb_shingle_gemm;
     res_block = 1'b0;
     wait_results();
     idle(QUIET_CYCLES);
-    if (res_count != job_res_len[0] + job_res_len[1] || act_count != job_act_len[0] + job_act_len[1])
-      fail($sformatf("%0d result beats and %0d activation words after a rejected START, the two jobs take %0d and %0d", res_count, act_count,
-                     job_res_len[0] + job_res_len[1], job_act_len[0] + job_act_len[1]));
+    if (res_count - results_before != job_res_len[job_first] + job_res_len[job_second]
+        || act_count - acts_before != job_act_len[job_first] + job_act_len[job_second])
+      fail($sformatf("%0d result beats and %0d activation words after a rejected START, the two jobs take %0d and %0d",
+                     res_count - results_before, act_count - acts_before, job_res_len[job_first] + job_res_len[job_second],
+                     job_act_len[job_first] + job_act_len[job_second]));
     poll_until_idle();
-    expect_register(ADDR_STATUS, '1, (job_p[1] << 16) | STATUS_REJECTED, "STATUS once the two jobs have ended");
+    expect_register(ADDR_STATUS, '1, (job_p[job_second] << 16) | STATUS_REJECTED, "STATUS once the two jobs have ended");
     write_register(ADDR_STATUS, STATUS_ABORTED);
-    expect_register(ADDR_STATUS, '1, (job_p[1] << 16) | STATUS_REJECTED, "STATUS after writing 1 to bit 2");
+    expect_register(ADDR_STATUS, '1, (job_p[job_second] << 16) | STATUS_REJECTED, "STATUS after writing 1 to bit 2");
     write_register(ADDR_STATUS, STATUS_REJECTED);
     rejected_expected = 1'b0;
-    expect_register(ADDR_STATUS, '1, job_p[1] << 16, "STATUS after writing 1 to bit 3");
+    expect_register(ADDR_STATUS, '1, job_p[job_second] << 16, "STATUS after writing 1 to bit 3");
 
     // software starts the rejected job again
-    start_job(0);
+    start_job(job_first);
     wait_results();
+  endtask
 
-    // clk_reg reset swept across a START in clk_reg steps
-    job = 1;
+  // clk_reg reset swept across a START in clk_reg steps
+  task automatic test_reg_race(input int job);
+    logic [31:0] value;
+    bit ran [REG_RACE_LAST - REG_RACE_FIRST + 1];
+    bit acknowledged [REG_RACE_LAST - REG_RACE_FIRST + 1];
+    int lead;
+    int acts_before;
+    int results_before;
+    int ran_count;
+    string handshake;
+    string result;
+
+    plan_clear();
     ran_count = 0;
     for (int position = REG_RACE_FIRST; position <= REG_RACE_LAST; position++) begin
       write_job(job);
@@ -1568,17 +1583,35 @@ module tb_shingle_gemm;
       poll_until_idle();
       handshake = acknowledged[position - REG_RACE_FIRST] ? "START acknowledged" : "START cut";
       result = ran[position - REG_RACE_FIRST] ? "job ran once" : "no job";
-      $display("third_start: clk_reg reset %0d clk_reg cycles from the START: %s, %s", position, handshake, result);
+      $display("reg_race: clk_reg reset %0d clk_reg cycles from the START: %s, %s", position, handshake, result);
     end
     if (ran_count == 0 || ran_count == REG_RACE_LAST - REG_RACE_FIRST + 1)
       fail("the clk_reg reset sweep saw only one outcome, so it does not span the handshake");
   endtask
 
-  // every run ends here
-  task automatic finish_run();
+  // parts of a run follow one another with the core idle in between
+  string failed_parts = "";
+  int part_errors = 0;
+
+  task automatic close_part();
     wait_results();
     idle(300);
     poll_until_idle();
+    $display("%s: part %s ended with %0d errors", test_name, part_name, errors - part_errors);
+    if (errors > part_errors)
+      failed_parts = {failed_parts, " ", part_name};
+    part_errors = errors;
+  endtask
+
+  task automatic next_part(input string name, input bit checks);
+    close_part();
+    part_name = name;
+    timing_checks = checks;
+  endtask
+
+  // every run ends here
+  task automatic finish_run();
+    close_part();
     $display("%s: %0d weight beats, %0d activation words, %0d result beats, %0d mismatches", test_name, wt_count, act_count, res_count, mismatches);
     $display("%s: pass rate checked on %0d jobs with no stall, %0d below the drain bound and %0d below the batch bound", test_name,
              no_stall_jobs, below_drain_jobs, batch_stall_jobs);
@@ -1587,39 +1620,55 @@ module tb_shingle_gemm;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %s with %0d errors", test_name, errors);
+      $display("BENCH FAIL: %s with %0d errors, parts that failed:%s", test_name, errors, failed_parts);
     end
     $finish;
   endtask
 
   initial begin
     #(500us);
-    $display("BENCH FAIL: %s: watchdog, run time limit reached", test_name);
+    $display("BENCH FAIL: %s: watchdog, run time limit reached", part_name);
     $finish;
   end
 
   initial begin
     string case_name;
     int seed;
+    int second_case;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
-    if ($value$plusargs("seed=%d", seed))
+    if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'h9E37_79B9 * seed + 32'h2545_F491;
+      drift_state = 32'h85EB_CA6B * seed + 32'h6C07_8965;
+    end
 
+    // a merged run reads a second case for its later parts
+    second_case = 0;
     case (test_name)
-      "core_reset", "reg_reset": begin
+      "core_reset": begin
         load_case("resets_a");
         load_case("resets_b");
+        second_case = job_count;
+        load_case("formats");
+      end
+      "reg_reset": begin
+        load_case("resets_a");
+        load_case("resets_b");
+        second_case = job_count;
+        load_case("queued");
+      end
+      "queued": begin
+        load_case("queued");
+        second_case = job_count;
+        load_case("queued_config");
       end
       default: begin
         case (test_name)
           "stalls": case_name = "batches";
           "drain": case_name = "drain_bound";
-          "start_race", "start_abort": case_name = "formats";
-          "third_start": case_name = "queued";
           default: case_name = test_name;
         endcase
         void'($value$plusargs("case=%s", case_name));
@@ -1632,9 +1681,11 @@ module tb_shingle_gemm;
       act_stall = 30;
       res_stall = 35;
       stall_bursts = 1'b1;
-    end else if (test_name != "start_race" && test_name != "start_abort" && test_name != "third_start") begin
+      reg_clock_drift = 1'b1;
+    end else begin
       timing_checks = 1'b1;
     end
+    part_name = test_name;
 
     // both resets held well past 16 cycles of their clocks
     #(213ns);
@@ -1645,12 +1696,25 @@ module tb_shingle_gemm;
 
     case (test_name)
       "workload", "formats", "small_n", "stalls", "lanes", "largest", "batches", "drain": run_all_jobs();
-      "queued": test_queued();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "start_abort": test_start_abort();
-      "start_race": test_start_race();
-      "third_start": test_third_start();
+      "queued": begin
+        test_queued(0, second_case);
+        next_part("queued_config", 1'b1);
+        test_queued(second_case, job_count - second_case);
+        next_part("third_start", 1'b0);
+        test_third_start(0, 1);
+      end
+      "core_reset": begin
+        test_core_reset(0, second_case - 1);
+        next_part("start_abort", 1'b0);
+        test_start_abort(second_case);
+        next_part("start_race", 1'b0);
+        test_start_race(second_case);
+      end
+      "reg_reset": begin
+        test_reg_reset(0, second_case - 1);
+        next_part("reg_race", 1'b0);
+        test_reg_race(second_case + 1);
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -1671,11 +1735,9 @@ module tb_shingle_gemm;
         if (job_n[0] != 128 || job_kc[0] != MAX_KC)
           fail("the case does not hold the largest shape");
       "queued":
-        if (job_count < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS))
-          fail("the case needs a queued job of another shape");
-      "third_start":
-        if (job_count < 2)
-          fail("the case needs two jobs to fill the core");
+        if (second_case != 2 || job_count - second_case < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS)
+            || (job_shape[second_case] & SHAPE_FIELDS) == (job_shape[second_case + 1] & SHAPE_FIELDS))
+          fail("each case needs a queued job of another shape, and the first case exactly two jobs to fill the core");
       default: ;
     endcase
 
