@@ -11,7 +11,10 @@ run that covers it. Bench runs are selected with ``+test=NAME`` in
 the top are on in every bench run.
 
 The bench runs were made with ``signoff run signoff/shingle_gemm.toml --only
-design,bench`` on commit d1adce7, and all 12 passed. A run marked passed is one
+design,bench`` on commit d1adce7, and all 12 passed. DR-15 to DR-18 came from a
+second reading of the plan against the requirements. Their runs were made with
+``--only lock,design,bench,coverage,mutants`` at both levels on the RTL of
+commit 83e0337 and the bench of commit 92324c8, where all 12 runs passed. A run marked passed is one
 of them. The layout findings DR-10 to DR-13 name the runs of commit 725e865
 and what is still open. The cases of DR-01 to DR-04 are restated for
 LANES = 3, and the other findings keep the figures of the reviewed plan.
@@ -169,3 +172,53 @@ LANES = 3, and the other findings keep the figures of the reviewed plan.
        edge, passed. The floorplan check reads channels of 11.84 and
        11.38 um, and the top placed with +96 ps at SS with the broadcast
        paths outside the worst ten (runs/shingle_gemm_place.rst)
+   * - DR-15
+     - A queued job's lane enables and formats could reach the tiles while the
+       job before it still computed or drained. With job 1 at N = 64 on every
+       row and a queued job 2 that disables row 12, row 12 of job 1 would
+       drain as +0.0, or job 2 would run with job 1's enables and formats.
+     - high
+     - Already in the design. Jobs never overlap, and a job's settings go to
+       the tiles only once the last result beat of the job before it has been
+       accepted. The specification now states this, and the case is tested.
+     - ``queued`` (part ``queued_config``: three queued jobs that differ in
+       lane enables, whole-tile enables and both formats), passed. With the
+       running job taking its enables from the latest start, ``queued`` and
+       ``lanes`` fail.
+   * - DR-16
+     - After a short core reset the core could run a job that STATUS reports
+       as aborted. The register block raised a start just before it saw the
+       reset, the core left reset, saw the request low through its
+       synchronizer, took the start, and the register block then dropped it
+       and set ABORTED, so a repeated start ran the job twice.
+     - high
+     - The core ignores the request until its stretched in-reset status has
+       ended, and only then looks for it low. The start answer is held through
+       a core reset, and the status word is frozen while the core is in reset.
+     - ``core_reset`` (part ``start_race``: the START swept across a 16-cycle
+       core reset in clk_core steps), passed. On commit c4bcb57 it failed at
+       an offset of -18 cycles ("ABORTED is set, yet 48 activation words were
+       taken"), and it fails on a copy without the in-reset term.
+   * - DR-17
+     - A START dropped by a core reset, or written while the core was held in
+       reset, might never get ``reg_ack``, because the plan acknowledged a
+       START only after the core did.
+     - medium
+     - Already in the design. Such a START is acknowledged once the register
+       block sees the core reset, with ABORTED set and no job run. The
+       interface gives the bound of 16 clk_reg edges.
+     - ``core_reset`` (part ``start_abort``: both orders), passed
+   * - DR-18
+     - A third START had no defined outcome. Waiting for a free place blocked
+       the register port, STATUS included, for up to a millisecond, and a
+       clk_reg reset in that wait could let the core take a job with reset or
+       changing configuration.
+     - medium
+     - A START that finds both places taken is acknowledged at once, starts
+       nothing and sets STATUS.REJECTED. The core answers every request at
+       once, the configuration is copied only as the request rises, and after
+       a clk_reg reset the register block uses the second status word, not
+       the first.
+     - ``queued`` (part ``third_start``) and ``reg_reset`` (the clk_reg reset
+       swept across a START), passed. On commit 028e18a the reset sweep left
+       BUSY stuck after a job taken across the reset.
