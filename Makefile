@@ -41,7 +41,8 @@ tile-route:
 tile-final:
 	$(TILE_ORFS) finish
 
-# memory clock leaves on the routed tile, as a variant of its own
+# slew, hold and setup repair of the routed tile on its routed parasitics, as a variant of its own
+# The hold margin leaves the 4 to 6 ps that flat timing takes from the tile.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/eco
 
 tile-eco:
@@ -49,20 +50,24 @@ tile-eco:
 	mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		ECO_HOLD_MARGIN=8 SHIFT_SDC=$(CURDIR)/constraints/gemm_tile.shift.sdc
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # views for the top, one corner a session, from the routed tile and its extracted parasitics
 # It reads the routed database as it stands, so that a newer SDC or RTL does not start the whole flow again.
+# TILE_VARIANT=eco takes them from the ECO database.
 TILE_VIEWS = $(TILE_WORK)/views
+TILE_VARIANT ?= base
 
 tile-views:
-	test -f $(TILE_RESULTS)/6_final.odb
+	test -f $(TILE_WORK)/results/asap7/gemm_tile/$(TILE_VARIANT)/6_final.odb
 	mkdir -p $(TILE_VIEWS)
 	sed '/set_driving_cell/d' constraints/gemm_tile.func.sdc > $(TILE_VIEWS)/gemm_tile.views.sdc
 	for corner in slow fast typical; do \
-		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+		$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || exit 1; \
 	done
 
 tile-signoff:

@@ -66,13 +66,17 @@ export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 
 # clock tree and repair
-# Hold inside the tile reads 4 to 6 ps worse in flat timing than alone, and the margin covers that.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the tile reads 4 to 6 ps worse in flat timing than alone. A margin of 10 ps left 7 ps at
+# FF in sign-off, so 15 ps keeps that allowance with room for the routed parasitics.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
 export REPAIR_FREE_PORTS = scan_en
+
+# The global-route estimates read slews below sign-off's extracted ones, so repair aims 10% under the limit.
+export SLEW_MARGIN = 10
 
 # routing
 export MAX_ROUTING_LAYER = M6

@@ -97,7 +97,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         error "scan_stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
     }
-    set previous [$scan_in getNet]
+    # input buffer at the port, since scan_in had no load when the placement stage buffered the ports
+    set first [lindex $order 0]
+    regsub {^SDF[HL]x[0-9]+} [[$first getMaster] getName] BUFx4 input_master_name
+    set input_buffer [odb::dbInst_create $block [$db findMaster $input_master_name] "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$input_buffer findITerm A] connect [$scan_in getNet]
+    [$input_buffer findITerm Y] connect $previous
+    set port_box [$scan_in getBBox]
+    set core [$block getCoreArea]
+    set input_x [expr {max([$core xMin], min([$core xMax] - [[$input_buffer getMaster] getWidth], [$port_box xMin]))}]
+    set input_y [expr {max([$core yMin], min([$core yMax] - [[$input_buffer getMaster] getHeight], [$port_box yMin]))}]
+    $input_buffer setLocation $input_x $input_y
+    $input_buffer setPlacementStatus PLACED
+
     foreach flop $order {
         set si [$flop findITerm SI]
         $si disconnect
