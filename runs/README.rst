@@ -90,3 +90,23 @@ A dash means that the stage was not reached.
      - 833
      - \-
      - 142,568 (die)
+   * - gemm_tile_route, second pass
+     - tile
+     - 71bf5ef
+     - detailed route, GDS, views
+     - +25.3 (final report)
+     - 0
+     - \-
+     - 0
+     - 0
+     - 7,765
+   * - gemm_tile_signoff, second pass
+     - tile
+     - 71bf5ef
+     - full sign-off, FAIL
+     - +25 (func)
+     - 0 (func)
+     - +11 (func), −44 (shift, scan_in)
+     - 0
+     - 0 (stock markers aside)
+     - 7,765

@@ -110,8 +110,28 @@ Verilator dropped every write to it in the nine-chain top build, so every
 chain read as one stage long, and the bench now keeps one packed word of all
 chains for each cycle. The tile figures above were taken again with it.
 
+The same targets on the tile of the second pass (commit 71bf5ef, routed base
+database) passed again with 575 to 576 stages in every chain.
+
+.. code-block:: text
+
+   scan-shift: passed, gemm_tile, 8 of 8 chains shift their stitched length (575 to 576 stages)
+
 Clock layers
 ~~~~~~~~~~~~
+
+On the tile of the second pass (commit 71bf5ef) the check failed on 7 of the
+49 trunks, which carry up to 51 um of M4. The global router's guides already
+hold those segments on M4, although the clock nets are limited to M5 and M6
+before global routing, and the cause is not found yet.
+
+.. code-block:: text
+
+   clknet_3_7__leaf_clk_core_regs                      17     0.07     4.14    51.08    36.91     8.02     55.29     17.00  FAILED
+   total                                                     17.06    41.67   236.49  1500.88   894.53
+   clock-layers: FAILED, gemm_tile: 7 of 49 trunk nets off M5/M6 beyond the allowance, 0 unrouted, 89.0% of trunk wire on M5/M6
+
+The first pass is below.
 
 Run: ``make clock-layers`` on the tile's routed ``6_final.odb``. The tree has
 49 trunk nets and 272 leaf nets. On 47 trunks the wire off M5 and M6 is 0.3 to
@@ -143,6 +163,10 @@ gemm_tile          39,827    6,455   16.2%
 shingle_gemm       35,257    5,710   16.2%
 whole (8 tiles)    353,873   57,350  16.2%
 =================  ========  ======  =======
+
+On the tile of the second pass (routed, commit 71bf5ef) and the top's placed
+database of its fenced trial, the shares read 15.6% in the tile (6,412 of
+41,080), 26.6% at the top (8,130 of 30,606) and 16.5% over the whole block.
 
 With ``SLVT_LIMIT=10`` every row failed (``slvt-share: FAILED, whole block
 16.2% SLVT against a limit of 10%``).

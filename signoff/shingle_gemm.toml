@@ -4,6 +4,8 @@ patience = 4
 
 [vars]
 results = "build/flow/shingle_gemm/results/asap7/shingle_gemm/base"
+tile_views = "build/flow/gemm_tile/views"
+tile_gds = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -74,9 +76,9 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[macro]]
 name = "gemm_tile"
-lef = "build/flow/gemm_tile/views/gemm_tile.lef"
-gds = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
-lib = { slow = "build/flow/gemm_tile/views/gemm_tile_slow.lib", fast = "build/flow/gemm_tile/views/gemm_tile_fast.lib", typical = "build/flow/gemm_tile/views/gemm_tile_typical.lib" }
+lef = "$tile_views/gemm_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/gemm_tile_slow.lib", fast = "$tile_views/gemm_tile_fast.lib", typical = "$tile_views/gemm_tile_typical.lib" }
 report = "build/signoff/gemm_tile/report.json"
 
 [[macro]]

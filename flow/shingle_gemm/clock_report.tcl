@@ -11,13 +11,9 @@ if {[file exists $::env(RESULTS_DIR)/6_final.spef] && $::env(CLOCK_REPORT_STAGE)
 
 set block [ord::get_db_block]
 
-# clock arrival at a launching clock pin, late and early
+# clock arrival at a clock pin, late and early
 proc arrival {pin delay} {
-  set path [lindex [find_timing_paths -from $pin -path_delay $delay -group_path_count 1] 0]
-  if {$path eq ""} {
-    return ""
-  }
-  return [get_property [lindex [get_property $path points] 0] arrival]
+  return [get_property $pin [expr {$delay eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
 }
 
 # insertion delay inside the tile, as its Liberty view gives it
@@ -102,16 +98,18 @@ foreach delay {max min} {
       set records {}
       foreach path $paths {
         lappend records [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-          [get_full_name [get_property $path endpoint]] [get_property [lindex [get_property $path points] 0] arrival] \
-          [get_full_name [get_property $path endpoint_clock_pin]]]
+          [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path endpoint_clock_pin]]]
       }
+      # The startpoint is the register's output, so the launch is read at its clock pin.
       foreach record $records {
-        lassign $record slack start end launch capture_pin
+        lassign $record slack start end capture_pin
+        set launch_cell [get_full_name [get_cells -of_objects [get_pins $start]]]
         set capture [arrival [get_pins $capture_pin] $delay]
         if {$direction eq "in"} {
+          set launch [arrival [get_pins $launch_cell/CLK] $delay]
           set capture [expr {$capture + $latency}]
         } else {
-          set launch [expr {$launch + $latency}]
+          set launch [expr {[arrival [get_pins $launch_cell/clk_core] $delay] + $latency}]
         }
         puts $channel [format "%s %-3s %8.1f %8.1f %8.1f %7.1f  %s -> %s" $delay $direction \
           $slack $launch $capture [expr {$capture - $launch}] $start $end]

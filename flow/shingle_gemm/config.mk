@@ -64,27 +64,32 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.75
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# Buffers that timing-driven placement keeps belong to no fence, and with every cell fenced they
+# were placed in the corridors. Its repair is therefore virtual, and repair after placement adds
+# the buffers where they belong.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL = $(SHINGLE_FLOW)/region_claim.tcl
+export PRE_DETAIL_PLACE_TCL = $(SHINGLE_FLOW)/region_claim.tcl
 # The routability mode reads the tiles, which block M1 to M6, as 72% of the strip overflowed and
 # does not converge, so global placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_RESIZE_TCL = $(SHINGLE_ROOT)/flow/common/scan_enable.tcl
+export PRE_RESIZE_TCL = $(SHINGLE_FLOW)/pre_resize.tcl
 
 # clock tree
 # The SDC is read again once the tree is built, so the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-# The setup misses left after the tree come from its 1.2 ns latency against the port budgets and the
-# reset bound, which sizing and buffering cannot mend, and repair spent over half an hour on them
-# without gain. Setup repair therefore stops at -200 ps and leaves them to sign-off.
-export SETUP_SLACK_MARGIN = -200
 export PRE_CTS_TCL = $(SHINGLE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SHINGLE_FLOW)/post_cts.tcl
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
 export REPAIR_FREE_PORTS = scan_en
 
 # routing
+# Repair after global route is skipped. It took 26 of the step's 53 minutes and stopped in the
+# legaliser (DPL-0017) the first time, so the routed database keeps the tree step's repair.
+export SKIP_INCREMENTAL_REPAIR = 1
 export CLOCK_TOP_LAYER = $(MAX_ROUTING_LAYER)
 export PRE_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/corridor_report.tcl

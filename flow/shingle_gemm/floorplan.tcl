@@ -272,8 +272,11 @@ foreach tile $tiles {
 }
 
 # A stage beside tiles sits at their centre. One that feeds stages sits halfway between the
-# launch at the top region edge and its farthest stage, so its two hops are equal.
+# launch at the top region edge and its farthest stage, so its two hops are equal, but never east
+# of its nearest stage. Its outputs would otherwise run back west over its own inputs, which put
+# four copies of the broadcast over T1.
 set centre [dict create]
+set west_of [dict create]
 foreach path $stages {
   set indices [lsort -unique -integer [dict get $tiles_of $path]]
   if {[llength $indices]} {
@@ -290,6 +293,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       continue
     }
     set far {}
+    set near {}
     foreach next [lsort -unique [dict get $feeds $path]] {
       if {![dict exists $centre $next]} {
         set far {}
@@ -298,9 +302,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {$far eq "" || [dict get $centre $next] > [dict get $centre $far]} {
         set far $next
       }
+      if {$near eq "" || [dict get $centre $next] < [dict get $centre $near]} {
+        set near $next
+      }
     }
     if {$far ne ""} {
-      dict set centre $path [expr {($top_width + [dict get $centre $far]) / 2}]
+      set halfway [expr {($top_width + [dict get $centre $far]) / 2}]
+      if {$halfway > [dict get $centre $near]} {
+        dict set centre $path [dict get $centre $near]
+        dict set west_of $path 1
+      } else {
+        dict set centre $path $halfway
+      }
       dict set side_of $path [dict get $side_of $far]
     }
   }
@@ -347,7 +360,11 @@ foreach path [concat $beside $upstream] {
   }
 
   # A fence that meets one already placed on its side takes the nearest free place, 2 um clear of it.
+  # A stage held at its nearest stage ends there, so its fence lies upstream.
   set wanted [expr {[dict get $centre $path] - $width / 2}]
+  if {[dict exists $west_of $path]} {
+    set wanted [expr {[dict get $centre $path] - $width}]
+  }
   set low [expr {$top_width + $gap}]
   set high [expr {[um [$core xMax]] - $width}]
   set candidates [list $wanted]
@@ -391,3 +408,31 @@ foreach path [concat $beside $upstream] {
     $path [llength [dict get $members $path]] $area $x0 $x1 $side \
     [lsort -unique -integer [dict get $tiles_of $path]]]
 }
+
+# top region fence
+# Every cell outside the corridor stages belongs to a unit of the top region and is fenced west of
+# T0. Buffers added later join the fence they land in, through region_claim.tcl.
+set region_x0 [um [$core xMin]]
+set region_x1 [expr {$region_x0 + floor(($top_width - $region_x0) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block top_region]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] [dbu $region_x1] [$core yMax]
+set group [odb::dbGroup_create $region top_region]
+set area 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [dict exists $owner_of $inst]} {
+    continue
+  }
+  $group addInst $inst
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr count
+}
+set free [expr {($region_x1 - $region_x0) * [um [$core dy]]}]
+foreach inst $fifo {
+  set box [$inst getBBox]
+  set free [expr {$free - ([um [$box getDX]] + 2 * $halo_x) * ([um [$box getDY]] + 2 * $halo_y)}]
+}
+utl::info FLW 313 [format "top_region: %d cells, %.0f um2, fence x %.1f to %.1f, %.0f%% of its free area." \
+  $count $area $region_x0 $region_x1 [expr {100.0 * $area / $free}]]

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [info script]]
 set common [file normalize $flow_dir/../common]
+source $flow_dir/region_claim.tcl
 source $flow_dir/scan_stitch.tcl
 
 set block [ord::get_db_block]
@@ -10,7 +11,7 @@ source $common/macro_clock_detach.tcl
 
 # tile clock pins off the tree
 # The tree builder would give the tiles a macro tree of their own. Their pins are joined to the
-# register tree after it is built, on the branch that clocks the corridor stages beside each tile.
+# trunk node of their pair after the tree is built.
 set ::tile_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "gemm_tile"} {
@@ -30,3 +31,4 @@ repair_design_helper
 detailed_placement
 
 source $common/clock_layers.tcl
+source $flow_dir/clock_trunk.tcl

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/clock_layers.tcl
+source [file dirname [info script]]/region_claim.tcl
 
 # corridor capacity
 # East-west nets can only run in the 12 um corridors, on M2, M4 and M6, as long parallel runs.

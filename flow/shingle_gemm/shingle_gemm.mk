@@ -48,7 +48,7 @@ SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
 .PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
 	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean \
 	shingle_gemm-cts shingle_gemm-route shingle_gemm-final shingle_gemm-signoff \
-	shingle_gemm-route-image shingle_gemm-clock-report
+	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco
 
 # own run of the tile flow up to its pins
 # It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
@@ -92,6 +92,12 @@ shingle_gemm-route: shingle_gemm-cts
 
 shingle_gemm-final: shingle_gemm-route
 	$(SHINGLE_GEMM_TOP) finish
+
+# timing ECO on the routed database, as variant eco beside base
+shingle_gemm-eco: shingle_gemm-route
+	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
+		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-finish do-gds
 
 # The tile's own sign-off must have run, since the top's levels check reads its report.
 shingle_gemm-signoff: shingle_gemm-final

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # insertion delay inside the tile, from its slow view
 set channel [open $::env(TILE_SLOW_LIB)]
@@ -54,14 +55,15 @@ proc flops_below {net} {
   return $found
 }
 
-# flops whose clock comes through buffers alone, with their places
-set register_flops {}
-foreach iterm [flops_below [$block findNet clk_core]] {
-  lappend register_flops [list $iterm {*}[inst_centre [$iterm getInst]]]
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
 }
 
-# Moves a clock pin onto the ancestor of a register leaf whose arrival is nearest the target, so
-# that the flops behind the pin see about the same clock as that leaf's flops.
+# Moves a clock pin onto the ancestor of a register leaf whose arrival is nearest the target.
 proc attach {pin leaf_flop latency} {
   set target [expr {[pin_arrival $leaf_flop] - $latency}]
   set net [$leaf_flop getNet]
@@ -88,13 +90,10 @@ proc attach {pin leaf_flop latency} {
   return $old
 }
 
-proc nearest_flop {flops x y {x_min ""} {x_max ""}} {
+proc nearest_flop {flops x y} {
   set best ""
   foreach item $flops {
     lassign $item iterm flop_x flop_y
-    if {$x_min ne "" && ($flop_x < $x_min || $flop_x > $x_max)} {
-      continue
-    }
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $iterm
@@ -104,22 +103,37 @@ proc nearest_flop {flops x y {x_min ""} {x_max ""}} {
   return $best
 }
 
-# tiles, beside the nearest corridor flop of their span
-foreach name $::tile_clock_pins {
-  set tile [$block findInst $name]
-  set pin [$tile findITerm clk_core]
-  set tile_box [$tile getBBox]
-  set pin_box [$pin getBBox]
-  set flop [nearest_flop $register_flops [$pin_box xCenter] [$pin_box yCenter] [$tile_box xMin] [$tile_box xMax]]
-  if {$flop eq ""} {
-    error "tile_clock_attach: no corridor flop beside $name"
+# Puts count buffers in front of the input of a tree buffer, beside it.
+proc delay_before {buffer count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set input [$buffer findITerm A]
+  lassign [inst_centre $buffer] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clk_delay_$::clock_delay_count"
+    incr ::clock_delay_count
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$input getNet]
+    [$inst findITerm Y] connect $net
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $input disconnect
+    $input connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
   }
-  attach $pin $flop $tile_latency
 }
+set ::clock_delay_count 0
 
 # clock gates
 # The tree builder puts the gates on a short tree of their own, so their flops run hundreds of ps
 # ahead of the rest. Each gate moves up its nearest register leaf by the delay of its own subtree.
+set register_flops {}
+foreach iterm [flops_below $::clock_region_tap] {
+  lappend register_flops [list $iterm {*}[inst_centre [$iterm getInst]]]
+}
 set orphans {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -134,11 +148,7 @@ foreach inst [$block getInsts] {
   if {![llength $gated]} {
     continue
   }
-  set total 0.0
-  foreach iterm $gated {
-    set total [expr {$total + [pin_arrival $iterm]}]
-  }
-  set latency [expr {$total / [llength $gated] - [pin_arrival $clock_pin]}]
+  set latency [expr {[mean_arrival $gated] - [pin_arrival $clock_pin]}]
   lassign [inst_centre $inst] x y
   set old [attach $clock_pin [nearest_flop $register_flops $x $y] $latency]
   if {$old ne "NULL"} {
@@ -159,6 +169,75 @@ foreach name [lsort -unique $orphans] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $input
+  }
+}
+
+# tiles on the node of their pair
+set tiles {}
+foreach name $::tile_clock_pins {
+  set tile [$block findInst $name]
+  lappend tiles [list [[$tile getBBox] xMin] $tile]
+}
+set tiles [lmap item [lsort -integer -index 0 $tiles] {lindex $item 1}]
+foreach tile $tiles index [lsearch -all $tiles *] {
+  set node [lindex $::clock_pair_nodes [expr {$index / 2}]]
+  [$tile findITerm clk_core] connect $node
+  utl::info FLW 432 "clock_attach: [$tile getName] on [$node getName]"
+}
+
+# The corridor flops of a pair are delayed to the tile flops, which see the node plus the tile's own
+# insertion delay, and the top region to their mean. The first round adds whole buffers of an
+# assumed delay below the gap; later rounds size the rest by the delay that one buffer gave.
+proc tap_buffer {net} {
+  return [[net_driver $net] getInst]
+}
+set step 20.0
+set last [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moves 0
+  set measured {}
+  set targets {}
+  set groups {}
+  for {set pair 0} {$pair < [llength $::clock_pair_nodes]} {incr pair} {
+    set pins {}
+    foreach tile [lrange $tiles [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      lappend pins [$tile findITerm clk_core]
+    }
+    set target [expr {[mean_arrival $pins] + $tile_latency}]
+    lappend targets $target
+    foreach tap [list [lindex $::clock_north_taps $pair] [lindex $::clock_south_taps $pair]] {
+      lappend groups [list $tap $target]
+    }
+  }
+  set region_target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+  lappend groups [list $::clock_region_tap $region_target]
+  foreach group $groups {
+    lassign $group tap target
+    set flops [flops_below $tap]
+    if {![llength $flops]} {
+      continue
+    }
+    set mean [mean_arrival $flops]
+    if {[dict exists $last $tap]} {
+      lassign [dict get $last $tap] before added
+      lappend measured [expr {($mean - $before) / $added}]
+      dict unset last $tap
+    }
+    set count [expr {int(floor(($target - $mean) / $step + ($round ? 0.5 : 0.0)))}]
+    utl::info FLW 433 [format "clock_balance: round %d, %s %.1f ps against %.1f, %d buffers" \
+      $round [$tap getName] $mean $target [expr {max(0, $count)}]]
+    if {$count > 0} {
+      delay_before [tap_buffer $tap] $count
+      dict set last $tap [list $mean $count]
+      incr moves $count
+    }
+  }
+  if {!$moves} {
+    break
+  }
+  if {[llength $measured]} {
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
   }
 }
 

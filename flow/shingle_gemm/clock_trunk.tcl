@@ -1,0 +1,163 @@
+# clk_core trunk
+# The root sits at the west pin and feeds the tap of the top region and two trunks, which part in
+# the gap west of T0. One runs up to the north corridor and one down to the south corridor, each
+# east to the centre of the strip, where it splits twice, so that every pair of tiles gets a node
+# in each corridor at the same distance from the root. A node drives the tap of its pair's
+# corridor flops, and the tile clock pins join the north nodes after the tree is built. Only the
+# taps and the gated nets are handed to the tree builder, which would otherwise buffer the trunk
+# again.
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set db [ord::get_db]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx24_ASAP7_75t_L]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set ::trunk_count 0
+
+proc trunk_buffer {master x y input} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set name "clk_trunk_$::trunk_count"
+  incr ::trunk_count
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A run of buffers along a path of corners, one at most every max_span um of wire.
+proc trunk_run {input points max_span} {
+  set net $input
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil($length / $max_span)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+      set net [trunk_buffer $::trunk_master_of_run $x $y $net]
+    }
+  }
+  return $net
+}
+set ::trunk_master_of_run $trunk_master
+
+# tiles and places
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemm_tile"} {
+    lappend tiles [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set tiles [lmap item [lsort -integer -index 0 $tiles] {lindex $item 1}]
+set first_box [[lindex $tiles 0] getBBox]
+set tile_west [expr {[$first_box xMin] / $micron}]
+set tile_south [expr {[$first_box yMin] / $micron}]
+set tile_north [expr {[$first_box yMax] / $micron}]
+set pitch [expr {([[[lindex $tiles 1] getBBox] xMin] - [$first_box xMin]) / $micron}]
+set gap [expr {$pitch - [$first_box getDX] / $micron}]
+set die_height [expr {[[$block getDieArea] yMax] / $micron}]
+set north_lane [expr {$die_height - 2.0}]
+set south_lane 1.5
+
+set pairs [expr {[llength $tiles] / 2}]
+set pair_x {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set box [[lindex $tiles [expr {2 * $pair + 1}]] getBBox]
+  lappend pair_x [expr {[$box xMin] / $micron - $gap / 2}]
+}
+
+# sinks by tap
+set root_net [$block findNet clk_core]
+set port [lindex [$root_net getBTerms] 0]
+lassign [$port getFirstPinLocation] found pin_x pin_y
+set pin_y [expr {$pin_y / $micron}]
+set region_sinks {}
+set north_sinks [lrepeat $pairs {}]
+set south_sinks [lrepeat $pairs {}]
+foreach iterm [$root_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $micron}]
+  if {$x < $tile_west} {
+    lappend region_sinks $iterm
+    continue
+  }
+  set tile [expr {min([llength $tiles] - 1, int(floor(($x - $tile_west + $gap / 2) / $pitch)))}]
+  set pair [expr {$tile / 2}]
+  if {$y > $tile_north} {
+    lset north_sinks $pair [concat [lindex $north_sinks $pair] [list $iterm]]
+  } elseif {$y < $tile_south} {
+    lset south_sinks $pair [concat [lindex $south_sinks $pair] [list $iterm]]
+  } else {
+    error "clock_trunk: [[$iterm getInst] getName] lies between the corridors"
+  }
+}
+foreach iterm [$root_net getITerms] {
+  $iterm disconnect
+}
+
+# root and top region tap
+set root [trunk_buffer $trunk_master 1.0 $pin_y $root_net]
+set ::clock_region_tap [trunk_buffer $tap_master 20.0 $pin_y $root]
+foreach iterm $region_sinks {
+  $iterm connect $::clock_region_tap
+}
+
+# trunks to the centre, then two splits
+set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x end]) / 2}]
+set start_x [expr {$tile_west - $gap / 2}]
+set start [trunk_run $root [list [list 1.0 $pin_y] [list $start_x $pin_y]] 100.0]
+set ::clock_pair_nodes {}
+set ::clock_north_taps {}
+set ::clock_south_taps {}
+foreach lane [list $north_lane $south_lane] taps {::clock_north_taps ::clock_south_taps} sinks [list $north_sinks $south_sinks] {
+  set centre [trunk_run $start [list [list $start_x $pin_y] [list $start_x $lane] [list $centre_x $lane]] 100.0]
+  for {set half 0} {$half < 2} {incr half} {
+    set low [lindex $pair_x [expr {2 * $half}]]
+    set high [lindex $pair_x [expr {2 * $half + 1}]]
+    set quarter_x [expr {($low + $high) / 2}]
+    set quarter [trunk_run $centre [list [list $centre_x $lane] [list $quarter_x $lane]] 100.0]
+    foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      set x [lindex $pair_x $pair]
+      set node [trunk_run $quarter [list [list $quarter_x $lane] [list $x $lane]] 100.0]
+      if {$lane == $north_lane} {
+        lappend ::clock_pair_nodes $node
+      }
+      set tap [trunk_buffer $tap_master $x $lane $node]
+      foreach iterm [lindex $sinks $pair] {
+        $iterm connect $tap
+      }
+      lappend $taps $tap
+    }
+  }
+}
+utl::info FLW 441 [format "clock_trunk: %d buffers, %d sinks on the region tap, %s north, %s south" \
+  $::trunk_count [llength $region_sinks] [lmap sinks $north_sinks {llength $sinks}] \
+  [lmap sinks $south_sinks {llength $sinks}]]
+
+# tree builder nets: the taps, every gated clock and clk_reg
+set clock_nets [concat [list $::clock_region_tap] $::clock_north_taps $::clock_south_taps]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend clock_nets $gated
+    }
+  }
+}
+lappend clock_nets [$block findNet clk_reg]
+# The tree builder splits the names at spaces and looks each up as written, brackets escaped.
+# Its nets get no non-default rule. With the double spacing, the root net of one result buffer
+# entry took 200 tracks of a cell with 22, and global route cleared it only in its last iterations.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -clk_nets [join [lmap net $clock_nets {$net getName}] " "]]
