@@ -84,3 +84,25 @@ used.
 
 Not run here: flat timing with the top, which waits for the top's routed
 database.
+
+Recorded run
+------------
+
+Run: ``signoff run signoff/gemm_tile.toml --record -j 4 --out
+build/signoff/gemm_tile_record`` on the same base database at commit 71bf5ef,
+with the three rows that no longer fail taken out of ``signoff/pending``. It
+wrote the tile's 14 figures to ``runs/signoff.csv``. Every check but record
+passed or was open, and record failed only because its own pending row was
+still listed, which is now removed. With the pending rows as committed, the
+remaining misses are the scan_out slew and the four shift hold paths.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 581 s
+   OPEN  slack        33 of 36 items passed, 582 s
+   PASS  ir           2 of 2 items passed, 1360 s
+   PASS  drc          3 of 3 items passed, 1666 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row gemm_tile:record: remove the row
+           note: 14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gemm_tile (not signed off): 25 passed; failed: record; open: slack, electrical
