@@ -8,5 +8,12 @@ if {[info exists ::env(REPAIR_FREE_PORTS)] && $::env(REPAIR_FREE_PORTS) ne ""} {
     unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
 }
 
+# Inputs named in REPAIR_TIMED_INPUTS lose the functional SDC's false paths the same way. The tile's
+# scan_in hops to the first flops are timed only in shift; left false here, four of them missed hold by
+# up to 44 ps at sign-off in the second pass.
+if {[info exists ::env(REPAIR_TIMED_INPUTS)] && $::env(REPAIR_TIMED_INPUTS) ne ""} {
+    unset_path_exceptions -from [get_ports $::env(REPAIR_TIMED_INPUTS)]
+}
+
 repair_timing_helper
 detailed_placement

@@ -74,6 +74,7 @@ export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
 export REPAIR_FREE_PORTS = scan_en
+export REPAIR_TIMED_INPUTS = scan_in*
 
 # The global-route estimates read slews below sign-off's extracted ones, so repair aims 10% under the limit.
 export SLEW_MARGIN = 10

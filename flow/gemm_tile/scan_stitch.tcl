@@ -154,15 +154,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $latch setPlacementStatus PLACED
     lappend lockups $latch
 
-    # port buffer, since the port buffers of the placement stage saw only the tie cell
+    # port buffer at the pin, since the port buffers of the placement stage saw only the tie cell, and
+    # a repeater every 20 um on the way to it
+    # The chains end up to 90 um from the scan_out pins. With the buffer beside the latch, the second
+    # pass drove that wire unrepeated and reached 133 ps of slew at SS (limit 60); repair_design does not
+    # come back to these nets after stitching.
     regsub {^DLLx1} $latch_master_name BUFx4 buffer_master_name
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master_name] "scan_out_buffer_$chain"]
+    set buffer_master [$db findMaster $buffer_master_name]
+    set port_box [$scan_out getBBox]
+    set to_x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$port_box xMin]))}]
+    set to_y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$port_box yMin]))}]
+    set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+    set count [expr {int($length / 20.0)}]
     set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
     [$latch findITerm Q] connect $latch_net
-    [$buffer findITerm A] connect $latch_net
+    set stretch $latch_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set repeater [odb::dbInst_create $block $buffer_master "scan_out_repeater_${chain}_$index"]
+        [$repeater findITerm A] connect $stretch
+        set stretch [odb::dbNet_create $block "scan_out_repeater_${chain}_${index}_y"]
+        [$repeater findITerm Y] connect $stretch
+        $repeater setLocation [expr {round($x + $fraction * ($to_x - $x))}] [expr {round($y + $fraction * ($to_y - $y))}]
+        $repeater setPlacementStatus PLACED
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $stretch
     [$buffer findITerm Y] connect $out_net
-    $buffer setLocation $x $y
+    $buffer setLocation $to_x $to_y
     $buffer setPlacementStatus PLACED
+    puts [format "scan_stitch: scan_out\[%d\] %.0f um from its lock-up latch, %d repeaters" $chain $length $count]
 }
 global_connect
 

@@ -28,9 +28,12 @@ endif
 # DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 SHINGLE_GEMM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The top runs at a fixed thread count, so that a run repeats exactly; detailed route at 4 threads
+# took over 2.5 hours.
+SHINGLE_GEMM_THREADS ?= 8
 SHINGLE_GEMM_ORFS = cd $(SHINGLE_GEMM_ROOT) && env -u MAKEFLAGS -u MFLAGS \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 TMPDIR=/tmp \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(SHINGLE_GEMM_THREADS) TMPDIR=/tmp \
 	DONT_USE_CELLS='$(SHINGLE_GEMM_DONT_USE)'
 
 # Views other than the tile's own have no tile GDS, so the merged GDS of such a run leaves the tiles empty.
@@ -48,7 +51,7 @@ SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
 .PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
 	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean \
 	shingle_gemm-cts shingle_gemm-route shingle_gemm-final shingle_gemm-signoff \
-	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco
+	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-step
 
 # own run of the tile flow up to its pins
 # It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
@@ -98,6 +101,14 @@ shingle_gemm-eco: shingle_gemm-route
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
 		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-finish do-gds
+
+# one flow target on the databases as they stand, without the chain of stages above
+# The views can change under a run that is under way (placed, then cts, then the tile's own), and
+# since synthesis reads the tile's Liberty view, the chain above would start it again.
+# Example: make shingle_gemm-step SHINGLE_GEMM_STEP=do-cts SHINGLE_GEMM_TILE_VIEW=cts
+shingle_gemm-step:
+	test -n "$(SHINGLE_GEMM_STEP)"
+	$(SHINGLE_GEMM_TOP) $(SHINGLE_GEMM_STEP)
 
 # The tile's own sign-off must have run, since the top's levels check reads its report.
 shingle_gemm-signoff: shingle_gemm-final

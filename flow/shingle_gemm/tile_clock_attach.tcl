@@ -179,10 +179,33 @@ foreach name $::tile_clock_pins {
   lappend tiles [list [[$tile getBBox] xMin] $tile]
 }
 set tiles [lmap item [lsort -integer -index 0 $tiles] {lindex $item 1}]
+# Each tile pin gets a buffer of its own beside it on the node. With both pins straight on the node,
+# 55 um of low metal to each gave 90 ps of slew at global route against the 40 ps limit.
+set pin_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach tile $tiles index [lsearch -all $tiles *] {
   set node [lindex $::clock_pair_nodes [expr {$index / 2}]]
-  [$tile findITerm clk_core] connect $node
-  utl::info FLW 432 "clock_attach: [$tile getName] on [$node getName]"
+  set pin [$tile findITerm clk_core]
+  set name "clk_tile_pin_$index"
+  set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $node
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $pin connect $net
+  # just outside the tile, above or below its pin
+  set box [$pin getBBox]
+  set tile_box [$tile getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] >= ([$tile_box yMin] + [$tile_box yMax]) / 2} {
+    set y [expr {[$tile_box yMax] + int(0.54 * $micron)}]
+  } else {
+    set y [expr {[$tile_box yMin] - int(0.54 * $micron) - [$pin_buffer_master getHeight]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 432 "clock_attach: [$tile getName] on [$node getName] through $name"
 }
 
 # The corridor flops of a pair are delayed to the tile flops, which see the node plus the tile's own
