@@ -51,6 +51,43 @@ proc trunk_run {input points max_span} {
 }
 set ::trunk_master_of_run $trunk_master
 
+# count buffers spread evenly along a path of corners, the last at its end
+proc trunk_line {input points count} {
+  set total 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set net $input
+  set walked 0.0
+  set placed 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$placed < $count && ($placed + 1) * $total / $count <= $walked + $length + 1e-6} {
+      set fraction [expr {$length > 0 ? (($placed + 1) * $total / $count - $walked) / $length : 1.0}]
+      set net [trunk_buffer $::trunk_master_of_run [expr {$x0 + ($x1 - $x0) * $fraction}] \
+        [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+      incr placed
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return $net
+}
+
+# buffers that trunk_run puts on a path of corners
+proc trunk_run_count {points max_span} {
+  set count 0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    incr count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $max_span)))}]
+  }
+  return $count
+}
+
 # tiles and places
 set tiles {}
 foreach inst [$block getInsts] {
@@ -106,16 +143,69 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
 }
 
-# root and top region tap
+# root
 set root [trunk_buffer $trunk_master 1.0 $pin_y $root_net]
-set ::clock_region_tap [trunk_buffer $tap_master 20.0 $pin_y $root]
+set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x end]) / 2}]
+set start_x [expr {$tile_west - $gap / 2}]
+
+# top region tap at the end of a delay line of trunk buffers
+# A tap at the root delayed by a chain of small buffers matched the pair nodes at SS only. The trunk
+# is mostly wire and the chain only cells, so at FF the region flops ran 400 ps ahead of the
+# corridors and repair ran out of hold buffers (RSZ-0060). The line folds up and down the region
+# with as much wire and as many buffers as the trunk to a pair node, so the two follow each other
+# at every corner.
+set pair_path [list [list 1.0 $pin_y] [list $start_x $pin_y] [list $start_x $north_lane] [list $centre_x $north_lane] \
+  [list [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}] $north_lane] [list [lindex $pair_x 0] $north_lane]]
+set trunk_length 0.0
+for {set index 1} {$index < [llength $pair_path]} {incr index} {
+  lassign [lindex $pair_path [expr {$index - 1}]] x0 y0
+  lassign [lindex $pair_path $index] x1 y1
+  set trunk_length [expr {$trunk_length + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set region_x [expr {$tile_west / 2}]
+set region_y [expr {$die_height / 2}]
+set fold_low 4.0
+set fold_high [expr {$die_height - 4.0}]
+set line [list [list 1.0 $pin_y] [list 3.0 $pin_y]]
+set length 2.0
+set fold_x 3.0
+set going_up 1
+set line_done 0
+while {!$line_done} {
+  set from_y [lindex $line end 1]
+  set to_y [expr {$going_up ? $fold_high : $fold_low}]
+  set step [expr {$going_up ? 1.0 : -1.0}]
+  for {set y $from_y} {$going_up ? $y <= $to_y : $y >= $to_y} {set y [expr {$y + $step}]} {
+    set total [expr {$length + abs($y - $from_y) + abs($fold_x - $region_x) + abs($y - $region_y)}]
+    if {$total >= $trunk_length} {
+      set line_done 1
+      break
+    }
+  }
+  set y [expr {$line_done ? $y : $to_y}]
+  lappend line [list $fold_x $y]
+  set length [expr {$length + abs($y - $from_y)}]
+  if {!$line_done} {
+    set fold_x [expr {$fold_x + 6.0}]
+    if {$fold_x > $tile_west - 3.0} {
+      error "clock_trunk: the region delay line needs more than the region's width"
+    }
+    lappend line [list $fold_x $y]
+    set length [expr {$length + 6.0}]
+    set going_up [expr {!$going_up}]
+  }
+}
+lappend line [list $fold_x $region_y] [list $region_x $region_y]
+set line_end [trunk_line $root $line [trunk_run_count $pair_path 100.0]]
+set ::clock_region_tap [trunk_buffer $tap_master $region_x $region_y $line_end]
 foreach iterm $region_sinks {
   $iterm connect $::clock_region_tap
 }
+utl::info FLW 442 [format "clock_trunk: region delay line of %.0f um and %d buffers against %.0f um of trunk to a pair node" \
+  [expr {$length + abs($fold_x - $region_x) + abs([lindex $line end-2 1] - $region_y)}] \
+  [trunk_run_count $pair_path 100.0] $trunk_length]
 
 # trunks to the centre, then two splits
-set centre_x [expr {([lindex $pair_x 0] + [lindex $pair_x end]) / 2}]
-set start_x [expr {$tile_west - $gap / 2}]
 set start [trunk_run $root [list [list 1.0 $pin_y] [list $start_x $pin_y]] 100.0]
 set ::clock_pair_nodes {}
 set ::clock_north_taps {}
@@ -149,6 +239,9 @@ utl::info FLW 441 [format "clock_trunk: %d buffers, %d sinks on the region tap, 
 set clock_nets [concat [list $::clock_region_tap] $::clock_north_taps $::clock_south_taps]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    # An ICGx1 driving the root of its branch took 150 to 190 ps at SS, so its registers missed the
+    # rest of the region by up to 280 ps.
+    $inst swapMaster [$db findMaster [regsub {^ICGx[0-9]+} [[$inst getMaster] getName] ICGx4]]
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       lappend clock_nets $gated

@@ -81,6 +81,10 @@ export PRE_RESIZE_TCL = $(SHINGLE_FLOW)/pre_resize.tcl
 # The SDC is read again once the tree is built, so the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Repair after the tree left +4.9 ps of setup with placement parasitics, and global route then read
+# -100 ps on the 390 um reset hop into stage-4 copy 3. Repair after global route is off, so the
+# tree step repairs with half that to spare. A margin of 100 ps left 348 endpoints short.
+export SETUP_SLACK_MARGIN = 50
 export PRE_CTS_TCL = $(SHINGLE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SHINGLE_FLOW)/post_cts.tcl
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.

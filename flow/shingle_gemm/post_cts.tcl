@@ -10,6 +10,10 @@ source $::env(FLOW_SDC)
 # shift paths too
 unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
 
+# the tree as built and attached, before repair
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_attached.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_cts_attached.sdc
+
 repair_timing_helper
 
 # The hold buffers and resized flops crowd the result buffer, which the default displacement of

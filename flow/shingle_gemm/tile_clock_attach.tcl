@@ -127,51 +127,6 @@ proc delay_before {buffer count} {
 }
 set ::clock_delay_count 0
 
-# clock gates
-# The tree builder puts the gates on a short tree of their own, so their flops run hundreds of ps
-# ahead of the rest. Each gate moves up its nearest register leaf by the delay of its own subtree.
-set register_flops {}
-foreach iterm [flops_below $::clock_region_tap] {
-  lappend register_flops [list $iterm {*}[inst_centre [$iterm getInst]]]
-}
-set orphans {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set gated_net [[$inst findITerm GCLK] getNet]
-  if {$gated_net eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  set gated [flops_below $gated_net]
-  if {![llength $gated]} {
-    continue
-  }
-  set latency [expr {[mean_arrival $gated] - [pin_arrival $clock_pin]}]
-  lassign [inst_centre $inst] x y
-  set old [attach $clock_pin [nearest_flop $register_flops $x $y] $latency]
-  if {$old ne "NULL"} {
-    lappend orphans [$old getName]
-  }
-}
-
-# tree buffers left without loads
-foreach name [lsort -unique $orphans] {
-  set net [$block findNet $name]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 # tiles on the node of their pair
 set tiles {}
 foreach name $::tile_clock_pins {
@@ -261,6 +216,119 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {[llength $measured]} {
     set step [expr {max(5.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+  }
+}
+
+# clock gates
+# The tree builder puts the gates on a short tree of their own, so their flops run hundreds of ps
+# ahead of the rest. Each gate moves up its nearest register leaf by the delay of its own subtree,
+# once the taps are balanced, so that the delay buffers in front of a tap count for its gates too.
+set register_flops {}
+foreach iterm [flops_below $::clock_region_tap] {
+  lappend register_flops [list $iterm {*}[inst_centre [$iterm getInst]]]
+}
+# A gate moved far up the tree gets a longer input wire and a slower input slew, so its own delay
+# grows. The move is measured again and repeated until no gate changes net.
+set orphans {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set gated [flops_below $gated_net]
+    if {![llength $gated]} {
+      continue
+    }
+    set latency [expr {[mean_arrival $gated] - [pin_arrival $clock_pin]}]
+    lassign [inst_centre $inst] x y
+    set old [attach $clock_pin [nearest_flop $register_flops $x $y] $latency]
+    if {$old ne [$clock_pin getNet]} {
+      incr moved
+      if {$old ne "NULL"} {
+        lappend orphans [$old getName]
+      }
+    }
+  }
+  utl::info FLW 434 "clock_attach: pass $pass moved $moved clock gates"
+  if {!$moved} {
+    break
+  }
+}
+
+# one driver beside each group of gates that shares a distant net
+# The seventeen gates of the result buffer sit together 65 um from the driver of the net they join.
+# Sharing that wire, their clock pins saw 340 ps of slew at SS and their registers ran 100 ps behind
+# the rest of the region. Gates far apart keep the net, since a driver between them delays them all.
+set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set gate_drivers 0
+dict for {name gates} $groups {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq "" || [llength $gates] < 2} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [inst_centre $gate] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $gates]}]
+  set y [expr {$sum_y / [llength $gates]}]
+  set spread 0
+  foreach gate $gates {
+    lassign [inst_centre $gate] gate_x gate_y
+    set spread [expr {max($spread, abs($gate_x - $x) + abs($gate_y - $y))}]
+  }
+  lassign [inst_centre [$driver getInst]] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 20 * $micron || $spread > 15 * $micron} {
+    continue
+  }
+  set local [odb::dbInst_create $block $driver_master "clk_gate_driver_$gate_drivers"]
+  set local_net [odb::dbNet_create $block "clk_gate_driver_$gate_drivers"]
+  $local_net setSigType CLOCK
+  [$local findITerm A] connect $net
+  [$local findITerm Y] connect $local_net
+  [$local findITerm VDD] connect [$block findNet VDD]
+  [$local findITerm VSS] connect [$block findNet VSS]
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $local_net
+  }
+  $local setLocation $x $y
+  $local setPlacementStatus PLACED
+  utl::info FLW 435 [format "clock_attach: clk_gate_driver_%d drives %d gates on %s, %.0f um from its driver" \
+    $gate_drivers [llength $gates] $name [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]]
+  incr gate_drivers
+}
+
+# tree buffers left without loads
+foreach name [lsort -unique $orphans] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 
