@@ -95,10 +95,10 @@ export REPAIR_FREE_PORTS = scan_en
 # legaliser (DPL-0017) the first time, so the routed database keeps the tree step's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export CLOCK_TOP_LAYER = $(MAX_ROUTING_LAYER)
-# Detailed route stops after 20 iterations. At 4 threads it took 2.5 hours to reach 1,180
+# Detailed route stops after 12 iterations. At 4 threads it took 2.5 hours to reach 1,180
 # violations in its tenth, falling by a tenth every few minutes; what is left at the cap is
 # listed with the routing check.
-export DETAILED_ROUTE_END_ITERATION ?= 20
+export DETAILED_ROUTE_END_ITERATION ?= 12
 export PRE_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/corridor_report.tcl
 

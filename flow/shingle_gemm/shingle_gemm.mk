@@ -96,11 +96,11 @@ shingle_gemm-route: shingle_gemm-cts
 shingle_gemm-final: shingle_gemm-route
 	$(SHINGLE_GEMM_TOP) finish
 
-# timing ECO on the routed database, as variant eco beside base
-shingle_gemm-eco: shingle_gemm-route
+# slew and timing ECO on the final database and its parasitics, as variant eco beside base
+shingle_gemm-eco: shingle_gemm-final
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
 		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
-	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-finish do-gds
+	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # one flow target on the databases as they stand, without the chain of stages above
 # The views can change under a run that is under way (placed, then cts, then the tile's own), and
