@@ -110,3 +110,13 @@ A dash means that the stage was not reached.
      - 0
      - 0 (stock markers aside)
      - 7,765
+   * - gemm_tile_pass3
+     - tile
+     - 8c42371
+     - full sign-off, FAIL
+     - +30 (func)
+     - 0 (func)
+     - +12 (FF, both modes)
+     - 0
+     - 0 (stock markers aside)
+     - 7,712

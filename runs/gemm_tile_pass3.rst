@@ -81,6 +81,21 @@ utilisation                               57.3%                 57.3%
 power                                     60.2 mW               60.1 mW
 ========================================  ====================  ====================
 
+Recorded run
+------------
+
+Run: ``signoff run signoff/gemm_tile.toml --record -j 4 --out
+build/signoff/gemm_tile_record`` on the same database at commit dc883b1, with
+the shift hold row removed from ``signoff/pending``. It wrote the tile's 14
+figures to ``runs/signoff.csv`` (hold from −0.044 to +0.012 ns, setup from
++0.025 to +0.030 ns).
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1015 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN gemm_tile (not signed off): 26 passed; open: electrical
+
 Own checks
 ----------
 
