@@ -14,7 +14,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-cts tile-route tile-final \
-	tile-eco tile-views tile-signoff tile-clean ci
+	tile-eco tile-eco-clock tile-views tile-signoff tile-clean ci
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -53,6 +53,18 @@ tile-eco:
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_HOLD_MARGIN=8 SHIFT_SDC=$(CURDIR)/constraints/gemm_tile.shift.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# a copy of each register-tree driver whose far loads see more than 55 ps at SS, on the routed
+# tile, as the same variant eco
+tile-eco-clock:
+	test -f $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_split.tcl RUN_LOG_NAME_STEM=5_eco \
+		CLOCK_SPLIT_SLEW=55
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # views for the top, one corner a session, from the routed tile and its extracted parasitics

@@ -1,5 +1,5 @@
 Tile third pass: scan ports and shift hold in the flow
-=====================================================
+======================================================
 
 Run: ``make tile-final`` from an empty build directory at commit 8c42371, ORFS
 with the project's hooks at 4 threads (2 h 28 min, 8,862 s), then ``make

@@ -20,7 +20,7 @@ SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_BUILD)/tile_views/cts
 SHINGLE_GEMM_TILE_ODB ?= $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/base/4_cts.odb
 else ifeq ($(SHINGLE_GEMM_TILE_VIEW),tile)
 SHINGLE_GEMM_VIEWS := $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/views
-SHINGLE_GEMM_TILE_GDS := $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds
+SHINGLE_GEMM_TILE_GDS := $(SHINGLE_GEMM_ROOT)/build/flow/gemm_tile/results/asap7/gemm_tile/$(or $(TILE_VARIANT),base)/6_final.gds
 else
 $(error SHINGLE_GEMM_TILE_VIEW must be preliminary, placed, cts or tile)
 endif
