@@ -120,3 +120,13 @@ A dash means that the stage was not reached.
      - 0
      - 0 (stock markers aside)
      - 7,712
+   * - shingle_gemm_pass2
+     - top
+     - 5696f9d
+     - global route, detailed route capped at 12 iterations
+     - −186.8 (global route)
+     - −8,968
+     - −30.3 (global route)
+     - 0
+     - 3,652 router violations after iteration 4
+     - \-

@@ -1,0 +1,138 @@
+Top second pass: clock tree at both corners, routing
+====================================================
+
+Runs: the top flow from an empty build directory at 8 threads, synthesis to
+placement at commit 8c42371 on stand-in tile views written from the third-pass
+tile's placement, the clock tree and routing at commits 5696f9d to 93594df on
+views written from that tile's clock-tree database
+(``make shingle_gemm-views SHINGLE_GEMM_TILE_VIEW=cts``, then ``make
+shingle_gemm-step``). The tile's abstract has the same pins and covers M1 to
+M6 whole at every stage, so the placed stand-in and the routed tile give the
+same LEF. Slacks are at SS with the grade's derates in the functional mode
+unless a corner is named.
+
+Clock tree
+----------
+
+The first tree of this pass stopped in its own repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3710 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 8345 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+A database saved after the tree was attached (now kept as
+``4_1_cts_attached.odb``) showed two causes.
+
+* The top region's tap hung at the root behind 24 BUFx2 cells, sized so that
+  its flops matched the pair nodes at SS. The trunk to a pair node is mostly
+  wire (about 55 ps a stage at both corners), the chain only cells, so at FF
+  the chain took 275 ps where the trunk took 690, and the region's flops ran
+  about 400 ps ahead of the corridors (hold −321 ps from the weight FIFO into
+  stage-3 copy 0). ``clock_trunk.tcl`` now ends the region tap on a line of
+  twelve BUFx16f that folds up and down the region over 921 um of wire, as much
+  wire and as many buffers as the trunk to a pair node, so the two follow each
+  other at every corner. After it, each of the nine taps needed four or five
+  balancing buffers, where the region tap alone had needed 24.
+* The seventeen clock gates of the result buffer were moved up the tree onto
+  a net whose driver stands 65 um away. Sharing that wire, their clock pins saw
+  340 ps of slew at SS (184 ps from the driver's output to the gate's), and their
+  registers ran about 100 ps behind the rest of the region. The gates are now
+  ICGx4, they are moved after the taps are balanced and measured again until
+  none moves, and a group of gates that lies together but far from its net's
+  driver gets a driver of its own (``clk_gate_driver_0``, seventeen gates).
+  In a trial on the attached database the slew at their clock pins fell to 36 ps
+  and the registers came within 40 ps of the region's.
+
+.. code-block:: text
+
+   [INFO FLW-0442] clock_trunk: region delay line of 921 um and 12 buffers against 921 um of trunk to a pair node
+   [INFO FLW-0433] clock_balance: round 1, clk_trunk_13 780.7 ps against 787.6, 0 buffers
+   [INFO FLW-0434] clock_attach: pass 1 moved 0 clock gates
+   [INFO FLW-0435] clock_attach: clk_gate_driver_0 drives 17 gates on clk_trunk_13_regs, 64 um from its driver
+
+Each tile clock pin now has a BUFx12f of its own beside it on the pair node
+(``clk_tile_pin_0`` to ``_7``), for the 90 ps pin slew of the last run.
+
+Hold repair after the tree then ended at its margin with 6,339 buffers. Setup
+repair, with a margin of 50 ps, ended at −140 ps on 34 endpoints:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 6339 hold buffers.
+   final |  0 | 604 | 65 | 2 | 3 | +0.0% | -139.680 | -40938.2 | -4209.7 | 34 | u_broadcast/gen_first\[1\].u_stage/control_out\[22\]$_SDFF_PP0_/D
+
+Two groups of paths are left. The core reset leaves ``u_core_reset`` in the
+top region and reaches the control flops of stage-3 copy 1 through a string of
+about fifty BUFx6f and BUFx12f repeaters (1.1 ns at SS). ``res_ready``, with
+440 ps of input delay, fans out to about 170 flops of the job queue, result
+buffer, sequencer and drain through hold buffers and a chain of twenty
+``load_slew`` buffers. The first tree, repaired with a margin of 100 ps, had
+ended setup repair at −108 ps with 348 endpoints short.
+
+Global route
+------------
+
+With the lower layers derated further (M2 0.30, M3 0.20, M4 0.15, M5 0.10,
+and 0.45 to 0.15 in a run beside it) global route did not converge in its 30
+extra iterations:
+
+.. code-block:: text
+
+   M2              788694        300842           38.14%             3 /  1 / 550
+   M6              773008        141271           18.28%             4 /  0 / 510
+   Total          5159637        970672           18.81%            11 /  8 / 1561
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report puts the overflow in the north corridor over T0 and T1
+(x = 100 to 200 um) and near x = 350 to 400 um, where the stage-3 copies and
+their buses meet. With the derates of the last run (M2 to M7 0.10, M4 and M6
+none) it converged in 12 extra iterations with no overflow (877 s):
+
+.. code-block:: text
+
+   M2              996829        337936           33.90%             0 /  0 /  0
+   M4             1096605        290026           26.45%             0 /  0 /  0
+   M6              773008         99484           12.87%             0 /  0 /  0
+   Total          5624198        929641           16.53%             0 /  0 /  0
+
+On this global route the worst setup slack is −186.8 ps (the reset into stage-3
+copy 1, TNS −8.97 ns), the worst hold −30.3 ps (into stage-3 copy 0), and
+repeaters on the reset and ``res_ready`` strings reach 195 ps of slew. The
+clock report (``clock_report.tcl`` on ``5_1_grt``, late arrivals at SS, tile
+side at its pin plus the 195 ps of its clock-tree view):
+
+.. code-block:: text
+
+   span    flops  flop min  flop mean  flop max  tile pin  tile pin + latency
+   top      3515     829.1      861.1     881.2
+   0         363     813.5      846.5     861.0     652.8               847.6
+   3         286     799.3      837.4     861.9     645.2               839.9
+   7         105     811.4      818.1     843.8     640.8               835.5
+
+The flop arrivals of the top lie between 798 and 881 ps (83 ps, 122 in the
+last run), and the worst setup paths across the tile edge have between −40
+and +25 ps of skew.
+
+Detailed route
+--------------
+
+Detailed route runs from this global route at 8 threads, capped at 12
+iterations (``DETAILED_ROUTE_END_ITERATION``). Its first iteration took about
+20 minutes and the later ones about 10:
+
+============  ===========
+iteration     violations
+============  ===========
+0             23,505
+1             10,490
+2             10,021
+3             4,371
+4             3,652
+============  ===========
+
+The last run fell to 1,180 in ten iterations from 19,496, so this database
+routes worse. Its tree step added 6,339 hold buffers, most of them in the top
+region; the last run's count was not recorded, so the cause is not settled.
