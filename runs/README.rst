@@ -128,5 +128,5 @@ A dash means that the stage was not reached.
      - −8,968
      - −30.3 (global route)
      - 0
-     - 3,652 router violations after iteration 4
+     - 1,048 router violations after iteration 11
      - \-

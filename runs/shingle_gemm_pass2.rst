@@ -120,8 +120,8 @@ Detailed route
 --------------
 
 Detailed route runs from this global route at 8 threads, capped at 12
-iterations (``DETAILED_ROUTE_END_ITERATION``). Its first iteration took about
-20 minutes and the later ones about 10:
+iterations (``DETAILED_ROUTE_END_ITERATION``, which lets iterations 0 to 12
+run). Its first iteration took about 20 minutes and the later ones 8 to 20:
 
 ============  ===========
 iteration     violations
@@ -131,8 +131,30 @@ iteration     violations
 2             10,021
 3             4,371
 4             3,652
+5             3,247
+6             2,896
+7             2,636
+8             2,251
+9             1,935
+10            1,445
+11            1,048
 ============  ===========
 
 The last run fell to 1,180 in ten iterations from 19,496, so this database
 routes worse. Its tree step added 6,339 hold buffers, most of them in the top
 region; the last run's count was not recorded, so the cause is not settled.
+
+The step was still in its thirteenth iteration at 918 violations, 3 h 10 min
+after it started, when this record was written. After the cap the flow repairs
+antennas and, if it inserts diodes, routes again with the same cap, so the
+step had not yet written a routed database. There is therefore no top GDS,
+final report or sign-off run from this pass.
+
+Not done
+--------
+
+The top's final database, GDS, full sign-off, flat timing and the top's own
+checks (scan shift, clock layers, SLVT share on the routed database) wait for
+a routed database. The ECO stage (``eco_timing.tcl``, now on the final
+database with both corners' parasitics and with slew repair) has not run on
+this pass.
