@@ -123,10 +123,10 @@ A dash means that the stage was not reached.
    * - shingle_gemm_pass2
      - top
      - 5696f9d
-     - global route, detailed route capped at 12 iterations
-     - −186.8 (global route)
-     - −8,968
+     - detailed route capped at 12 iterations, GDS
+     - −194.8 (final report)
+     - −7,088
      - −30.3 (global route)
      - 0
-     - 1,048 router violations after iteration 11
+     - 801 router violations
      - \-

@@ -108,6 +108,31 @@ The four are branch nets of the tree builder (``clknet_1_1__leaf_bank[0]``,
 ``clknet_2_0_0_lane[1]`` and two ``clk_core_regs`` leaf-level nets) with 14 to
 34 um of wire off M5 and M6, mostly on M4, against an allowance of 1 um a pin.
 
+Clock split ECO
+---------------
+
+``make tile-eco-clock`` (``flow/gemm_tile/clock_split.tcl``, variant eco) found
+four tree nets over 55 ps at SS and gave a copy of each driver the far half of
+its loads:
+
+.. code-block:: text
+
+   [INFO FLW-0471] clock_split: clknet_3_0__leaf_clk_core_regs, worst input slew 55.3 ps, 5 of 10 loads to clk_split_0
+   [INFO FLW-0471] clock_split: clknet_3_7__leaf_clk_core_regs, worst input slew 67.3 ps, 8 of 16 loads to clk_split_2
+
+Its detailed route stopped twice on the same pin, in its second iteration
+or later, each time with the pin named only in the log:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin act_buffer/buffer\[0\].sram/write_data_q\[2\]$_DFF_P_/SI does not have access point
+
+Freeing the wires of every net within 5 um of a copy (2,811 nets) did not
+clear it. The third run, after freeing those within 10 um (5,149 nets), was
+still routing when this record was written, so the eco variant has no routed
+database. The tile that sign-off
+judges and the views for the top stay those of the base variant.
+
 Not done here
 -------------
 

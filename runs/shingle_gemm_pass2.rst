@@ -144,17 +144,51 @@ The last run fell to 1,180 in ten iterations from 19,496, so this database
 routes worse. Its tree step added 6,339 hold buffers, most of them in the top
 region; the last run's count was not recorded, so the cause is not settled.
 
-The step was still in its thirteenth iteration at 918 violations, 3 h 10 min
-after it started, when this record was written. After the cap the flow repairs
-antennas and, if it inserts diodes, routes again with the same cap, so the
-step had not yet written a routed database. There is therefore no top GDS,
-final report or sign-off run from this pass.
+The thirteenth iteration ended at 801 violations, the antenna check found no
+net or pin over its ratio, so no second route ran, and the step wrote its
+database after 3 h 12 min (11,525 s). The fill and final steps then ran on the
+routed tile's views (``SHINGLE_GEMM_TILE_VIEW=tile``).
+
+=========================  =====  =============================================
+violation, layer           count  where
+=========================  =====  =============================================
+Rect Only, M4              270    all at x < 100 um, 225 between the
+                                  corridors and 45 in the south strip
+Short, M2                  108    north corridor at x = 100 to 200 um (38) and
+                                  300 to 400 um (51), top region (19)
+EOL keep-out, M4, M2, M3   183
+Short, M4 and M3           68
+other                      172
+=========================  =====  =============================================
+
+Of all 801, 307 lie at x < 100 um between the corridors (the top region and the gap west of T0), 447 in the north
+corridor at x = 100 to 200 and 300 to 400 um, and 45 in the south strip
+at x < 100 um.
+
+The final report of the flow reads a setup WNS of −194.8 ps (TNS −7.09 ns) and
+3,010 pins over the slew limit, since repair after global route is off and the
+ECO stage did not run.
+
+.. image:: img/shingle_gemm_route.png
+   :width: 640
+
+The picture shows the west end of the routed top: the top region with its four
+FIFO macros and the folded clock line, and the first two tiles.
+
+Own checks on the routed database
+---------------------------------
+
+``make clock-layers LEVEL=shingle_gemm`` failed: 38 of 193 trunk nets carry
+more than the allowance off M6 and M7 (78.6% of trunk wire on M6 and M7). Among
+them are trunk nets of the corridor trunk (``clk_trunk_16``, 84 um on M4) and
+tile pin buffers (``clk_tile_pin_0``, 7 um on M5). ``make slvt-share`` passed:
+18.0% SLVT in the top's 43,882 cells, 15.5% in the tile and 15.8% over the
+whole block (373,626 cells).
 
 Not done
 --------
 
-The top's final database, GDS, full sign-off, flat timing and the top's own
-checks (scan shift, clock layers, SLVT share on the routed database) wait for
-a routed database. The ECO stage (``eco_timing.tcl``, now on the final
-database with both corners' parasitics and with slew repair) has not run on
-this pass.
+No sign-off run of the routed top was made in this pass,
+so the top has no sign-off, no flat timing and no scan-shift run on its final
+netlist. The ECO stage (``eco_timing.tcl``, now on the final database with
+both corners' parasitics and with slew repair) has not run on this pass.
