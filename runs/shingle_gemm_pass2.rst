@@ -185,10 +185,34 @@ tile pin buffers (``clk_tile_pin_0``, 7 um on M5). ``make slvt-share`` passed:
 18.0% SLVT in the top's 43,882 cells, 15.5% in the tile and 15.8% over the
 whole block (373,626 cells).
 
+Netlist names
+-------------
+
+A first sign-off run on the routed top, limited to
+``--only routing,structure,macros,grid,placement,size`` (``--out
+build/signoff/shingle_gemm_partial``), could not read the final netlist:
+
+.. code-block:: text
+
+   OPEN  structure    0 of 1 items passed, 14 s
+           error run: yosys exited with 1: .../layout/final.v:130822: ERROR: Failed to detect width for identifier \memory_fanout_0!
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  placement    4 of 4 items passed, 52 s
+
+The top's own scripts gave each new buffer and the net it drives the same
+name (``memory_fanout_*`` in ``pre_resize.tcl``, ``clk_trunk_*``,
+``clk_delay_*``, ``clk_tile_pin_*`` and ``clk_gate_driver_*`` in the clock
+scripts), and in the written Verilog a cell and a wire then share one name in
+the module. Those nets now end in ``_y``, as does the tile ECO's
+``clk_split_*``; the top must be rebuilt from placement for the change to
+reach its netlist. Every check of sign-off that reads the layout netlist
+(structure, equiv, lvs, gatesim and the rest) is blocked on this database
+until then.
+
 Not done
 --------
 
-No sign-off run of the routed top was made in this pass,
+No complete sign-off run of the routed top was made in this pass,
 so the top has no sign-off, no flat timing and no scan-shift run on its final
 netlist. The ECO stage (``eco_timing.tcl``, now on the final database with
 both corners' parasitics and with slew repair) has not run on this pass.

@@ -63,7 +63,7 @@ foreach split $splits {
   set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
 
   set copy [odb::dbInst_create $block [$driver_inst getMaster] "clk_split_$index"]
-  set copy_net [odb::dbNet_create $block "clk_split_$index"]
+  set copy_net [odb::dbNet_create $block "clk_split_${index}_y"]
   $copy_net setSigType CLOCK
   set input_net [[$driver_inst findITerm A] getNet]
   [$copy findITerm A] connect $input_net

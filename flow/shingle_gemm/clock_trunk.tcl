@@ -22,7 +22,7 @@ proc trunk_buffer {master x y input} {
   set name "clk_trunk_$::trunk_count"
   incr ::trunk_count
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_y"]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

@@ -25,7 +25,7 @@ foreach net [$block getNets] {
     set name "memory_fanout_$count"
     incr count
     set buffer [odb::dbInst_create $block $leaf_master $name]
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block "${name}_y"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf
     [$buffer findITerm VDD] connect [$block findNet VDD]

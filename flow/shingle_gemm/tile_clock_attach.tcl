@@ -113,7 +113,7 @@ proc delay_before {buffer count} {
     set name "clk_delay_$::clock_delay_count"
     incr ::clock_delay_count
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_y"]
     $net setSigType CLOCK
     [$inst findITerm A] connect [$input getNet]
     [$inst findITerm Y] connect $net
@@ -142,7 +142,7 @@ foreach tile $tiles index [lsearch -all $tiles *] {
   set pin [$tile findITerm clk_core]
   set name "clk_tile_pin_$index"
   set buffer [odb::dbInst_create $block $pin_buffer_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_y"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $node
   [$buffer findITerm Y] connect $net
@@ -299,7 +299,7 @@ dict for {name gates} $groups {
     continue
   }
   set local [odb::dbInst_create $block $driver_master "clk_gate_driver_$gate_drivers"]
-  set local_net [odb::dbNet_create $block "clk_gate_driver_$gate_drivers"]
+  set local_net [odb::dbNet_create $block "clk_gate_driver_${gate_drivers}_y"]
   $local_net setSigType CLOCK
   [$local findITerm A] connect $net
   [$local findITerm Y] connect $local_net
