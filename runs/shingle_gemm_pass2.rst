@@ -198,6 +198,17 @@ build/signoff/shingle_gemm_partial``), could not read the final netlist:
            error run: yosys exited with 1: .../layout/final.v:130822: ERROR: Failed to detect width for identifier \memory_fanout_0!
    PASS  size         2 of 2 items passed, 48 s
    PASS  placement    4 of 4 items passed, 52 s
+   FAIL  grid         7 of 8 items passed, 104 s
+           fail pending/*: nothing fails under the pending row shingle_gemm:grid: remove the row
+   FAIL  macros       11 of 12 items passed, 110 s
+           fail pending/*: nothing fails under the pending row shingle_gemm:macros: remove the row
+   OPEN  routing      3 of 27 items passed, 515 s
+           fail rules/Lef58EolKeepOut/M2: 75 in .../routing/violations.txt: inst:u_broadcast/gen_second[0].u_stage/data_out[102]$_DFF_P_ and tile_bc_data[13] at 139.970 144.018 um, ...
+
+So the grid and the macros pass on the routed top (their rows are removed
+from ``signoff/pending``), and the routing check finds the router's
+violations, at the stage-3 and stage-4 copies in the north corridor (y = 141
+to 145 um) and in the top region, under the routing row.
 
 The top's own scripts gave each new buffer and the net it drives the same
 name (``memory_fanout_*`` in ``pre_resize.tcl``, ``clk_trunk_*``,
