@@ -66,7 +66,7 @@ any job, so weights can arrive before their job is started.
 still expects batches and an activation buffer is free. Activation words of a
 job therefore wait at the port until that job has been started.
 
-``res_valid`` is high while the result skid buffer holds a beat. The vector unit
+``res_valid`` is high while the port stage of the result skid buffer holds a beat. The vector unit
 may hold ``res_ready`` low for any time. The drain then stops, and the passes,
 the weight FIFO and the activation port stall behind it in turn. No result is
 lost.

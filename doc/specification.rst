@@ -41,8 +41,9 @@ target while it still holds four accumulator macros (see
    accumulator banks per tile                BANKS     ceil(LANES / 2) = 2
    accumulator macros per tile                         2 × BANKS = 4
    SRAM macros                                         52
-   result skid buffer                                  16 entries of 128 bits and the
-                                                       output register
+   result skid buffer                                  16 entries of 128 bits, the
+                                                       output register and a two-entry
+                                                       port stage
    standard cells (planning estimate)                  24,000 per tile, 12,000 at the top,
                                                        204,000 placed
    ========================================  ========  ====================================
@@ -351,8 +352,9 @@ Units
      - packs the eight 96-bit returns of a column into six 128-bit beats
    * - result buffer
      - gemm_result_buffer
-     - 16-entry skid buffer and output register at the result port,
-       ``res_valid`` from a flop
+     - 16-entry skid buffer, output register and a two-entry port stage
+       at the result port, ``res_valid`` from a flop, ``res_ready`` into
+       the port stage's pointer and count only
    * - register block
      - gemm_reg_block, gemm_start_bridge, gemm_status_bridge
      - clk_reg registers, register port, start and status crossings
@@ -543,7 +545,9 @@ synchronized by two flops in its own domain (``gemm_reset_sync``), and the
 hold time on the pins is given in the interface document. The synchronized
 core reset crosses the north corridor through the two corridor stages, so the
 top registers it twice before it enters each tile, and the tile registers it
-once more. Every flop is reset synchronously, because the scan flops
+once more. A corridor stage clears its own control bits with the reset it has
+registered, one cycle after the reset reaches it, so the reset from the stage
+before, or from the top region, reaches a single flop of each stage. Every flop is reset synchronously, because the scan flops
 have no asynchronous reset. Datapath registers have no reset, while valid
 bits, pointers, counters and state machines do. Each clock gate is forced open
 while its domain's reset is asserted, so no reset waits on a closed gate.
@@ -914,9 +918,16 @@ Result skid buffer
 
 Credits count beats. The drain controller reserves six credits, one for each
 beat of the column, when it issues a column request, and a credit comes back
-when its beat leaves on the result port. The controller starts with 17
-credits, the 16 entries of the skid buffer and one for its output register,
-and a returned credit can be reserved in the cycle in which its beat leaves.
+when its beat moves from the output register into the port stage. The
+controller starts with 17 credits, the 16 entries of the skid buffer and one
+for its output register, and a returned credit can be reserved in the cycle in
+which its beat moves on. The port stage holds two beats, read in turn, and
+passes one beat a cycle while ``res_ready`` is high. ``res_ready`` reaches only
+its read pointer, its count and ``res_valid``; the buffer, the credits and the
+data registers see only whether the port stage has room, which comes from its
+count. With ``res_ready`` read straight into the buffer, the second routed
+pass of the top missed setup on paths from ``res_ready`` into about 170 flops
+of the job queue, result buffer, sequencer and drain controller.
 The round trip RT from a request to the reuse of the credit of its last beat,
 which T7's return completes, is
 
@@ -924,7 +935,7 @@ which T7's return completes, is
 
 where Sd = 2 is the number of request stages in the south corridor, 8 is the
 OR chain from T7 to the top, and 2 covers the load of the output register and
-the port transfer. At one request every eight cycles a request therefore
+the move into the port stage. At one request every eight cycles a request therefore
 meets the six beats of the column before and at most two of the column before
 that, so no more than 14 credits are reserved at any time and the credits
 never hold back the drain while ``res_ready`` is high.

@@ -12,11 +12,12 @@ module gemm_corridor_stage #(
   output logic [DATA_WIDTH-1:0]    data_out
 );
 
-  // the stage clears its control bits with the reset it carries, so no
-  // reset net runs the length of the corridor
+  // the stage clears its control bits with the reset it carries, once it has
+  // registered it, so no reset net runs the length of the corridor and the
+  // reset from the stage before reaches one flop here, like a data bit
   always_ff @(posedge clk) begin
     rst_out <= rst_in;
-    if (rst_in) begin
+    if (rst_out) begin
       control_out <= '0;
     end else begin
       control_out <= control_in;
