@@ -23,6 +23,15 @@ proc place_edge {edge layer from to patterns} {
   if {$step < 2 * $pitch} {
     utl::error FLW 322 "[llength $names] pins do not fit on the $edge edge between $from and $to um."
   }
+  # A pin is as wide as a wire of its layer and 0.4 um long along the layer's direction. Pins
+  # twice a wire wide, drawn across a horizontal layer on the west edge, left 225 router
+  # violations (Rect Only on M4) at the west pins in the second routed pass.
+  set width [expr {[$tech_layer getWidth] / $micron}]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set size [list 0.4 $width]
+  } else {
+    set size [list $width 0.4]
+  }
   set die [[ord::get_db_block] getDieArea]
   set position [expr {$from + $step / 2}]
   foreach name $names {
@@ -31,7 +40,7 @@ proc place_edge {edge layer from to patterns} {
       south { set location [list $position 0] }
       west { set location [list 0 $position] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.4} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
