@@ -41,9 +41,24 @@ module gemm_sram_sp256x64 (
     .rd_out  (macro_data)
   );
 
+  // The checks below start once the reset has been high for eight edges in a row. A gate-level
+  // run of the top starts from random flops, and the reset reaches this block a few edges after
+  // the pin, so state from before the reset is not judged. The count feeds only the checks,
+  // which synthesis leaves out, so it leaves the count out too.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 4'd8) begin
+      reset_edges <= rst ? reset_edges + 4'd1 : 4'd0;
+    end
+  end
+
+  assign checks_on = reset_edges == 4'd8;
+
   // the loader and the reader must never meet on this single port
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(read && write));
     end
   end

@@ -131,9 +131,24 @@ module gemm_tile_control
     assign bank_enable[b] = (pair_enabled & adder_busy) | rst;
   end
 
+  // The checks below start once the reset has been high for eight edges in a row. A gate-level
+  // run of the top starts from random flops, and the reset reaches this block a few edges after
+  // the pin, so state from before the reset is not judged. The count feeds only the checks,
+  // which synthesis leaves out, so it leaves the count out too.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 4'd8) begin
+      reset_edges <= rst ? reset_edges + 4'd1 : 4'd0;
+    end
+  end
+
+  assign checks_on = reset_edges == 4'd8;
+
   // a column is read again only after its previous write-back
   always_ff @(posedge clk) begin
-    if (!rst && valid[0] && !first[0]) begin
+    if (checks_on && !rst && valid[0] && !first[0]) begin
       for (int k = 1; k <= WRITE_STAGE - READ_STAGE + 2; k++) begin
         assert (!(valid[k] && col[k] == beat_col && set[k] == beat_set));
       end
