@@ -14,7 +14,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-cts tile-route tile-final \
-	tile-eco tile-eco-clock tile-views tile-signoff tile-clean ci
+	tile-eco tile-eco-clock tile-eco-vt tile-eco-ndr tile-views tile-signoff tile-clean ci
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -66,6 +66,34 @@ tile-eco-clock:
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_split.tcl RUN_LOG_NAME_STEM=5_eco \
 		CLOCK_SPLIT_SLEW=55
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# the SLVT twin in place of each register-tree driver whose loads see more than 55 ps at SS, on
+# the routed tile, as variant vt: same footprint and pins, so routing and fillers stay as they are
+TILE_VT_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/vt
+
+tile-eco-vt:
+	test -f $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_VT_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_VT_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_VT_RESULTS)/5_eco_start.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VT_RESULTS)/5_eco_start.spef
+	$(TILE_ORFS) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt \
+		CLOCK_VT_SLEW=55
+	$(TILE_ORFS) FLOW_VARIANT=vt do-6_report do-gds
+
+# wide M5 and M6 wires for each register-tree net whose loads see more than 60 ps at SS, on the
+# routed tile, as variant ndr: no cell moves, the net is routed again
+TILE_NDR_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/ndr
+
+tile-eco-ndr:
+	test -f $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_NDR_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_NDR_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_NDR_RESULTS)/5_eco_start.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_NDR_RESULTS)/5_eco_start.spef
+	$(TILE_ORFS) FLOW_VARIANT=ndr run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_ndr.tcl RUN_LOG_NAME_STEM=5_eco_ndr \
+		CLOCK_NDR_SLEW=60 CLOCK_NDR_WIDTH=0.12
+	$(TILE_ORFS) FLOW_VARIANT=ndr do-6_report do-gds
 
 # views for the top, one corner a session, from the routed tile and its extracted parasitics
 # It reads the routed database as it stands, so that a newer SDC or RTL does not start the whole flow again.

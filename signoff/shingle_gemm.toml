@@ -89,6 +89,16 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above bit 23 (interface document, register map: SHAPE, PASSES and LANE_EN end at bit 23, and writes to higher bits are ignored)"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "bits 31:25 read 0 in every register: PASSES_DONE in STATUS[31:16] counts to 256 at most, which takes bits 16 to 24 (interface document, STATUS fields)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
