@@ -420,7 +420,9 @@ Sign-off
 
 ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` passes at
 both levels. Each level counts the RTL of its own design file, so the tile's
-figures cover ``gemm_tile`` alone.
+figures cover ``gemm_tile`` alone. The figures below come from such runs on the
+RTL of commit b0fa462 (``--out build/signoff/rtl_check``, ``rtl_mutants`` and
+``tile_sources``).
 
 .. list-table::
    :header-rows: 1
@@ -433,26 +435,32 @@ figures cover ``gemm_tile`` alone.
      - 12 runs passed
      - 12 runs passed, every tile placement tested
    * - coverage, lines
-     - 805 of 805
-     - 272 of 272
+     - 846 of 846
+     - 292 of 292
    * - coverage, branches
-     - 342 of 342
-     - 107 of 107
+     - 371 of 371
+     - 127 of 127
    * - mutants, all
-     - 29 of 30 caught
+     - 28 of 30 caught
      - 29 of 30 caught
    * - mutants, control
      - 20 of 20 caught
      - 19 of 20 caught
 
-Three mutants survive, none in the start or status logic. Two hold a bank
+Four mutants survive, none in the start or status logic. Two hold a bank
 clock gate of the tile open when its lanes are disabled (``bank_enable`` in
 ``gemm_tile_control``), which costs power but changes no port, because the
 macro enables of ``gemm_acc_bank`` still follow the lane enables. One lets the
 registered read enable of an accumulator macro follow its input during reset
 (``gemm_sram_tp128x64``). Such a read fetches a word that no output uses,
 because the reset also clears every valid bit of the accumulate pipeline and
-the drain.
+the drain. At the top, one keeps the last south corridor stage before tiles 6
+and 7 from clearing its control bits in reset (``rst_out`` of
+``gen_south_second[3]`` held low). That stage's inputs, the drain request and
+the two tiles' ``bank_ready``, are cleared within five cycles of the reset
+reaching the top, so its flops empty themselves while the reset is still held;
+a reset held for the required 16 cycles cannot show the difference, and no
+bench run within the interface's rules is known that would.
 
 Faults
 ------

@@ -133,6 +133,41 @@ still routing when this record was written, so the eco variant has no routed
 database. The tile that sign-off
 judges and the views for the top stay those of the base variant.
 
+Two further ECOs for the same slew
+----------------------------------
+
+Both start from the base variant's final database and its parasitics, on the
+same net ``clknet_3_7__leaf_clk_core_regs``: one BUFx24
+(``clkbuf_3_7__f_clk_core_regs``) drives sixteen leaf BUFx24 whose inputs
+(2.27 fF each at SS) lie up to 32 um away, over 99 um of M5 and M6 and 4 um of
+other layers (clock-layer report). The far inputs see 67.3 ps at SS and 63.8
+ps at FF, so the edge is set by the wire's resistance more than by the driver.
+
+``make tile-eco-vt`` (``flow/gemm_tile/clock_vt.tcl``, variant vt) swaps the
+driver of every register-tree net over 55 ps at SS for its SLVT twin, after
+checking that the twin has the same footprint and pin shapes, so that no wire
+changes. On the same parasitics:
+
+.. code-block:: text
+
+   [INFO FLW-0480] clock_vt: clkbuf_3_7__f_clk_core_regs BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL, worst load slew at SS 67.3 -> 64.4 ps
+   [INFO FLW-0480] clock_vt: clkbuf_3_2__f_clk_core_regs BUFx24_ASAP7_75t_L -> BUFx24_ASAP7_75t_SL, worst load slew at SS 56.7 -> 54.1 ps
+
+3 ps is not enough, so the variant was stopped before its GDS and is not used.
+
+``make tile-eco-ndr`` (``flow/gemm_tile/clock_ndr.tcl``, variant ndr) routes
+the net again with 0.12 um wires on M5 and M6 (the layers' width table allows
+0.024 and then 0.12 um), moving no cell. Its detailed route did not converge:
+every iteration took 15 to 18 minutes at 4 threads and ended with 66 to 69
+violations, most of them metal spacing on M1 (20) and M2 (38), which the base
+database does not have. It ran three iterations, once with the fillers in
+place and once without, and was stopped. The variant has no routed database.
+
+With the copy of the driver (DRT-1231), the SLVT driver and the wide wires,
+three different repairs have failed, so the slew stays open at 67.3 ps with
+its cause. What remains is to rebuild the tile's tree so that no level-3
+buffer drives sixteen leaf buffers.
+
 Not done here
 -------------
 
