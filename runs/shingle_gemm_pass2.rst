@@ -220,10 +220,93 @@ reach its netlist. Every check of sign-off that reads the layout netlist
 (structure, equiv, lvs, gatesim and the rest) is blocked on this database
 until then.
 
+Sign-off run on the renamed database
+------------------------------------
+
+``make shingle_gemm-rename`` (``flow/shingle_gemm/rename_nets.tcl``, commit
+f48909d) gives each net that shares its name with a cell the suffix ``_y`` on
+the final database, as variant ``named``, and copies the GDS beside it:
+
+.. code-block:: text
+
+   [INFO FLW-0470] rename_nets: 150 nets renamed
+
+The full run, ``signoff run signoff/shingle_gemm.toml -j 4 -D
+results=build/flow/shingle_gemm/results/asap7/shingle_gemm/named --out
+build/signoff/shingle_gemm``, ran from a checkout of 4c9b708 whose pending
+rows for checks not yet run were taken out, so that each check could fail on
+its own. That checkout could not reach the locked limits, so the lock check
+was not applicable in this run. It took 2 h 20 min (8,385 s, most of it in
+drc):
+
+.. code-block:: text
+
+   SIGNOFF FAIL shingle_gemm (not signed off): 18 passed; failed: gatesim, structure, ir, drc, lvs, slack;
+     open: routing, clocks, electrical, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Passed: placement, size, design, grid, equiv, crossings, macros, parasitics,
+corners, bench, coverage, power, constrained, exceptions, sdc, rtl, mutants
+and goals. The misses, with what was done about each:
+
+=============  ===============================================================
+check          result on this database
+=============  ===============================================================
+structure      7 constant outputs (``reg_rdata[31:25]``) and 8 unread inputs
+               (``reg_wdata[31:24]``) not listed. No register has bits there,
+               so both are now listed under ``[[allow]]`` with that reason;
+               ``--only structure`` again (``--out
+               build/signoff/named_structure``) passes.
+gatesim        0 of 24 runs. Every run stopped at the first edge on the check
+               in ``act_buffer`` of tile 1: from random flops the tile's
+               registered reset is still random there. The tile's checks now
+               wait for eight edges of reset (commit b0fa462), and
+               ``--only gatesim`` again (``--out build/signoff/named_gatesim``)
+               passes 24 of 24.
+slack          setup −75.9 ps at SS in func (``u_core_reset/rst`` to
+               ``gen_first[1]`` control flops, 169 of 12,943 endpoints), hold
+               −32.4 ps at FF (weight FIFO to stage-3 copy 0 data, 135
+               endpoints), −29.5 ps at SS in shift.
+electrical     3,017 pins over the 60 ps slew limit at SS (worst 218 ps on the
+               reset string's repeaters), 211 at TT, 110 at FF.
+clocks         slew at TT 82.2 ps on ``gen_chain[0]`` flops against 40, 76 of
+               5,510 clock pins over.
+lvs            88 shorts, where the router left shorts.
+routing        24 of 27 rule items carry the router's violations.
+ir             3.00% on VDD (21 mV at weight FIFO macro 0, x = 5 µm) and 2.11%
+               on VSS (at the north-west corner) against 1.5%.
+drc            8 of 11 rules fail on the 301 of 1,504 windows drawn:
+               M4.W.3 (8,612 markers, M4 shapes whose height is an even
+               multiple of the minimum width, spread over the whole die; not
+               traced), M5.W.3 (462, the north pins, drawn 0.048 µm wide),
+               M4.AUX.3 (130, M4 bends at the west pins and in the top
+               region), and M4, M5, V4 and V5 spacing where the router left
+               violations.
+levels         the tile's sign-off is OPEN, not PASS.
+=============  ===============================================================
+
+Flat timing
+-----------
+
+``make flat-timing FLAT_OUT=build/own_checks/flat_timing/named`` read this
+run's netlist and parasitics with the tile's from its own sign-off run
+(third pass), one session for each mode and corner:
+
+.. code-block:: text
+
+   flat_timing: func SS FAILED, setup -126.0 ps, hold -29.5 ps, boundary skew -303.1 ps over 4256 checks, arrival spread 215.0 ps over 42355 pins
+   flat_timing: func FF FAILED, setup 274.7 ps, hold -45.8 ps, boundary skew -195.0 ps over 4256 checks, arrival spread 174.5 ps over 42355 pins
+   flat-timing: FAILED, 0 of 4 sessions passed, worst setup -126.0 ps, hold -45.8 ps, boundary skew -320.7 ps, arrival spread 215.0 ps (limit 100 ps)
+
+The drain chain stages see the clock at 634 ps at SS and the flops inside the
+tiles at up to 849 ps, so the paths from a tile's drain port into its chain
+stage carry up to 321 ps of skew. The second pass balanced the tile pins
+against views written from the tile's clock-tree database; why the chain
+stages' branch runs early was not traced on this database. The third pass
+balances against the routed tile's views.
+
 Not done
 --------
 
-No complete sign-off run of the routed top was made in this pass,
-so the top has no sign-off, no flat timing and no scan-shift run on its final
-netlist. The ECO stage (``eco_timing.tcl``, now on the final database with
-both corners' parasitics and with slew repair) has not run on this pass.
+The ECO stage (``eco_timing.tcl``) has not run on this database. No scan-shift
+run was made on its netlist: its chain list was overwritten when the third
+pass stitched its chains.
