@@ -130,3 +130,33 @@ A dash means that the stage was not reached.
      - 0
      - 801 router violations
      - \-
+   * - shingle_gemm_pass2, sign-off on the renamed database
+     - top
+     - f48909d
+     - full sign-off, FAIL
+     - −75.9 (sign-off)
+     - −5,822
+     - −32.4 (FF)
+     - 0
+     - 801 router violations; 8 DRC rules fail
+     - \-
+   * - gemm_tile_pass3, ECOs vt and ndr
+     - tile
+     - 613ded7
+     - ECO, stopped (not adopted)
+     - \-
+     - \-
+     - \-
+     - \-
+     - ndr: 66 router violations, not converging
+     - \-
+   * - shingle_gemm_pass3
+     - top
+     - f48909d
+     - detailed route capped at 12 iterations, GDS, sign-off
+     - −66.8 (sign-off)
+     - −93.7
+     - −12.6 (FF)
+     - 0
+     - 159 router violations
+     - \-

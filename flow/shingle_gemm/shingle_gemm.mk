@@ -130,7 +130,10 @@ shingle_gemm-clock-report:
 	$(SHINGLE_GEMM_TOP) run RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/clock_report.tcl \
 		RUN_LOG_NAME_STEM=clock_report_$(SHINGLE_GEMM_CLOCK_STAGE) CLOCK_REPORT_STAGE=$(SHINGLE_GEMM_CLOCK_STAGE)
 
-shingle_gemm-route-image: shingle_gemm-final
+# It reads the final database as it stands: a chain to the final stage would start the flow again
+# whenever a source is newer than a result.
+shingle_gemm-route-image:
+	test -f $(SHINGLE_GEMM_RESULTS)/6_final.odb
 	mkdir -p $(SHINGLE_GEMM_ROOT)/runs/img
 	cd $(SHINGLE_GEMM_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SHINGLE_GEMM_RESULTS)/6_final.odb \
 		IMAGE_FILE=$(SHINGLE_GEMM_ROOT)/runs/img/shingle_gemm_route.png \
