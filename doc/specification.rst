@@ -847,13 +847,16 @@ through the intervals between passes.
    ==================================================  ================
    Interval                                            Value
    ==================================================  ================
-   first beat of a pass to its first result beat       N × KC + 33
+   first beat of a pass to its first result beat       N × KC + 34
    last beat of a pass to its first drain request      24
    La, batch load latency                              25
    Ld, drain latency                                   23
    ==================================================  ================
 
-The 24 cycles to the first drain request are the broadcast to the tile (6),
+The first result beat was measured at N × KC + 33 before the result port
+gained its port stage; the stage adds one register on the way to
+``res_valid``, so the figure is now N × KC + 34, counted and not measured
+again. The 24 cycles to the first drain request are the broadcast to the tile (6),
 ``TILE_BANK_READY_LATENCY`` (14), the two south corridor stages that carry
 ``bank_ready`` back, the top's flags and the request register.
 

@@ -97,7 +97,9 @@ shingle_gemm-final: shingle_gemm-route
 	$(SHINGLE_GEMM_TOP) finish
 
 # slew and timing ECO on the final database and its parasitics, as variant eco beside base
-shingle_gemm-eco: shingle_gemm-final
+# It starts from the final database as it stands, for the reason given at the route picture below.
+shingle_gemm-eco:
+	test -f $(SHINGLE_GEMM_RESULTS)/6_final.odb
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
 		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-6_report do-gds
