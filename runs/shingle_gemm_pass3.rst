@@ -151,8 +151,15 @@ four FIFO macros, the first two tiles, and in the channel between them the
 scan links and other nets that cross the tiles' height.
 
 The sign-off run on this database is ``signoff run signoff/shingle_gemm.toml
--j 10 --out build/signoff/shingle_gemm`` from the working tree of 8d955a2.
-Every check but drc and lvs had finished when this record was written:
+-j 10 --out build/signoff/shingle_gemm`` from the working tree of 8d955a2,
+whose pending rows then described the second pass. It took 1 h 1 min:
+
+.. code-block:: text
+
+   SIGNOFF OPEN shingle_gemm (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks,
+     electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+No check failed outside a pending row. The rows now carry this run's figures.
 
 =============  ===============================================================
 check          result
@@ -175,6 +182,16 @@ routing        17 of 20 rule items carry the router's violations, in the top
                362 um
 ir             2.99% on VDD at weight FIFO macro 0 (x = 5 um) and 2.21% on VSS at
                the north-west corner, against 1.5%
+lvs            27 shorts where detailed route left shorts (88 in the second
+               pass)
+drc            5 of 8 items fail on 301 of 1,504 windows: M4.W.3 (8,781
+               markers, M4 shapes 0.096 um tall inside the tiles' area of the
+               merged GDS, which the tile's own run did not find; not traced),
+               M4.AUX.3 (10, M4 bends in the top region near x = 28 um, 130 in
+               the second pass), M4.S.1, M4.S.2 and V4 spacing where the router
+               left violations. M5.W.3 at the north pins is gone.
+levels         the tile's own sign-off is OPEN, not PASS
+record         ``runs/signoff.csv`` has no row for the top
 =============  ===============================================================
 
 Against the second pass, setup improves from −75.9 to −66.8 ps with 3 failing
@@ -209,3 +226,37 @@ traced yet.
 more than the allowance off M6 and M7 (77.3% of trunk wire on M6 and M7).
 ``make slvt-share`` passed: 18.8% SLVT among the top's 43,870 cells, 15.5% in
 the tile, 15.9% over the whole block (373,614 cells).
+
+``make scan-shift LEVEL=shingle_gemm`` on this run's final netlist, each tile
+as its own final netlist, passed: nine chains shift their stitched length,
+167 to 5,310 stages, in 10,876 shift cycles.
+
+.. code-block:: text
+
+   ok      chain 0: 5310 cycles, straight (stitched 5310 stages, straight)
+   ok      chain 8: 167 cycles, inverted (stitched 167 stages, inverted)
+   scan-shift: passed, shingle_gemm, 9 of 9 chains shift their stitched length (167 to 5310 stages)
+
+ECO stage
+---------
+
+``make shingle_gemm-eco`` (``eco_timing.tcl``, variant eco) ran on this final
+database with the flow's parasitics read for both corners, at 8 threads. Its
+repair went through:
+
+.. code-block:: text
+
+   worst slack max -66.81
+   worst slack min -63.82
+   [INFO RSZ-0034] Found 1344 slew violations.
+   [INFO RSZ-0038] Inserted 1483 buffers in 1342 nets.
+   final |   0 |  32 |   0 | 0 | 0 | +0.0% |  51.265 | -40794.0 | 0.0 | 0 | u_broadcast/gen_first\[1\].u_stage/rst_out$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 1267 hold buffers.
+   [INFO FLW-0461] eco_timing: 3471 nets lose their wires
+
+(The hold figure of its session, −63.8 ps, includes the shift paths, which it
+times with ``scan_en`` free.) The new and moved cells cost 3,471 nets their
+wires, and detailed route then began again from more than 18,000 violations
+halfway through its first iteration, a route as long as the step's own. It
+was stopped, so the eco variant has no routed database. A later ECO must touch
+fewer nets: resize in place where it can, and buffer only the nets that miss.
