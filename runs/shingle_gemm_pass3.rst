@@ -161,6 +161,17 @@ whose pending rows then described the second pass. It took 1 h 1 min:
 
 No check failed outside a pending row. The rows now carry this run's figures.
 
+The M4.W.3 markers were traced in the tile's GDS with KLayout: the first, at
+(49.74 to 49.96, 14.26 to 14.35) um in the top, is the M4 enclosure of a
+via cell ``VIA_via4_5_216_96_2_1_250_58`` (two V4 cuts, M4 0.216 by 0.096 um)
+in tile 0, over the register file of bank 0. The SRAM grid of the tile
+connects the register files' M4 supply pins to its M5 straps
+(``add_pdn_connect -layers {M4 M5}``), and 0.096 um is four times M4's
+minimum width, which the rule forbids. The tile's own run takes the register
+files as black boxes and reported none there. The top's FIFO grid makes the
+same connection. The remedy is a via whose M4 enclosure the rule allows, in
+both grids, with the tile and the top built again from their floorplans.
+
 =============  ===============================================================
 check          result
 =============  ===============================================================
@@ -185,8 +196,7 @@ ir             2.99% on VDD at weight FIFO macro 0 (x = 5 um) and 2.21% on VSS a
 lvs            27 shorts where detailed route left shorts (88 in the second
                pass)
 drc            5 of 8 items fail on 301 of 1,504 windows: M4.W.3 (8,781
-               markers, M4 shapes 0.096 um tall inside the tiles' area of the
-               merged GDS, which the tile's own run did not find; not traced),
+               markers inside the tiles, see below),
                M4.AUX.3 (10, M4 bends in the top region near x = 28 um, 130 in
                the second pass), M4.S.1, M4.S.2 and V4 spacing where the router
                left violations. M5.W.3 at the north pins is gone.
