@@ -168,6 +168,14 @@ three different repairs have failed, so the slew stays open at 67.3 ps with
 its cause. What remains is to rebuild the tile's tree so that no level-3
 buffer drives sixteen leaf buffers.
 
+Two trees were built from the placed database to see how such a rebuild
+could be judged early: with ``CTS_CLUSTER_SIZE=30`` the builder made 54 leaf
+clusters and stopped its H-tree a level earlier, again at up to 15 sinks a
+branch (``Stop criterion found. Max number of sinks is 15``); a run with 12 was
+stopped. On the base tree, the slews that placement parasitics give at the
+tree step top out at 37 ps, against the routed 67 ps, so a tree can only be
+judged after routing.
+
 Not done here
 -------------
 
