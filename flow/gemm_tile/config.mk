@@ -53,9 +53,12 @@ export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/via_enclosure.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW)/pins.tcl
+# the pins of the third pass, which the top's floorplan is built on (pins.tcl)
+export TILE_PIN_MAP = $(TILE_FLOW)/pin_map.tcl
 # Cells spread over the free core at its lower-bound density, plus a tenth of the headroom for timing.
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
@@ -72,6 +75,8 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+# tree buffers driving more than this many buffers get a copy beside them (clock_fanout.tcl)
+export CLOCK_TREE_MAX_FANOUT = 8
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
 export REPAIR_FREE_PORTS = scan_en
 export REPAIR_TIMED_INPUTS = scan_in*

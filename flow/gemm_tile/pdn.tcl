@@ -31,5 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memories] \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
-add_pdn_connect -grid memories -layers {M4 M5}
+# One row of V4 cuts, so that the via's M4 can be cut down to an odd multiple of the minimum width
+# (flow/common/via_enclosure.tcl); two rows need the whole 96 nm of the pin.
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -52,6 +52,17 @@ set die_top [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
 set clock_x [expr {($north_from + $north_to) / 2.0}]
 place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) -location [list $clock_x $die_top] \
     -pin_size {0.024 0.2} -force_to_die_boundary
+
+# frozen pin map
+# Once the top is laid out on the tile's abstract, a new run of the tile keeps every pin where it
+# was: I/O placement follows the cells of global placement, and a netlist that maps a few gates
+# differently would move pins under the top's wiring. The constraints below made the map.
+if {[info exists ::env(TILE_PIN_MAP)] && $::env(TILE_PIN_MAP) ne ""} {
+    source $::env(TILE_PIN_MAP)
+    utl::info FLW 490 "pins: every pin but the clock from $::env(TILE_PIN_MAP)"
+    return
+}
+
 set_io_pin_constraint -region [span_region top [lindex $north 0]] \
     -pin_names [port_names {rst_core bc_* aw_* cfg_*}]
 

@@ -178,7 +178,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $repeater setLocation [expr {round($x + $fraction * ($to_x - $x))}] [expr {round($y + $fraction * ($to_y - $y))}]
         $repeater setPlacementStatus PLACED
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    # The buffer at the pin drives the link to the next tile's scan_in, which runs up to 75 um along
+    # the 4 um gap between the tiles, where the top places no repeater; a BUFx4 there gave 41 ps of
+    # slew into 11.5 fF at SS, so the pin gets a BUFx12f.
+    regsub {^DLLx1} $latch_master_name BUFx12f port_master_name
+    set port_master [$db findMaster $port_master_name]
+    if {$port_master eq "NULL"} {
+        error "scan_stitch: $port_master_name is not loaded"
+    }
+    set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $stretch
     [$buffer findITerm Y] connect $out_net
     $buffer setLocation $to_x $to_y

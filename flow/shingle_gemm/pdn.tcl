@@ -37,7 +37,11 @@ define_pdn_grid -name tile -voltage_domains CORE -macro -cells gemm_tile
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # weight fifo, supply pins on M4
+# The third pass read its worst drop, 2.99% on VDD, at the pins of FIFO macro 0 with M5 straps of
+# 0.12 um at 2.16 um. The tile's grid for the same register file (0.216 um straps at 1.35 um) read
+# 0.39% at its memories, so the FIFO takes the tile's straps.
 define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_stripe -grid fifo -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
+# one row of V4 cuts, as in the tile, so that flow/common/via_enclosure.tcl can trim the via's M4
+add_pdn_connect -grid fifo -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid fifo -layers {M5 M6}
