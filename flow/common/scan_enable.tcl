@@ -2,10 +2,14 @@
 # The functional SDC holds scan_en at 0 and repair_design leaves a constant net alone, yet scan_en
 # switches in test and drives every scan flop. Its case analysis is lifted for one repair pass,
 # then the SDC is read again.
-# The flow's resize step names its don't-use cells only after this hook has run, so they are named
-# here: without them the repair strung the 1-drive hold buffer (HB1xp67) along the corridors, 30 um
-# apart, and the scan enable reached the top's flops with up to 185 ps of slew at SS.
-set_dont_use $::env(DONT_USE_CELLS)
+# The flow's resize step names its don't-use cells only after this hook, and this repair treats
+# every net, not the scan enable alone. The tile names them here (SCAN_ENABLE_DONT_USE), so that its
+# tree takes no barred cell. The top does not, and its scan enable keeps the 1-drive hold buffers
+# (HB1xp67) that gave up to 185 ps of slew: named here, the list left the result port's
+# read-pointer fan-out as a chain of 50 BUFx2 (-1,542 ps at the resize step, against -107 ps).
+if {[info exists ::env(SCAN_ENABLE_DONT_USE)] && $::env(SCAN_ENABLE_DONT_USE)} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 read_sdc $::env(FLOW_SDC)

@@ -82,3 +82,6 @@ foreach split $splits {
     incr index
 }
 utl::info FLW 483 "clock_fanout: $index tree nets over $limit buffers split"
+
+# the repair that follows reads placement parasitics of the new nets
+estimate_parasitics -placement

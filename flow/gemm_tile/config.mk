@@ -65,6 +65,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_check.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW)/scan_enable.tcl
+export SCAN_ENABLE_DONT_USE = 1
 # eight chains by location, each closed by a lock-up latch, legalised before the tree is built
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 

@@ -77,9 +77,6 @@ export PRE_DETAIL_PLACE_TCL = $(SHINGLE_FLOW)/region_claim.tcl
 # does not converge, so global placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(SHINGLE_FLOW)/pre_resize.tcl
-# In the third pass 1,420 of the 2,644 slew misses in sign-off lay between 60 and 65 ps, since the
-# placement estimates read below the extracted wires; repair aims 15% under the limit.
-export SLEW_MARGIN = 15
 
 # clock tree
 # The SDC is read again once the tree is built, so the port budgets count from the built tree.
