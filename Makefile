@@ -14,7 +14,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-cts tile-route tile-final \
-	tile-eco tile-eco-clock tile-eco-vt tile-eco-ndr tile-views tile-signoff tile-clean ci
+	tile-eco tile-eco-slew tile-eco-split tile-eco-clock tile-eco-vt tile-eco-ndr tile-views tile-signoff tile-clean ci
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -66,6 +66,31 @@ tile-eco-clock:
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_split.tcl RUN_LOG_NAME_STEM=5_eco \
 		CLOCK_SPLIT_SLEW=55
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# slew repair alone on the routed tile and its extracted parasitics, as the variant eco; only the nets
+# it changes are routed again
+tile-eco-slew:
+	test -f $(TILE_RESULTS)/6_final.odb
+	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# a buffer for the far half of the loads of each signal net over the slew limit, on the routed tile,
+# as the variant split
+TILE_SPLIT_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/split
+
+tile-eco-split:
+	test -f $(TILE_RESULTS)/6_final.odb
+	rm -rf $(TILE_SPLIT_RESULTS) && mkdir -p $(TILE_SPLIT_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_SPLIT_RESULTS)/5_eco_start.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_SPLIT_RESULTS)/5_eco_start.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_SPLIT_RESULTS)/5_eco_start.spef
+	$(TILE_ORFS) FLOW_VARIANT=split run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco_split.tcl RUN_LOG_NAME_STEM=5_eco_split \
+		SIGNAL_SPLIT_SLEW=60 SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL
+	$(TILE_ORFS) FLOW_VARIANT=split do-6_report do-gds
 
 # the SLVT twin in place of each register-tree driver whose loads see more than 55 ps at SS, on
 # the routed tile, as variant vt: same footprint and pins, so routing and fillers stay as they are

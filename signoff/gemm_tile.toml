@@ -1,9 +1,9 @@
 include = "signoff/gemm_tile.limits.toml"
 design = "designs/gemm_tile.json"
 
-# the routed tile: base, or eco after make tile-eco
+# the routed tile: base, or the variant of an ECO (split after make tile-eco-split)
 [vars]
-variant = "base"
+variant = "split"
 
 [files]
 synth = "build/flow/gemm_tile/results/asap7/gemm_tile/base/1_2_yosys.v"

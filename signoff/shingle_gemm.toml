@@ -5,7 +5,7 @@ patience = 4
 [vars]
 results = "build/flow/shingle_gemm/results/asap7/shingle_gemm/base"
 tile_views = "build/flow/gemm_tile/views"
-tile_gds = "build/flow/gemm_tile/results/asap7/gemm_tile/base/6_final.gds"
+tile_gds = "build/flow/gemm_tile/results/asap7/gemm_tile/split/6_final.gds"
 
 [files]
 synth = "$results/1_2_yosys.v"
