@@ -1,5 +1,5 @@
 Tile fourth pass: split tree branches, odd-width supply vias, frozen pins
-=======================================================================
+=========================================================================
 
 Run: ``make tile-final`` from synthesis at commit f57e560 (the tree step again
 from e03f727), ORFS with the project's hooks at 4 threads (1 h 52 min of step
