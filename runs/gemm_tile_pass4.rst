@@ -5,13 +5,12 @@ Run: ``make tile-final`` from synthesis at commit f57e560 (the tree step again
 from e03f727), ORFS with the project's hooks at 4 threads (1 h 52 min of step
 time, detailed route 1 h 12 min), then the ECO ``make tile-eco-split``, ``make
 tile-views TILE_VARIANT=split`` and ``signoff run signoff/gemm_tile.toml -j 4
---record`` on the split variant.
+--record`` on the split variant. The RTL is that of the freeze at b0fa462;
+its synthesized netlist differs from the third pass's in the mapping of a few
+gates.
 
 .. image:: img/gemm_tile_route.png
    :width: 400
- The RTL is that of
-the freeze at b0fa462; its synthesized netlist differs from the third pass's
-in the mapping of a few gates.
 
 Changes
 -------
