@@ -160,3 +160,43 @@ A dash means that the stage was not reached.
      - 0
      - 159 router violations
      - \-
+   * - gemm_tile_pass4
+     - tile
+     - f57e560
+     - GDS, full sign-off on the base variant, OPEN
+     - +48 (final report)
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,764
+   * - gemm_tile_pass4, ECO eco (slew repair)
+     - tile
+     - 8940ba1
+     - ECO, routed (not adopted, 79.8 ps slew)
+     - +27 (final report)
+     - 0
+     - \-
+     - \-
+     - 0
+     - \-
+   * - gemm_tile_pass4, ECO split
+     - tile
+     - 8940ba1
+     - ECO, full sign-off, PASS
+     - +43 (func)
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,764
+   * - shingle_gemm_pass4
+     - top
+     - c0f9295
+     - detailed route capped at 12 iterations, GDS, sign-off, OPEN
+     - +24.7 (sign-off)
+     - 0
+     - −23.5 (FF)
+     - 0
+     - 237 router violations
+     - \-
