@@ -27,3 +27,8 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 4.0
+
+# outline at RTL freeze: 107.352 x 128.52 um, the tile at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13800

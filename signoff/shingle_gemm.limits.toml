@@ -83,3 +83,8 @@ macro_mw.fakeregfile_128x64 = 4.0
 [[goal]]
 figure = "bench_mac_per_lane_cycle"
 min = 8.0
+
+# outline at RTL freeze: eight tiles of 107.352 x 128.52 um in one row, the west top region and two channels of 12 um at most
+[[goal]]
+figure = "die_area_um2"
+max = 142700
