@@ -173,3 +173,31 @@ grade-present-fault:
 	grep -E '^(FAILED|grade-present:)' $(OWN_CHECKS)/grade_fault.log
 	grep -q '^FAILED  constraints/gemm_tile.func.sdc' $(OWN_CHECKS)/grade_fault.log
 	echo "grade-present-fault: passed, the missing grade line was caught"
+
+# tables of the long-life grade for doc/grade.rst, from sign-off's reports of both levels, flat timing and
+# the clock-layer reports
+# GRADE_RUN and GRADE_COMMIT name the run that wrote those reports, since the reports do not carry a commit.
+GRADE_FLAT ?= $(FLAT_OUT)/summary.log
+GRADE_OUT ?= doc/grade_tables.rst
+GRADE_REPORT = python3 scripts/grade_report.py --flat $(GRADE_FLAT) --clock-layers $(OWN_CHECKS)
+
+.PHONY: grade-report grade-report-fault
+
+grade-report:
+	@test -n "$(GRADE_RUN)" -a -n "$(GRADE_COMMIT)" || { echo "grade-report: FAILED, name the run with GRADE_RUN and GRADE_COMMIT"; exit 1; }
+	$(GRADE_REPORT) --signoff build/signoff --run "$(GRADE_RUN)" --commit "$(GRADE_COMMIT)" --out $(GRADE_OUT)
+
+# the same reports with sign-off's timing folders left out
+GRADE_FAULT = $(OWN_CHECKS)/grade_report_fault
+
+grade-report-fault:
+	rm -rf $(GRADE_FAULT) && mkdir -p $(GRADE_FAULT)/gemm_tile $(GRADE_FAULT)/shingle_gemm
+	cp build/signoff/gemm_tile/report.json $(GRADE_FAULT)/gemm_tile/
+	cp build/signoff/shingle_gemm/report.json $(GRADE_FAULT)/shingle_gemm/
+	if $(GRADE_REPORT) --signoff $(GRADE_FAULT) --run fault --commit none --out $(GRADE_FAULT)/grade_tables.rst \
+	  > $(GRADE_FAULT).log 2>&1; \
+	then echo "grade-report-fault: FAILED, grade-report passed without the timing reports"; exit 1; fi
+	cat $(GRADE_FAULT).log
+	grep -q '^grade-report: FAILED, .*/timing/func/SS/effective.sdc does not exist' $(GRADE_FAULT).log
+	test ! -f $(GRADE_FAULT)/grade_tables.rst
+	echo "grade-report-fault: passed, the missing timing reports were caught and no tables were written"
