@@ -201,3 +201,29 @@ grade-report-fault:
 	grep -q '^grade-report: FAILED, .*/timing/func/SS/effective.sdc does not exist' $(GRADE_FAULT).log
 	test ! -f $(GRADE_FAULT)/grade_tables.rst
 	echo "grade-report-fault: passed, the missing timing reports were caught and no tables were written"
+
+# hold buffers of the top's tree step by endpoint, start, clock branch and zone
+# A report, not a limit. It fails when a database cannot be read or when it finds no hold buffer, which
+# with HOLD_BEFORE_ODB means none new since that database.
+HOLD_RESULTS = $(or $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/shingle_gemm.toml', 'rb'))['vars']['results'])" 2>/dev/null),$(call level_results,shingle_gemm))
+HOLD_ODB ?= $(HOLD_RESULTS)/4_1_cts.odb
+HOLD_BEFORE_ODB ?= $(HOLD_RESULTS)/4_1_cts_attached.odb
+HOLD_REPORT ?= $(OWN_CHECKS)/hold_buffers/shingle_gemm.rpt
+HOLD_BUFFERS = openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers hold-buffers-fault
+
+hold-buffers:
+	mkdir -p $(dir $(HOLD_REPORT))
+	HOLD_ODB=$(HOLD_ODB) HOLD_BEFORE_ODB=$(HOLD_BEFORE_ODB) REPORT=$(HOLD_REPORT) $(HOLD_BUFFERS)
+	sed -n '/^ buffers  share  zone/,/^$$/p' $(HOLD_REPORT)
+
+# the database before repair given as the repaired one
+hold-buffers-fault:
+	mkdir -p $(OWN_CHECKS)/hold_buffers
+	if HOLD_ODB=$(HOLD_BEFORE_ODB) HOLD_BEFORE_ODB=$(HOLD_BEFORE_ODB) REPORT=$(OWN_CHECKS)/hold_buffers/fault.rpt \
+	  $(HOLD_BUFFERS) > $(OWN_CHECKS)/hold_buffers/fault.log 2>&1; \
+	then echo "hold-buffers-fault: FAILED, hold-buffers reported a database without hold buffers"; exit 1; fi
+	cat $(OWN_CHECKS)/hold_buffers/fault.log
+	grep -q '^hold-buffers: FAILED, no hold buffers' $(OWN_CHECKS)/hold_buffers/fault.log
+	echo "hold-buffers-fault: passed, the database without hold buffers was caught"
