@@ -14,7 +14,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-cts tile-route tile-final \
-	tile-eco tile-eco-slew tile-eco-split tile-eco-clock tile-eco-vt tile-eco-ndr tile-views tile-signoff tile-clean ci
+	tile-eco-split tile-views tile-signoff tile-clean ci
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -41,43 +41,6 @@ tile-route:
 tile-final:
 	$(TILE_ORFS) finish
 
-# slew, hold and setup repair of the routed tile on its routed parasitics, as a variant of its own
-# The hold margin leaves the 4 to 6 ps that flat timing takes from the tile.
-TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/eco
-
-tile-eco:
-	test -f $(TILE_RESULTS)/6_final.odb
-	mkdir -p $(TILE_ECO_RESULTS)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-		ECO_HOLD_MARGIN=8 SHIFT_SDC=$(CURDIR)/constraints/gemm_tile.shift.sdc
-	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-
-# a copy of each register-tree driver whose far loads see more than 55 ps at SS, on the routed
-# tile, as the same variant eco
-tile-eco-clock:
-	test -f $(TILE_RESULTS)/6_final.odb
-	mkdir -p $(TILE_ECO_RESULTS)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_split.tcl RUN_LOG_NAME_STEM=5_eco \
-		CLOCK_SPLIT_SLEW=55
-	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-
-# slew repair alone on the routed tile and its extracted parasitics, as the variant eco; only the nets
-# it changes are routed again
-tile-eco-slew:
-	test -f $(TILE_RESULTS)/6_final.odb
-	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/5_eco_start.odb
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/5_eco_start.sdc
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/5_eco_start.spef
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
-	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
-
 # a buffer for the far half of the loads of each signal net over the slew limit, on the routed tile,
 # as the variant split
 TILE_SPLIT_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/split
@@ -92,37 +55,9 @@ tile-eco-split:
 		SIGNAL_SPLIT_SLEW=60 SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL
 	$(TILE_ORFS) FLOW_VARIANT=split do-6_report do-gds
 
-# the SLVT twin in place of each register-tree driver whose loads see more than 55 ps at SS, on
-# the routed tile, as variant vt: same footprint and pins, so routing and fillers stay as they are
-TILE_VT_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/vt
-
-tile-eco-vt:
-	test -f $(TILE_RESULTS)/6_final.odb
-	mkdir -p $(TILE_VT_RESULTS)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_VT_RESULTS)/5_eco_start.odb
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_VT_RESULTS)/5_eco_start.sdc
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_VT_RESULTS)/5_eco_start.spef
-	$(TILE_ORFS) FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt \
-		CLOCK_VT_SLEW=55
-	$(TILE_ORFS) FLOW_VARIANT=vt do-6_report do-gds
-
-# wide M5 and M6 wires for each register-tree net whose loads see more than 60 ps at SS, on the
-# routed tile, as variant ndr: no cell moves, the net is routed again
-TILE_NDR_RESULTS = $(TILE_WORK)/results/asap7/gemm_tile/ndr
-
-tile-eco-ndr:
-	test -f $(TILE_RESULTS)/6_final.odb
-	mkdir -p $(TILE_NDR_RESULTS)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_NDR_RESULTS)/5_eco_start.odb
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_NDR_RESULTS)/5_eco_start.sdc
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_NDR_RESULTS)/5_eco_start.spef
-	$(TILE_ORFS) FLOW_VARIANT=ndr run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/clock_ndr.tcl RUN_LOG_NAME_STEM=5_eco_ndr \
-		CLOCK_NDR_SLEW=60 CLOCK_NDR_WIDTH=0.12
-	$(TILE_ORFS) FLOW_VARIANT=ndr do-6_report do-gds
-
 # views for the top, one corner a session, from the routed tile and its extracted parasitics
 # It reads the routed database as it stands, so that a newer SDC or RTL does not start the whole flow again.
-# TILE_VARIANT=eco takes them from the ECO database.
+# TILE_VARIANT=split takes them from the ECO database.
 TILE_VIEWS = $(TILE_WORK)/views
 TILE_VARIANT ?= base
 

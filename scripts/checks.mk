@@ -142,7 +142,9 @@ flat-timing-placed:
 # SLVT share of each level and of the whole block
 SLVT_LIMIT ?= 32
 slvt_odb = $(call first_file,$(foreach stage,6_final 3_place,$(call level_results,$(1))/$(stage).odb))
-SLVT_SHARE = TILE_ODB=$(call slvt_odb,gemm_tile) TOP_ODB=$(call slvt_odb,shingle_gemm) \
+SLVT_TILE_ODB ?= $(call slvt_odb,gemm_tile)
+SLVT_TOP_ODB ?= $(call slvt_odb,shingle_gemm)
+SLVT_SHARE = TILE_ODB=$(SLVT_TILE_ODB) TOP_ODB=$(SLVT_TOP_ODB) \
 	openroad -exit -no_splash scripts/slvt_share.tcl
 
 slvt-share:

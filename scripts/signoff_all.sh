@@ -4,41 +4,122 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-summary=()
+out=build/signoff_all
+mkdir -p "$out"
+times=$out/times.log
+: > "$times"
 
-run() {
-  local name=$1
-  shift
+# The top runs at the thread count that its makefile pins, so a value from the environment is dropped.
+unset SHINGLE_GEMM_THREADS
+top_views=(SHINGLE_GEMM_TILE_VIEW=tile TILE_VARIANT=split)
+
+declare -A status
+order=()
+
+# stage NAME "DEPENDENCIES" COMMAND...
+# A stage runs only when every stage it depends on has passed, and is marked skipped otherwise.
+stage() {
+  local name=$1 needs=$2
+  shift 2
+  order+=("$name")
+  local need
+  for need in $needs; do
+    if [ "${status[$need]:-}" != passed ]; then
+      echo "== $name: skipped, $need ${status[$need]:-not run}"
+      echo "skipped  $name  $need ${status[$need]:-not run}" >> "$times"
+      status[$name]=skipped
+      return
+    fi
+  done
   echo "== $name: $*"
-  if "$@"; then
-    summary+=("$name passed")
+  echo "start    $name  $(date -u '+%F %T')" >> "$times"
+  local start=$SECONDS
+  if "$@" 2>&1 | tee "$out/$name.log"; then
+    status[$name]=passed
   else
-    summary+=("$name FAILED")
+    status[$name]=FAILED
   fi
+  echo "end      $name  $(date -u '+%F %T')  ${status[$name]}" >> "$times"
+  echo "duration $name  $((SECONDS - start)) s" >> "$times"
 }
 
 verdict() {
-  local level=$1
-  signoff run "signoff/$level.toml" -j 4
-  local status=$?
-  summary+=("$level verdict: $(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" "build/signoff/$level/report.json" 2>&1)")
-  return $status
+  signoff run "signoff/$1.toml" -j 4
 }
 
-run tile-flow make tile-place tile-cts tile-route tile-final
-run tile-eco make tile-eco
-run tile-views make tile-views
-run tile-signoff verdict gemm_tile
-run top-flow make shingle_gemm-final SHINGLE_GEMM_TILE_VIEW=tile
-run top-signoff verdict shingle_gemm
-for level in gemm_tile shingle_gemm; do
-  run "scan-shift-$level" make scan-shift LEVEL=$level
-  run "clock-layers-$level" make clock-layers LEVEL=$level
-done
-run flat-timing make flat-timing
-run slvt-share make slvt-share
-run grade-present make grade-present
-run reset-xcheck make reset-xcheck
+# database that a sign-off configuration reads, with its [vars] filled in
+signed_off_odb() {
+  python3 - "signoff/$1.toml" <<'EOF'
+import sys, tomllib
+config = tomllib.load(open(sys.argv[1], "rb"))
+path = config["files"]["odb"]
+for name, value in config.get("vars", {}).items():
+    path = path.replace("$" + name, value)
+print(path)
+EOF
+}
 
-printf '%s\n' "${summary[@]}"
-! printf '%s\n' "${summary[@]}" | grep -q FAILED
+# tile
+stage tile-synth "" make tile-synth
+stage tile-floorplan "tile-synth" make tile-floorplan
+stage tile-place "tile-floorplan" make tile-place
+stage tile-cts "tile-place" make tile-cts
+stage tile-route "tile-cts" make tile-route
+stage tile-final "tile-route" make tile-final
+stage tile-eco-split "tile-final" make tile-eco-split
+stage tile-signoff "tile-eco-split" verdict gemm_tile
+# The views read the parasitics that the tile's sign-off run extracts, so they follow it.
+stage tile-views "tile-eco-split" make tile-views TILE_VARIANT=split
+
+# top
+# Each target below runs the chain of stages before it again, which finds them up to date.
+stage top-synth "tile-views" make shingle_gemm-synth "${top_views[@]}"
+stage top-floorplan "top-synth" make shingle_gemm-floorplan "${top_views[@]}"
+stage top-place "top-floorplan" make shingle_gemm-place "${top_views[@]}"
+stage top-cts "top-place" make shingle_gemm-cts "${top_views[@]}"
+stage top-route "top-cts" make shingle_gemm-route "${top_views[@]}"
+stage top-final "top-route" make shingle_gemm-final "${top_views[@]}"
+stage top-eco "top-final" make shingle_gemm-eco "${top_views[@]}"
+stage top-signoff "top-eco" verdict shingle_gemm
+
+# own checks on the signed-off databases
+tile_odb=$(signed_off_odb gemm_tile)
+top_odb=$(signed_off_odb shingle_gemm)
+stage scan-shift-gemm_tile "tile-eco-split" make scan-shift LEVEL=gemm_tile
+stage clock-layers-gemm_tile "tile-eco-split" make clock-layers LEVEL=gemm_tile CLOCK_ODB="$tile_odb"
+stage scan-shift-shingle_gemm "top-eco" make scan-shift LEVEL=shingle_gemm
+stage clock-layers-shingle_gemm "top-eco" make clock-layers LEVEL=shingle_gemm CLOCK_ODB="$top_odb"
+stage flat-timing "tile-eco-split top-eco" make flat-timing
+stage slvt-share "tile-eco-split top-eco" make slvt-share SLVT_TILE_ODB="$tile_odb" SLVT_TOP_ODB="$top_odb"
+stage grade-present "" make grade-present
+stage reset-xcheck "" make reset-xcheck
+stage check-floorplan "tile-place" make check-floorplan
+# The tables go beside the run's logs; doc/grade_tables.rst is updated from them by hand.
+stage grade-report "tile-eco-split top-eco" make grade-report GRADE_OUT="$out/grade_tables.rst" \
+  GRADE_RUN="make signoff" GRADE_COMMIT="$(git describe --always --dirty)"
+
+# summary
+failed=0
+for name in "${order[@]}"; do
+  [ "${status[$name]}" = passed ] || failed=$((failed + 1))
+done
+{
+  echo
+  printf '%-26s %-8s %s\n' stage result time
+  for name in "${order[@]}"; do
+    seconds=$(awk -v name="$name" '$1 == "duration" && $2 == name { print $3 }' "$times")
+    if [ -n "$seconds" ]; then
+      time=$(printf '%d:%02d:%02d' $((seconds / 3600)) $((seconds % 3600 / 60)) $((seconds % 60)))
+    else
+      time=-
+    fi
+    printf '%-26s %-8s %s\n' "$name" "${status[$name]}" "$time"
+  done
+  for level in gemm_tile shingle_gemm; do
+    echo "$level verdict: $(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+      "build/signoff/$level/report.json" 2>&1 | tail -n 1)"
+  done
+  echo "total $((SECONDS / 3600)) h $((SECONDS % 3600 / 60)) min, $failed stages failed or skipped"
+} | tee -a "$times"
+
+[ "$failed" -eq 0 ]

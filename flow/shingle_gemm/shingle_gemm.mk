@@ -51,7 +51,7 @@ SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
 .PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
 	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean \
 	shingle_gemm-cts shingle_gemm-route shingle_gemm-final shingle_gemm-signoff \
-	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-step shingle_gemm-rename
+	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-step
 
 # own run of the tile flow up to its pins
 # It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
@@ -103,16 +103,6 @@ shingle_gemm-eco:
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
 		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-6_report do-gds
-
-# nets that share a name with a cell renamed on the final database, as variant named beside base;
-# the GDS and parasitics do not carry these names and are copied
-SHINGLE_GEMM_NAMED := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/named
-shingle_gemm-rename:
-	test -f $(SHINGLE_GEMM_RESULTS)/6_final.odb
-	mkdir -p $(SHINGLE_GEMM_NAMED)
-	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=named RENAME_SOURCE=../base run \
-		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/rename_nets.tcl RUN_LOG_NAME_STEM=rename_nets
-	cp $(SHINGLE_GEMM_RESULTS)/6_final.gds $(SHINGLE_GEMM_RESULTS)/6_final.spef $(SHINGLE_GEMM_RESULTS)/1_2_yosys.v $(SHINGLE_GEMM_NAMED)/
 
 # one flow target on the databases as they stand, without the chain of stages above
 # The views can change under a run that is under way (placed, then cts, then the tile's own), and
