@@ -15,14 +15,18 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the whole die, crossing the tiles' M6 supply pins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# The fourth pass read 2.78% on VDD at FIFO macro 0 with M7 and M8 at 10.8 um, most of it in the
+# sideways spread on M6 and M8 from the pad columns. Both at 5.4 um halve that path.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # M8 and M9 mesh
-# M9 carries one strap of each rail every 30 um, so a pad of either rail at 30 um pitch lands on its own strap.
+# M9 carries one strap of each rail every 30 um, so a pad of either rail at 30 um pitch lands on its own
+# strap. The first VDD strap stands 4.5 um from the west edge, over the weight FIFO macros, and the
+# VSS straps 15 um east of each.
 set pad_pitch 30.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$pad_pitch / 2 - 1.6}] -pitch $pad_pitch \
-  -offset [expr {$pad_pitch / 4}]
+  -starts_with POWER -offset 4.5
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
