@@ -50,6 +50,13 @@ module tb_shingle_gemm;
   localparam int CORE_RESET_SEEN_EDGES = 4;
   localparam logic [31:0] STATUS_ABORTED = 32'h4;
   localparam logic [31:0] STATUS_REJECTED = 32'h8;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h2;
+
+  // a STATUS read returns a word captured no more than 16 clk_reg periods
+  // before its acknowledge, and CORE_RESET stays for three clk_reg periods
+  // after the core reset ends
+  localparam int STATUS_WORD_EDGES = 16;
+  localparam int CORE_RESET_AFTER_EDGES = 3;
 
   // sweeps of a reset across a START, in clk_core cycles for the core reset and
   // clk_reg cycles for the register reset, both from the edge that first samples the START.
@@ -62,6 +69,7 @@ module tb_shingle_gemm;
   localparam int REG_RACE_LAST = START_ACK_EDGES + 1;
   localparam int SHORT_RESET_CYCLES = 16;
   localparam int QUIET_CYCLES = 64;
+  localparam int HELD_RESET_CYCLES = 320;
   localparam realtime REG_PERIOD = 10ns;
 
   localparam int IDLE_LIMIT = 20000;
@@ -1444,6 +1452,142 @@ module tb_shingle_gemm;
       end
   endtask
 
+  // STATUS and the registers while an idle core is held in a long reset
+  task automatic test_reset_status(input int job_first, input int job_second);
+    logic [31:0] previous_word;
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] shape_before;
+    logic [31:0] shape_during;
+    logic [31:0] passes_before;
+    logic [31:0] lanes_before;
+    int rise_edge;
+    int shown_edge;
+    int clear_edge;
+    int edge_count;
+    int polls;
+    int after_clear;
+    bit released;
+    bit shown;
+    bit cleared;
+    bit registers_checked;
+
+    // REJECTED from a START into a full core, then both jobs run out
+    plan_clear();
+    plan_add(job_first);
+    plan_add(job_second);
+    res_block = 1'b1;
+    idle(200);
+    start_job(job_first);
+    start_job(job_second);
+    write_job(job_first);
+    write_register(ADDR_START, 32'h1);
+    rejected_expected = 1'b1;
+    res_block = 1'b0;
+    wait_results();
+    poll_until_idle();
+    previous_word = (job_p[job_second] << 16) | STATUS_REJECTED;
+    expect_register(ADDR_STATUS, '1, previous_word, "STATUS before the core reset");
+
+    shape_before = 32'h0002_2C35;
+    shape_during = 32'h0001_0A6B;
+    passes_before = 32'h0000_0913;
+    lanes_before = 32'h00C3_A55A;
+    write_register(ADDR_SHAPE, shape_before);
+    write_register(ADDR_PASSES, passes_before);
+    write_register(ADDR_LANE_EN, lanes_before);
+
+    held = STATUS_CORE_RESET | STATUS_REJECTED;
+    released = 1'b0;
+    shown = 1'b0;
+    cleared = 1'b0;
+    registers_checked = 1'b0;
+    rise_edge = 0;
+    shown_edge = 0;
+    clear_edge = 0;
+    after_clear = 0;
+    polls = 0;
+    #(2113ps);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        repeat (HELD_RESET_CYCLES) @(core_drive);
+
+        // the streams offer the next job in the first cycle after the reset
+        plan_clear();
+        plan_add(job_first);
+        #(389ps);
+        rst_core_n = 1'b1;
+        rise_edge = reg_edge;
+        released = 1'b1;
+      end
+      while (after_clear < 3) begin
+        read_register(ADDR_STATUS, value);
+        edge_count = reg_edge + 1;
+        polls++;
+        if (polls > POLL_LIMIT) begin
+          $display("BENCH FAIL: %s: watchdog, STATUS still %08h after %0d reads across a core reset", part_name, value, POLL_LIMIT);
+          $finish;
+        end
+
+        // in the reset and three clk_reg periods after it, the held view or a word from before the reset
+        if (!released || edge_count <= rise_edge + CORE_RESET_AFTER_EDGES) begin
+          if (value === held) begin
+            if (!shown)
+              shown_edge = edge_count;
+            shown = 1'b1;
+          end else if (shown || value !== previous_word || edge_count > core_fall_reg_edge + 1 + STATUS_WORD_EDGES) begin
+            if (released)
+              fail($sformatf("STATUS reads %08h %0d clk_reg edges after rst_core_n rose, expected %08h", value,
+                             edge_count - rise_edge, held));
+            else
+              fail($sformatf("STATUS reads %08h %0d clk_reg edges into a core reset, expected %08h", value,
+                             edge_count - core_fall_reg_edge, held));
+          end
+        end else if (value[1]) begin
+          if (value !== held || cleared)
+            fail($sformatf("STATUS reads %08h %0d clk_reg edges after rst_core_n rose, expected %08h%s", value,
+                           edge_count - rise_edge, held, cleared ? " no longer" : ""));
+        end else begin
+          if (!cleared) begin
+            clear_edge = edge_count;
+            if (value !== STATUS_REJECTED)
+              fail($sformatf("STATUS reads %08h as CORE_RESET clears, expected REJECTED alone", value));
+          end
+          cleared = 1'b1;
+        end
+        if (cleared)
+          after_clear++;
+
+        // registers keep their values and take writes while the core is held
+        if (!registers_checked && core_low_edges >= HELD_RESET_CYCLES / 2) begin
+          expect_register(ADDR_SHAPE, '1, shape_before & SHAPE_FIELDS, "SHAPE in a core reset");
+          expect_register(ADDR_PASSES, '1, passes_before & PASSES_FIELDS, "PASSES in a core reset");
+          expect_register(ADDR_LANE_EN, '1, lanes_before & LANE_EN_FIELDS, "LANE_EN in a core reset");
+          write_register(ADDR_SHAPE, shape_during);
+          expect_register(ADDR_SHAPE, '1, shape_during & SHAPE_FIELDS, "SHAPE written in a core reset");
+          registers_checked = 1'b1;
+        end
+      end
+    join
+    if (!shown)
+      fail("STATUS never showed CORE_RESET in a core reset");
+    if (!registers_checked)
+      fail("the registers were not read in the core reset");
+    $display("reset_status: %0d STATUS reads across a core reset of %0d cycles, CORE_RESET read %0d clk_reg edges after rst_core_n fell and gone %0d after it rose",
+             polls, HELD_RESET_CYCLES, shown_edge - core_fall_reg_edge, clear_edge - rise_edge);
+
+    expect_register(ADDR_SHAPE, '1, shape_during & SHAPE_FIELDS, "SHAPE after a core reset");
+    expect_register(ADDR_PASSES, '1, passes_before & PASSES_FIELDS, "PASSES after a core reset");
+    expect_register(ADDR_LANE_EN, '1, lanes_before & LANE_EN_FIELDS, "LANE_EN after a core reset");
+    write_register(ADDR_STATUS, STATUS_REJECTED);
+    rejected_expected = 1'b0;
+    expect_register(ADDR_STATUS, '1, 32'h0, "STATUS after clearing REJECTED");
+
+    start_job(job_first);
+    wait_results();
+  endtask
+
   // START into a full core
   task automatic test_third_start(input int job_first, input int job_second);
     logic [31:0] value;
@@ -1707,6 +1851,8 @@ module tb_shingle_gemm;
         test_core_reset(0, second_case - 1);
         next_part("start_abort", 1'b0);
         test_start_abort(second_case);
+        next_part("reset_status", 1'b0);
+        test_reset_status(second_case, second_case - 1);
         next_part("start_race", 1'b0);
         test_start_race(second_case);
       end
