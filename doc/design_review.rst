@@ -97,8 +97,10 @@ LANES = 3, and the other findings keep the figures of the reviewed plan.
        status is held for three clk_reg periods, the register block drops a
        pending start and sets ABORTED, and a start is acknowledged only after
        the core's acknowledge.
-     - ``core_reset`` (reset inside the start handshake, and a start written
-       in the first cycles of a core reset), passed
+     - ``core_reset`` (reset inside the start handshake, a start written in
+       the first cycles of a core reset, and part ``reset_status``: STATUS
+       read through a 320-cycle reset and for three clk_reg periods after
+       it), passed
    * - DR-08
      - Activation words were steered with a stale shape. After a core reset
        ``act_ready`` rose before the next job's configuration arrived, so a

@@ -190,10 +190,12 @@ Runs
        START and REJECTED.
      - as in the parts
    * - ``+test=core_reset``
-     - Three parts in turn: core resets in mid-traffic and inside the start
-       handshake, starts dropped by a core reset, and a core reset swept
-       across a START.
-     - ABORTED, the dropped jobs and the handshake bounds.
+     - Four parts in turn: core resets in mid-traffic and inside the start
+       handshake, starts dropped by a core reset, STATUS and the registers
+       through a long reset of an idle core, and a core reset swept across a
+       START.
+     - ABORTED, the dropped jobs, STATUS in and after the reset, and the
+       handshake bounds.
      - as in the parts
    * - ``+test=reg_reset``
      - Two parts in turn: a clk_reg reset in mid-traffic, and a clk_reg reset
@@ -274,6 +276,22 @@ fails if any part had an error. Each part prints its own error count, and
        exactly ABORTED after it, and no activation word or result follows
        for 64 cycles. A later START runs one job, and a reset that drops
        nothing leaves STATUS at 0.
+   * - ``core_reset``
+     - ``reset_status``
+     - Job 0 of ``formats`` running and ``resets_b`` queued behind held
+       results, and a third START, so that the idle core then shows REJECTED
+       and PASSES_DONE = 3. SHAPE, PASSES and LANE_EN are written, and the
+       core is reset for 320 clk_core cycles. STATUS is read without a break
+       from the fall of ``rst_core_n`` until three reads after CORE_RESET
+       has cleared, and halfway through the reset the other registers are
+       read and SHAPE is written. Job 0 is then started.
+     - Every STATUS read in the reset, and up to three clk_reg periods after
+       ``rst_core_n`` rises, is exactly CORE_RESET and REJECTED. Only before
+       the first such read, and no later than 17 clk_reg edges after the
+       fall, may it return the word from before the reset. The first read
+       without CORE_RESET is exactly REJECTED, and no later read shows
+       CORE_RESET. ABORTED stays clear, the registers keep their values and
+       take the write, and the job after the reset runs.
    * - ``core_reset``
      - ``start_race``
      - Job 0 of ``formats``. A 16-cycle core reset is moved across one START
@@ -364,10 +382,12 @@ jobs.
 Results
 =======
 
-All twelve runs pass on the RTL of commit fdd057a with Verilator 5.046. The
+All twelve runs pass on the RTL of commit 46e16d5 with Verilator 5.046. The
 sweep offsets are counted from the clk_reg edge that first samples the START,
 in clk_core cycles for the core reset and in clk_reg cycles for the clk_reg
-reset.
+reset. In the part ``reset_status`` STATUS first reads CORE_RESET 5 clk_reg
+edges after ``rst_core_n`` falls, and reads without it 9 edges after
+``rst_core_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +421,7 @@ reset.
      - 13 µs
      -
    * - ``core_reset``
-     - 92 µs
+     - 95 µs
      - Runs normally at −104 to −59 cycles, START cut and ABORTED at −58 to
        31, job taken and then ABORTED at 32 to 39.
    * - ``reg_reset``
@@ -420,9 +440,14 @@ Sign-off
 
 ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` passes at
 both levels. Each level counts the RTL of its own design file, so the tile's
-figures cover ``gemm_tile`` alone. The figures below come from such runs on the
-RTL of commit b0fa462 (``--out build/signoff/rtl_check``, ``rtl_mutants`` and
-``tile_sources``).
+figures cover ``gemm_tile`` alone. The bench and coverage figures below come
+from such runs on the RTL of commit b0fa462 (``--out build/signoff/rtl_check``
+and ``tile_sources``). The mutant figures come from ``--only mutants`` runs on
+the RTL of commit 46e16d5 (``--out build/signoff/h_mutants_top`` and
+``h_mutants_tile``), and with the bench of that commit before the part
+``reset_status`` the figures and survivors were the same. The bench check
+passes on the top with the part (``--out build/signoff/h_bench_top``, 16 of 16
+items).
 
 .. list-table::
    :header-rows: 1
@@ -447,20 +472,108 @@ RTL of commit b0fa462 (``--out build/signoff/rtl_check``, ``rtl_mutants`` and
      - 20 of 20 caught
      - 19 of 20 caught
 
-Four mutants survive, none in the start or status logic. Two hold a bank
-clock gate of the tile open when its lanes are disabled (``bank_enable`` in
-``gemm_tile_control``), which costs power but changes no port, because the
-macro enables of ``gemm_acc_bank`` still follow the lane enables. One lets the
-registered read enable of an accumulator macro follow its input during reset
-(``gemm_sram_tp128x64``). Such a read fetches a word that no output uses,
-because the reset also clears every valid bit of the accumulate pipeline and
-the drain. At the top, one keeps the last south corridor stage before tiles 6
-and 7 from clearing its control bits in reset (``rst_out`` of
-``gen_south_second[3]`` held low). That stage's inputs, the drain request and
-the two tiles' ``bank_ready``, are cleared within five cycles of the reset
-reaching the top, so its flops empty themselves while the reset is still held;
-a reset held for the required 16 cycles cannot show the difference, and no
-bench run within the interface's rules is known that would.
+Surviving mutants
+-----------------
+
+The two levels report four survivors, which are three mutants, because the
+bank clock-gate enable of the tile is drawn at both levels. None changes a
+port of the block within the interface's rules, as shown below, so none can
+be caught by a bench run. The part ``reset_status`` does not change them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Mutant
+     - Survivor
+     - Shown by
+   * - The bank clock-gate enable in ``gemm_tile_control`` is held open:
+       ``pair_enabled`` stuck at 1 in tile 1, bank 1 (lanes disabled), or
+       ``pair_enabled & adder_busy`` stuck at 1 (open in every cycle).
+     - ``shingle_gemm`` 12, ``gemm_tile`` 6
+     - argument below
+   * - The registered read enable of the set-1 macro of bank 1
+       (``read_q`` in ``gemm_sram_tp128x64``) is 1 in every cycle out of
+       reset.
+     - ``gemm_tile`` 91
+     - argument below
+   * - The last south corridor stage, before tiles 6 and 7, never clears its
+       control bits (``rst_out`` of ``gen_south_second[3]`` stuck at 0).
+     - ``shingle_gemm`` 24
+     - formal proof, ``tests/formal/south_corridor_reset.sby``
+
+The first two arguments rest on a rule of the specification (Compute): a job's
+lane enables reach the tiles only after every beat and every drain of the job
+before it has ended, so a tile's lane enables are constant from the first
+beat of a pass to the last drain of its columns.
+
+Bank clock gate. The gated clock of a bank drives only the two register stages
+of the bank's FP32 adders. Their sum goes only to the write data of the
+bank's macros, and a macro is written only while the pair is enabled. With
+the pair disabled nothing is written, whatever the adders hold. With the pair
+enabled, each write takes the sum formed on the two edges before it, on
+which the design's gate is open too, from the same accumulator word and dot
+product. The extra edges change only adder registers that no write reads
+before they are loaded again, and in shift mode every gate is open anyway. The
+mutant costs clock and adder power in idle or disabled banks and nothing else.
+The bench and sign-off's gate-level runs judge the ports alone, so neither can
+see it. The power check runs the workload, in which every lane is enabled.
+
+Register file read enable. With the mutant the macro reads the address in
+``read_address_q`` on every edge. Its read data is used in two places only:
+by the accumulate adder three edges after an accumulate read is requested,
+and by the drain port three edges after a drain read is requested. In both
+cases the design issues a read to that macro for that cycle from the same
+address, so the word is the same. In every other cycle the word is not used,
+because chunk 0 adds to +0.0, no drain return is due, or the pair is disabled,
+which gives +0.0 at the drain port and no write. An extra read can meet a
+write of the same address, whose read data the macro leaves undefined, but
+that word is never used either. The difference would show only if the lane
+enables changed between a drain request and its return, which the rule above
+excludes. Sign-off's own proof takes free inputs, which may change the lane
+enables in any cycle, so it cannot prove this mutant equivalent.
+
+South corridor stage. The stage's ``rst_out`` is used only inside the stage,
+so the mutant's only effect is that the three control bits (the drain request
+to tiles 6 and 7 and their ``bank_ready``) pass through during the stage's
+reset. The stage's reset lags the synchronized core reset by two edges. The
+drain request has already been cleared by the first stage. In the first
+cycles of a reset the two tiles may still send ``bank_ready``, which the first
+stage, already in reset, then drops. At the end of a reset the tiles, whose
+reset comes through two north corridor stages and their own input register,
+are still in reset. The proof builds two copies of the south corridor from
+``gemm_corridor_stage`` with the top's wiring, one with ``rst_out`` tied
+low, and drives both with the same core reset, drain requests and tile
+``bank_ready``. The reset comes from a pin through ``gemm_reset_sync``, low
+for at least 16 cycles as the interface requires, and the tiles' reset comes
+through two corridor stages and the tile's input register. A tile's
+``bank_ready`` is a flop cleared by that reset and free otherwise. Once the
+first reset has ended, both copies must agree on ``bank_ready`` to the drain
+controller and on the drain request, set and column to every tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Task
+     - Check
+     - Result
+   * - ``rule``
+     - every later reset of at least 16 cycles, proof by PDR (ABC)
+     - proved
+   * - ``reach``
+     - a second reset can end (cover)
+     - reached in 34 steps
+   * - ``short``
+     - every later reset of at least 2 cycles, BMC over 40 steps, which must
+       fail
+     - ``bank_ready`` to the drain controller differs at step 24
+
+With later resets of 3 cycles BMC finds the same difference, and with 4 or 5
+cycles it finds none in 40 steps. Only a reset far shorter than the interface
+allows shows the mutant, so no bench run can. The proof is run from
+``tests/formal`` with ``sby -f --prefix ../../build/formal/south_corridor_reset
+south_corridor_reset.sby``, and passes when every task meets its expectation.
 
 Faults
 ------
@@ -488,14 +601,22 @@ passed.
        not from the queued slot.
      - ``queued``, ``lanes``
      - ``queued``, ``queued_config``, ``third_start``
+   * - A core reset clears REJECTED in the register block
+       (``tests/faults/rejected_cleared_by_core_reset.patch``).
+     - ``core_reset``
+     - ``reset_status``
    * - The status bridge loads its word while its in-reset status is high.
      - none
      -
 
-The last fault is not caught. The register block ignores the status word
-from the edge at which it sees the core's in-reset status, and with a core
-reset of at least 16 cycles that edge comes no later than the first edge at
-which the word can change, so no port shows the difference.
+The fault on REJECTED passes the bench as it stood before the part
+``reset_status``, because no other part holds REJECTED across a core reset.
+With the part, the run reports ``STATUS reads 00000002 7 clk_reg edges into a
+core reset, expected 0000000a`` and 16 more errors. The last fault is not
+caught. The register block ignores the status word from the edge at which it
+sees the core's in-reset status, and with a core reset of at least 16 cycles
+that edge comes no later than the first edge at which the word can change, so
+no port shows the difference.
 
 Project checks
 ==============
