@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # every landing: model, documents, sign-off of sources and bench with mutants, the tile through
-# placement, early constraint checks of both levels, the floorplan rules and the reset check
+# placement, early constraint checks of both levels, the floorplan rules, the reset check and the
+# hand-off check on a sample folder
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -61,6 +62,7 @@ quick_lane() {
   step reset-xcheck-fault make reset-xcheck-fault
   step grade-present make grade-present
   step grade-present-fault make grade-present-fault
+  step handoff-check-fault make handoff-check-fault
 }
 
 tile_lane &
@@ -70,7 +72,8 @@ wait
 
 passed=0
 failed=0
-for name in model documents reset-xcheck reset-xcheck-fault grade-present grade-present-fault top-sources tile-sources \
+for name in model documents reset-xcheck reset-xcheck-fault grade-present grade-present-fault handoff-check-fault \
+            top-sources tile-sources \
             tile-place tile-early floorplan-rules floorplan-rules-fault top-synth top-early; do
   if [ -f "build/ci/$name.status" ]; then
     read -r status seconds < "build/ci/$name.status"

@@ -97,6 +97,7 @@ stage check-floorplan "tile-place" make check-floorplan
 # The tables go beside the run's logs; doc/grade_tables.rst is updated from them by hand.
 stage grade-report "tile-eco-split top-eco" make grade-report GRADE_OUT="$out/grade_tables.rst" \
   GRADE_RUN="make signoff" GRADE_COMMIT="$(git describe --always --dirty)"
+stage handoff "tile-views top-eco" make handoff
 
 # summary
 failed=0
