@@ -229,3 +229,20 @@ hold-buffers-fault:
 	cat $(OWN_CHECKS)/hold_buffers/fault.log
 	grep -q '^hold-buffers: FAILED, no hold buffers' $(OWN_CHECKS)/hold_buffers/fault.log
 	echo "hold-buffers-fault: passed, the database without hold buffers was caught"
+
+# rst_out of the last south corridor stage held low changes no corridor output under the 16-cycle
+# reset rule; the task with resets of 2 or 3 cycles must find a difference
+.PHONY: corridor-reset-proof power-sources power-sources-fault
+corridor-reset-proof:
+	mkdir -p build/formal
+	cd tests/formal && sby -f --prefix ../../build/formal/south_corridor_reset south_corridor_reset.sby
+
+# the top's feed points as scripts/power_sources.py writes them
+power-sources:
+	python3 scripts/power_sources.py --check signoff/shingle_gemm.toml
+
+power-sources-fault:
+	mkdir -p build/faults
+	sed 's/\["M9", 5.04, 9.87\]/["M9", 5.14, 9.87]/' signoff/shingle_gemm.toml > build/faults/shingle_gemm_moved_pad.toml
+	! python3 scripts/power_sources.py --check build/faults/shingle_gemm_moved_pad.toml
+	echo "power-sources-fault: passed, a moved feed point was caught"

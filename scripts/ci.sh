@@ -63,6 +63,9 @@ quick_lane() {
   step grade-present make grade-present
   step grade-present-fault make grade-present-fault
   step handoff-check-fault make handoff-check-fault
+  step corridor-reset-proof make corridor-reset-proof
+  step power-sources make power-sources
+  step power-sources-fault make power-sources-fault
 }
 
 tile_lane &
@@ -73,6 +76,7 @@ wait
 passed=0
 failed=0
 for name in model documents reset-xcheck reset-xcheck-fault grade-present grade-present-fault handoff-check-fault \
+            corridor-reset-proof power-sources power-sources-fault \
             top-sources tile-sources \
             tile-place tile-early floorplan-rules floorplan-rules-fault top-synth top-early; do
   if [ -f "build/ci/$name.status" ]; then
