@@ -353,11 +353,10 @@ order of the table:
 
 The top's flow reads the tile's LEF and Liberty from
 ``build/flow/gemm_tile/views/`` and merges the tile's GDS of the variant named
-by ``TILE_VARIANT``, so the tile views must be rebuilt before the top. Note
-that ``make signoff`` runs the tile's ECO as ``make tile-eco`` and writes the
-views of the base variant, while the signed-off tile is the split variant
-(``variant`` in ``signoff/gemm_tile.toml``). The split tile's views are
-rebuilt with the targets in the table.
+by ``TILE_VARIANT``, so the tile views must be rebuilt before the top. The
+views are written from the parasitics of the tile's sign-off run, so that run
+comes first. ``make signoff`` runs the tile's ECO, its sign-off and then its
+views in that order.
 ``make shingle_gemm-final`` starts the top flow again from synthesis whenever a
 source or the tile's views are newer than its results. ``make
 shingle_gemm-step SHINGLE_GEMM_STEP=...`` runs one flow target on the

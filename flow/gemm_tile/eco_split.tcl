@@ -8,9 +8,9 @@ read_spef -corner slow $::env(RESULTS_DIR)/5_eco_start.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_eco_start.spef
 
 # signal nets whose far loads see too slow an edge
-# Repair on the routed tile (eco_slew.tcl) buffered such a net and its own new wires then missed by
-# more (79.8 ps). Here a buffer at the centre of the far half of the loads takes that half, and only
-# the driver's net and the buffer's are routed again.
+# The flow's repair on the routed tile (an earlier ECO) buffered such a net, and its own new wires
+# then missed by more (79.8 ps). Here a buffer at the centre of the far half of the loads takes that
+# half, and only the driver's net and the buffer's are routed again.
 set limit $::env(SIGNAL_SPLIT_SLEW)
 set splits {}
 foreach net [$block getNets] {
