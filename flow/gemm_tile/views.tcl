@@ -15,10 +15,29 @@ read_sdc $::env(VIEW_DIR)/gemm_tile.views.sdc
 # The top derates the tile's arcs like any other cell, so the view is written without derates.
 unset_timing_derate
 
-# routed parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics as sign-off extracted them
+# The flow's own extraction put the tile's clock tree about 40 ps faster than sign-off's (218 against
+# 178 ps mean at SS), and the top was balanced against that. The tile's sign-off run must come first.
+set spef [file normalize [file join [file dirname [info script]] ../../build/signoff/gemm_tile/parasitics \
+    [dict get {slow SS fast FF typical TT} $corner].spef]]
+if {[info exists ::env(VIEW_SPEF_DIR)]} {
+    set spef [file join $::env(VIEW_SPEF_DIR) [file tail $spef]]
+}
+if {![file exists $spef]} {
+    error "views: $spef does not exist; run the tile's sign-off before its views"
+}
+read_spef $spef
 set_clock_latency -source 0 [all_clocks]
+
+# mean clock latency of the registers, which the top balances its own registers against
+set registers [all_registers -clock clk_core -clock_pins]
+set total 0.0
+foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set channel [open $::env(VIEW_DIR)/gemm_tile_$corner.latency w]
+puts $channel [format "%.1f" [expr {$total / [llength $registers]}]]
+close $channel
 
 write_timing_model -library_name gemm_tile_$corner -cell_name gemm_tile $::env(VIEW_DIR)/gemm_tile_$corner.lib
 if {$corner eq "slow"} {
