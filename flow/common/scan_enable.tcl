@@ -4,9 +4,10 @@
 # then the SDC is read again.
 # The flow's resize step names its don't-use cells only after this hook, and this repair treats
 # every net, not the scan enable alone. The tile names them here (SCAN_ENABLE_DONT_USE), so that its
-# tree takes no barred cell. The top does not, and its scan enable keeps the 1-drive hold buffers
-# (HB1xp67) that gave up to 185 ps of slew: named here, the list left the result port's
-# read-pointer fan-out as a chain of 50 BUFx2 (-1,542 ps at the resize step, against -107 ps).
+# tree takes no barred cell. The top builds its scan enable tree beforehand from allowed cells and
+# keeps it from repair (scan_enable_tree.tcl), and does not name them: named here, the list left
+# the result port's read-pointer fan-out as a chain of 50 BUFx2 (-1,542 ps at the resize step,
+# against -107 ps).
 if {[info exists ::env(SCAN_ENABLE_DONT_USE)] && $::env(SCAN_ENABLE_DONT_USE)} {
     set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -1,11 +1,14 @@
 # clk_core trunk
-# The root sits at the west pin and feeds the tap of the top region and two trunks, which part in
-# the gap west of T0. One runs up to the north corridor and one down to the south corridor, each
-# east to the centre of the strip, where it splits twice, so that every pair of tiles gets a node
-# in each corridor at the same distance from the root. A node drives the tap of its pair's
-# corridor flops, and the tile clock pins join the north nodes after the tree is built. Only the
-# taps and the gated nets are handed to the tree builder, which would otherwise buffer the trunk
-# again.
+# The root sits at the west pin and feeds the tap of the top region and a trunk that runs up the
+# gap west of T0 to the north corridor and east to the centre of the strip, where it splits twice,
+# so that every pair of tiles gets a node at the same distance from the root. A node drives the tap
+# of its pair's north corridor flops, a drop down the gap between the pair's tiles to the tap of
+# its south corridor flops, and, once the tree is built, the two tile clock pins. Only the taps and
+# the gated nets are handed to the tree builder, which would otherwise buffer the trunk again.
+#
+# The south corridor had a trunk of its own in the fourth pass. Its stages and the tiles they read
+# then shared only the root, and the derates on the two long branches cost 2,582 hold buffers on
+# the drain chain. From the pair node down, both sides are about 220 ps long.
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -205,30 +208,36 @@ utl::info FLW 442 [format "clock_trunk: region delay line of %.0f um and %d buff
   [expr {$length + abs($fold_x - $region_x) + abs([lindex $line end-2 1] - $region_y)}] \
   [trunk_run_count $pair_path 100.0] $trunk_length]
 
-# trunks to the centre, then two splits
+# trunk to the centre, then two splits
 set start [trunk_run $root [list [list 1.0 $pin_y] [list $start_x $pin_y]] 100.0]
 set ::clock_pair_nodes {}
 set ::clock_north_taps {}
 set ::clock_south_taps {}
-foreach lane [list $north_lane $south_lane] taps {::clock_north_taps ::clock_south_taps} sinks [list $north_sinks $south_sinks] {
-  set centre [trunk_run $start [list [list $start_x $pin_y] [list $start_x $lane] [list $centre_x $lane]] 100.0]
-  for {set half 0} {$half < 2} {incr half} {
-    set low [lindex $pair_x [expr {2 * $half}]]
-    set high [lindex $pair_x [expr {2 * $half + 1}]]
-    set quarter_x [expr {($low + $high) / 2}]
-    set quarter [trunk_run $centre [list [list $centre_x $lane] [list $quarter_x $lane]] 100.0]
-    foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-      set x [lindex $pair_x $pair]
-      set node [trunk_run $quarter [list [list $quarter_x $lane] [list $x $lane]] 100.0]
-      if {$lane == $north_lane} {
-        lappend ::clock_pair_nodes $node
-      }
-      set tap [trunk_buffer $tap_master $x $lane $node]
-      foreach iterm [lindex $sinks $pair] {
-        $iterm connect $tap
-      }
-      lappend $taps $tap
+set ::clock_drop_nets {}
+set centre [trunk_run $start [list [list $start_x $pin_y] [list $start_x $north_lane] [list $centre_x $north_lane]] 100.0]
+for {set half 0} {$half < 2} {incr half} {
+  set low [lindex $pair_x [expr {2 * $half}]]
+  set high [lindex $pair_x [expr {2 * $half + 1}]]
+  set quarter_x [expr {($low + $high) / 2}]
+  set quarter [trunk_run $centre [list [list $centre_x $north_lane] [list $quarter_x $north_lane]] 100.0]
+  foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set x [lindex $pair_x $pair]
+    set node [trunk_run $quarter [list [list $quarter_x $north_lane] [list $x $north_lane]] 100.0]
+    lappend ::clock_pair_nodes $node
+    set tap [trunk_buffer $tap_master $x $north_lane $node]
+    foreach iterm [lindex $north_sinks $pair] {
+      $iterm connect $tap
     }
+    lappend ::clock_north_taps $tap
+
+    # The drop crosses the tiles' height in one span, since the gap between them holds no rows.
+    set drop [trunk_buffer $tap_master $x $north_lane $node]
+    lappend ::clock_drop_nets $drop
+    set tap [trunk_buffer $tap_master $x $south_lane $drop]
+    foreach iterm [lindex $south_sinks $pair] {
+      $iterm connect $tap
+    }
+    lappend ::clock_south_taps $tap
   }
 }
 utl::info FLW 441 [format "clock_trunk: %d buffers, %d sinks on the region tap, %s north, %s south" \

@@ -59,6 +59,28 @@ proc serpentine {insts east_first} {
   return $ordered
 }
 
+# Flops of one clock branch stay together, so that a shift hop leaves a branch only between groups.
+# Hops between the region's gated branches needed hold buffers for the skew between them.
+proc branch_order {insts east_first} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $groups {
+    set y 0.0
+    foreach inst $members {
+      set y [expr {$y + [lindex [inst_xy $inst] 1]}]
+    }
+    lappend keyed [list [expr {$y / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    lappend ordered {*}[serpentine [lindex $item 1] $east_first]
+  }
+  return $ordered
+}
+
 # scan flops by clock
 set core_flops {}
 set reg_flops {}
@@ -186,9 +208,9 @@ set south_region [lmap item [lrange $region $half end] {lindex $item 1}]
 set chains [dict create]
 foreach {first pool region_part ends_south} [list 0 $north $north_region 0 4 $south $south_region 1] {
   set ordered [lmap item [lsort -real -index 0 -decreasing $pool] {lindex $item 1}]
-  set region_order [serpentine $region_part 1]
+  set region_order [branch_order $region_part 1]
   if {$ends_south} {
-    set region_order [lreverse [serpentine $region_part 0]]
+    set region_order [lreverse [branch_order $region_part 0]]
   }
   lappend ordered {*}$region_order
   for {set chain $first} {$chain < $first + 4} {incr chain} {

@@ -1,17 +1,25 @@
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
-# insertion delay inside the tile, from its slow view
-set channel [open $::env(TILE_SLOW_LIB)]
-set text [read $channel]
+# mean clock latency of the tile's registers at SS, written with its views from sign-off's parasitics
+# The Liberty view gives only the longest and shortest clock paths (183 and 232 ps), and the flow's
+# own extraction had put them 40 ps short.
+set latency_file [file rootname $::env(TILE_SLOW_LIB)].latency
+if {![file exists $latency_file]} {
+  error "tile_clock_attach: $latency_file does not exist"
+}
+set channel [open $latency_file]
+set tile_latency [string trim [read $channel]]
 close $channel
-set body [string range $text [string first {pin("clk_core")} $text] end]
-if {![regexp {max_clock_tree_path;.*?cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $body -> tile_latency]} {
-  error "tile_clock_attach: no clk_core insertion delay in $::env(TILE_SLOW_LIB)"
+if {![string is double -strict $tile_latency] || $tile_latency <= 0} {
+  error "tile_clock_attach: no latency in $latency_file"
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Arrivals are compared without derates, as the tile's latency is. The SDC is read again afterwards.
+unset_timing_derate
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
