@@ -954,6 +954,42 @@ waits, during a job's first batch load and while its last pass drains, and
 that content then hides later gaps in the weight stream of up to 512 cycles in
 total.
 
+Top grid
+--------
+
+The top's share of the drop is 1.5% of 0.7 V, or 10.5 mV per rail. Most of the
+current is drawn inside the tiles (about 3.2 W/mm² over a tile) and enters
+them through their M6 supply pins, so the top's drop is set by the lateral
+path from a pad to a tile pin: down an M9 strap under the pad, along M8 to the
+M7 strap above the pin, and down M7 to M6. The M9 straps of a rail stand every
+30 µm, one under each pad column, and sign-off feeds them under each pad
+only. The M8 and M7 straps therefore carry the current sideways for up to
+15 µm, and their pitch sets the width of copper that shares it.
+
+A grid study on the routed third-pass database (PDNSim with the tiles' power
+at their supply pins and the top's from OpenSTA at SS) compared the fourth
+pass's grid with denser straps and with the pad columns moved west, so that
+the first VDD column stands over the weight FIFO macros at x = 5 µm. Its
+figures are relative, since its power model differs from sign-off's.
+
+.. table:: Grid study, worst static drop per rail
+
+   ===========================================  =============  =============
+   Grid                                         VDD            VSS
+   ===========================================  =============  =============
+   fourth pass (M7, M8 at 10.8 µm)              1.99%          2.02%
+   pad columns moved west                       1.98%          2.06%
+   M7 at 5.4 µm                                 1.64%          1.60%
+   M8 at 5.4 µm                                 1.47%          1.49%
+   M7 and M8 at 5.4 µm                          1.24%          1.12%
+   M7 and M8 at 5.4 µm, pad columns moved west  1.14%          1.11%
+   ===========================================  =============  =============
+
+The top takes the last row (``flow/shingle_gemm/pdn.tcl``). The M7 straps at
+5.4 µm take 11% of M7, which carries only the vertical crossings over the
+tiles. The feed points are written by ``scripts/power_sources.py``, five on
+each pad's strap, 3 µm apart, under its 16 µm footprint.
+
 References
 ==========
 
