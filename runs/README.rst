@@ -200,3 +200,13 @@ A dash means that the stage was not reached.
      - 0
      - 237 router violations
      - \-
+   * - gemm_tile_clock_insertion, variant G
+     - tile
+     - 468b104
+     - clock tree, placement estimate
+     - +69.5
+     - 0
+     - +14.9 (FF)
+     - \-
+     - \-
+     - 7,653
