@@ -59,7 +59,7 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(SHINGLE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(SHINGLE_FLOW)/pins.tcl
 export PDN_TCL = $(SHINGLE_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(SHINGLE_ROOT)/flow/common/via_enclosure.tcl
+export POST_PDN_TCL = $(SHINGLE_FLOW)/post_pdn.tcl
 export CORRIDOR_MODULES = gemm_corridor_stage gemm_chain_stage
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -101,7 +101,10 @@ export CLOCK_TOP_LAYER = $(MAX_ROUTING_LAYER)
 # listed with the routing check.
 export DETAILED_ROUTE_END_ITERATION ?= 12
 export PRE_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/pre_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/corridor_report.tcl
+# The fifth pass's first global route ended with 11 units of overflow in the north corridor after
+# 30 extra iterations, down from 36 at the fifth.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/post_global_route.tcl
 
 # final
 TILE_GDS ?=
