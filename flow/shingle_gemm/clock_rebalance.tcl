@@ -192,25 +192,18 @@ for {set round 0} {$round < 3} {incr round} {
 
 # setup and hold on the global route, with the derates and the shift paths back
 # As in the flow's own repair after global route, the resizer runs on fresh parasitics outside
-# incremental routing, and its cells are legalised and routed afterwards.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
-estimate_parasitics -global_routing
-# Slew is repaired here too, with a tenth to spare: repaired on placement parasitics alone, 3,518
-# pins of the fourth pass read over 60 ps at SS in sign-off, on nets that global route had bent
-# round the corridors' congestion.
-# The scan flops stay sizable: with SDF* barred, repair strings a buffer after every few loads of
-# an SDFHx1 output (runs/shingle_gemm_read_pointer.rst).
-unset_dont_use [get_lib_cells */SDF*]
-repair_design -slew_margin 10
+# incremental routing, and its cells are legalised and routed afterwards. Slew is not repaired
+# here: repair_design on the global route's parasitics had not finished its first 1,000 of 40,041
+# nets after 30 minutes, so slew is left to the ECO on the routed database.
 if {[info exists ::env(CLOCK_REBALANCE)] && $::env(CLOCK_REBALANCE)} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
+  estimate_parasitics -global_routing
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  source $::env(FLOW_SDC)
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-source $::env(FLOW_SDC)
-report_worst_slack -min
-report_worst_slack -max
