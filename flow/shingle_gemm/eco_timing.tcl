@@ -2,28 +2,135 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE)/6_final.odb $::env(ECO_SOURCE)/6_final.sdc
 source [file dirname [info script]]/region_claim.tcl
 set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set source_dir [file normalize $::env(RESULTS_DIR)/$::env(ECO_SOURCE)]
 
-# port budgets against the built tree, shift paths too
+# data slew at the slow corner and worst slack at both corners
+# The checker's own list of pins over a limit is read back from its report, with the SDC's data
+# limit lowered for the call and set again after it. The report holds clock pins under the data
+# limit too, so they are dropped here. The result maps each data net to its worst pin.
+proc slew_violations {limit} {
+  global grade_data_slew
+  set report $::env(REPORTS_DIR)/eco_slew.rpt
+  set_max_transition $limit [current_design]
+  set_max_transition -data_path $limit [all_clocks]
+  report_check_types -max_slew -violators -corner slow > $report
+  set_max_transition $grade_data_slew [current_design]
+  set_max_transition -data_path $grade_data_slew [all_clocks]
+
+  set nets {}
+  set unknown 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      incr unknown
+      continue
+    }
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {![dict exists $nets $net] || [dict get $nets $net] < $slew} {
+      dict set nets $net $slew
+    }
+  }
+  close $channel
+  if {$unknown} {
+    utl::warn FLW 471 "eco_timing: $unknown pins of the slew report not found by name, left out"
+  }
+  return $nets
+}
+
+proc eco_figures {label} {
+  global grade_data_slew
+  set nets [slew_violations $grade_data_slew]
+  set worst_slew 0.0
+  foreach slew [dict values $nets] {
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  }
+  utl::info FLW 463 [format "eco_timing %s: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast), %d data nets over %.0f ps at slow, worst %.1f ps" \
+    $label [worst_slack -corner slow -max] [worst_slack -corner fast -max] \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min] \
+    [dict size $nets] $grade_data_slew $worst_slew]
+}
+
+# routed parasitics
+# Sign-off's extraction is preferred where it is newer than the database. Its export renames the
+# escaped nets (a\/b becomes a/b) and divides with '|', so the nets it leaves unannotated are
+# counted, partly annotated ones too. Only routed nets count, since dummy clock loads and a few
+# ports have no wire. The count covers the first corner only unless the parasitics carry a name,
+# and named ones are not timed, so each file is read twice.
+proc read_parasitics {files} {
+  global block
+  foreach {corner file} $files {
+    read_spef -corner $corner $file
+    read_spef -name $corner -corner $corner $file
+    set report $::env(REPORTS_DIR)/eco_annotation_$corner.rpt
+    report_parasitic_annotation -name $corner -report_unannotated > $report
+    set missed 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name]} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        incr missed
+        continue
+      }
+      set net [sta::sta_to_db_net [$pin net]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        incr missed
+      }
+    }
+    close $channel
+    utl::info FLW 464 "eco_timing: $file leaves $missed routed nets unannotated at $corner"
+    if {$missed > 20} {
+      utl::error FLW 465 "eco_timing: $missed routed nets missed by $file, the net names do not match"
+    }
+  }
+}
+
+set signoff_dir [file normalize [file dirname [info script]]/../../build/signoff/shingle_gemm/parasitics]
+if {[info exists ::env(ECO_SIGNOFF_PARASITICS)]} {
+  set signoff_dir $::env(ECO_SIGNOFF_PARASITICS)
+}
+set parasitics [list slow $signoff_dir/SS.spef fast $signoff_dir/FF.spef]
+foreach {corner file} $parasitics {
+  if {![file exists $file] || [file mtime $file] < [file mtime $source_dir/6_final.odb]} {
+    utl::warn FLW 466 "eco_timing: NO SIGN-OFF PARASITICS newer than the database in $signoff_dir, the repair runs on the flow's own extraction"
+    set parasitics [list slow $source_dir/6_final.spef fast $source_dir/6_final.spef]
+    break
+  }
+}
+read_parasitics $parasitics
+
+# port budgets against the routed tree, shift paths too
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
+eco_figures "before, [file dirname [lindex $parasitics 1]]"
 
-# routed parasitics, read for each corner
-# A single extraction in a two-corner session leaves the nets of one corner unannotated.
-read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_SOURCE)/6_final.spef
-read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_SOURCE)/6_final.spef
-report_worst_slack -max
-report_worst_slack -min
-
-# places, masters and pins before the repair
+# places, masters and pins before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
   }
   return [lsort $pins]
 }
@@ -33,74 +140,357 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+set vias_before [lmap via [$block getVias] {$via getName}]
 
 remove_fillers
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper
 
-# Cells that repair left alone are locked while new and resized ones are legalised, so their
-# neighbours keep their wires.
+# slew splits
+# The target is 10% under the data limit, since the new wires are only known after routing. Each
+# net over it gets a buffer for the far half of its loads, placed at their centre, or on the far
+# load nearest that centre where the centre falls on a macro. A net with one load gets its buffer
+# halfway along.
+set slew_target [expr {0.9 * $grade_data_slew}]
+set split_nets [slew_violations $slew_target]
+
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+proc on_macro {x y} {
+  global macros
+  foreach box $macros {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SIGNAL_SPLIT_BUFFER)]
+set touched {}
+set split_count 0
+dict for {net slew} $split_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || [$net isDoNotTouch]} {
+    utl::warn FLW 467 [format "slew split: %s (%.1f ps) is dont_touch or has no cell driver or no load, left alone" [$net getName] $slew]
+    continue
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] -> x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+
+  set sum_x 0
+  set sum_y 0
+  foreach item $far {
+    incr sum_x [lindex $item 2]
+    incr sum_y [lindex $item 3]
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  if {[llength $loads] == 1} {
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  if {[on_macro $x $y] || $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    set nearest ""
+    foreach item $far {
+      set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [lindex $item 2] [lindex $item 3]]
+      }
+    }
+    lassign $nearest -> x y
+  }
+
+  set name slew_split_$split_count
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer_net [odb::dbNet_create $block ${name}_y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach item $far {
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend touched $net $buffer_net
+  utl::info FLW 468 [format "slew split: %s, %.1f ps, %d of %d loads to %s at (%.1f, %.1f)" \
+    [$net getName] $slew [llength $far] [llength $loads] $name [expr {$x / $micron}] [expr {$y / $micron}]]
+  incr split_count
+}
+global_connect
+
+# hold, then setup
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+
+# Cells that the repair resized get their old masters back, so that every old cell keeps its size
+# and place. The endpoints that this leaves short, like those that the repair could not reach
+# (RSZ-0064), get one buffer each in front of the pin.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    incr restored
+  }
+}
+utl::info FLW 472 "eco_timing: $restored cells resized by the hold repair set back"
+set hold_count 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [$path pin]
+  insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) \
+    -buffer_name eco_hold_$hold_count -net_name eco_hold_${hold_count}_net
+  utl::info FLW 469 [format "hold: %s at %.1f ps gets eco_hold_%d" [get_full_name $pin] [sta::time_sta_ui [$path slack]] $hold_count]
+  incr hold_count
+}
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+
+# fenced cells
+# With a movable cell in a fence, the legaliser places every member of that fence again, and it
+# stops on the locked ones (DPL-0017). So each new cell in a fence is set here on the nearest
+# free sites of the fence's rows, joins the fence and is locked like its neighbours.
+proc fence_rows {box} {
+  global block
+  set rows {}
+  foreach row [$block getRows] {
+    set extent [$row getBBox]
+    if {[$extent yMin] >= [$box yMin] && [$extent yMax] <= [$box yMax]
+        && [$extent xMax] > [$box xMin] && [$extent xMin] < [$box xMax]} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+proc free_spot {row taken width target_x low high} {
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set best ""
+  set start $low
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list $high $high]]] {
+    lassign $span used_low used_high
+    set gap_high [expr {min($used_low, $high)}]
+    set first [expr {$origin + (($start - $origin + $site - 1) / $site) * $site}]
+    set last [expr {$origin + (($gap_high - $width - $origin) / $site) * $site}]
+    if {$last >= $first} {
+      set x [expr {$origin + (($target_x - $origin) / $site) * $site}]
+      set x [expr {min(max($x, $first), $last)}]
+      if {$best eq "" || abs($x - $target_x) < abs($best - $target_x)} {
+        set best $x
+      }
+    }
+    set start [expr {max($start, $used_high)}]
+  }
+  return $best
+}
+
+# legalise new cells around the old ones, which are locked
 set locked {}
 foreach inst [$block getInsts] {
-  set key [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
-      && [dict get $before $key] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set boxes {}
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  if {$group ne ""} {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $box $group]
+    }
+  }
+}
+set pending [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+  set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+  set index 0
+  foreach item $boxes {
+    set box [lindex $item 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      dict lappend pending $index $inst
+      break
+    }
+    incr index
+  }
+}
+
+set fenced 0
+dict for {index arrivals} $pending {
+  lassign [lindex $boxes $index] box group
+  set rows [fence_rows $box]
+  set waiting [dict create]
+  foreach inst $arrivals {
+    dict set waiting $inst 1
+  }
+  set taken [dict create]
+  foreach row $rows {
+    dict set taken $row {}
+  }
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {[dict exists $waiting $inst] || [$bbox xMax] <= [$box xMin] || [$bbox xMin] >= [$box xMax]
+        || [$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} {
+      continue
+    }
+    foreach row $rows {
+      set extent [$row getBBox]
+      if {[$bbox yMax] > [$extent yMin] && [$bbox yMin] < [$extent yMax]} {
+        dict lappend taken $row [list [$bbox xMin] [$bbox xMax]]
+      }
+    }
+  }
+  foreach inst $arrivals {
+    lassign [$inst getLocation] target_x target_y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set nearest [lsort -integer -index 0 [lmap row $rows {
+      list [expr {abs([lindex [$row getOrigin] 1] - $target_y)}] $row
+    }]]
+    foreach item $nearest {
+      lassign $item distance row
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        break
+      }
+      set row_y [lindex [$row getOrigin] 1]
+      set extent [$row getBBox]
+      set x [free_spot $row [dict get $taken $row] $width $target_x \
+        [expr {max([$extent xMin], [$box xMin])}] [expr {min([$extent xMax], [$box xMax])}]]
+      if {$x ne ""} {
+        set cost [expr {abs($x - $target_x) + abs($row_y - $target_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $row $x $row_y]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 473 "eco_timing: no free sites for [$inst getName] in the fence of [$group getName]"
+    }
+    lassign $best cost row x y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    dict lappend taken $row [list $x [expr {$x + $width}]]
+    $group addInst $inst
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr fenced
+  }
+}
+utl::info FLW 474 "eco_timing: $fenced new cells set in their fences"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# A net keeps its wires only if its pins are the same and none of them moved or changed size.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+# A net keeps its wires only if its pins are the same and none of its cells moved or changed.
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed_cells
+  } else {
     continue
   }
-  set name [$net getName]
-  set stale [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$stale} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set key [$inst getName]
-      if {![dict exists $before $key] || [dict get $before $key] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-        set stale 1
-        break
-      }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
     }
   }
-  if {$stale} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    lappend touched $net
   }
 }
-utl::info FLW 461 "eco_timing: $changed nets lose their wires"
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 461 "eco_timing: $split_count slew splits, $hold_count hold buffers by pin, $new_cells new and $changed_cells moved or resized cells, [llength $touched] nets lose their wires"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# The router can stop on a pin without an access point (DRT-1231) on a net the repair did not
-# touch. The wires of every net on the cells it names are destroyed and the route runs again.
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+# Every net of the cell it names loses its wires, or, where the message names none, every net of
+# the cells within reach of a new cell, and the route runs again.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_boxes [$inst getBBox]
+  }
+}
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-                 -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/maze.log \
+                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
     break
   }
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  set freed 0
+  set named {}
   foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-    set inst [$block findInst [regsub {/[^/]*$} $word {}]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $word]
+    foreach form [list $word [string map {\\ {}} $word]] {
+      foreach candidate [list [regsub {/[^/]*$} $form {}] $form] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+          lappend named $inst
+        }
+      }
     }
-    if {$inst eq "NULL"} {
-      continue
+  }
+  if {![llength $named]} {
+    set reach [expr {round(5.0 * $micron) * ($attempt + 1)}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      foreach box $new_boxes {
+        if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach
+            && [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+          lappend named $inst
+          break
+        }
+      }
     }
+  }
+  set freed 0
+  foreach inst [lsort -unique $named] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -109,14 +499,33 @@ for {set attempt 0} {1} {incr attempt} {
       }
     }
   }
-  utl::warn FLW 462 "eco_timing: detailed route stopped ($message), $freed nets of the named cells lose their wires"
+  utl::warn FLW 462 "eco_timing: detailed route stopped ($message), $freed nets of [llength [lsort -unique $named]] cells lose their wires"
   if {!$freed} {
     error $message
   }
 }
+if {![design_is_routed]} {
+  error "eco_timing: unrouted nets remain"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The top's supply vias carry its own name (post_pdn.tcl), so that the merged GDS keeps the tile's
+# vias of the same size apart from them. A block via added under another name would undo that.
+foreach via [$block getVias] {
+  if {[$via getName] ni $vias_before && ![string match "[$block getName]_*" [$via getName]]} {
+    utl::error FLW 470 "eco_timing: the ECO added the block via [$via getName]"
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# figures after the route, on an extraction as the final report makes it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+read_parasitics [list slow $::env(RESULTS_DIR)/eco_routed.spef fast $::env(RESULTS_DIR)/eco_routed.spef]
+eco_figures "after, flow extraction"

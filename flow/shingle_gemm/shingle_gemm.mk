@@ -101,7 +101,8 @@ shingle_gemm-final: shingle_gemm-route
 shingle_gemm-eco:
 	test -f $(SHINGLE_GEMM_RESULTS)/6_final.odb
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
-		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+		SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # one flow target on the databases as they stand, without the chain of stages above
