@@ -51,7 +51,7 @@ SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
 .PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
 	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean \
 	shingle_gemm-cts shingle_gemm-route shingle_gemm-final shingle_gemm-signoff \
-	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-step
+	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-step shingle_gemm-images
 
 # own run of the tile flow up to its pins
 # It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
@@ -145,3 +145,13 @@ shingle_gemm-image: shingle_gemm-place
 shingle_gemm-clean:
 	rm -rf $(SHINGLE_GEMM_BUILD)/results $(SHINGLE_GEMM_BUILD)/logs $(SHINGLE_GEMM_BUILD)/reports \
 		$(SHINGLE_GEMM_BUILD)/objects
+
+# the whole routed strip and its clock wiring, from the database that sign-off reads
+SHINGLE_GEMM_IMAGE_ODB ?= $(SHINGLE_GEMM_RESULTS)/6_final.odb
+shingle_gemm-images:
+	test -f $(SHINGLE_GEMM_IMAGE_ODB)
+	mkdir -p $(SHINGLE_GEMM_ROOT)/runs/img
+	cd $(SHINGLE_GEMM_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SHINGLE_GEMM_IMAGE_ODB) \
+		STRIP_IMAGE=$(SHINGLE_GEMM_ROOT)/runs/img/shingle_gemm_strip.png \
+		CLOCK_IMAGE=$(SHINGLE_GEMM_ROOT)/runs/img/shingle_gemm_clock.png \
+		openroad -no_init -no_splash -gui -exit $(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/strip_images.tcl

@@ -1,0 +1,24 @@
+read_db $::env(IMAGE_ODB)
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+set resolution [expr {[lindex $area 2] / 2400.0}]
+
+# whole strip: routed wires over cells and macros, supply straps hidden
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -resolution $resolution $::env(STRIP_IMAGE)
+
+# clock wiring alone, over the macros' outlines
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+save_image -area $area -resolution $resolution $::env(CLOCK_IMAGE)
