@@ -144,3 +144,39 @@ Every shape of both rails is connected (``PSM-0040``). The fourth pass's grid
 read 1.99% and 2.02% by the same method and 2.78% and 2.06% in sign-off, so
 the sign-off figure of this grid is not known until the routed database is
 judged, and on VDD it may still exceed 1.5%.
+
+Detailed route, stopped
+-----------------------
+
+Detailed route at 8 threads converged far more slowly than in the fourth
+pass, and it was stopped after its seventh iteration (1 h 45 min), since the
+remaining five could not end with a sign-off run in this working session and
+were heading for thousands of violations:
+
+============  ===========  ===========
+iteration     violations   fourth pass
+============  ===========  ===========
+0             24,268       19,857
+1             9,864        5,957
+2             8,660        5,041
+3             4,665        1,927
+4             4,302        1,550
+5             4,132        1,166
+6             3,983        875
+============  ===========  ===========
+
+The violations of the last iteration lie on the low layers (shorts 625 on
+M2, 428 on M4, 217 on M3; end-of-line keep-out 690 on M4), not on M6 and M7,
+where the grid changed. Global route's demand rose on the vertical layers
+(M3 from 168,000 to 197,000, M5 from 37,000 to 59,000 units) and its wire
+from 617,518 to 656,532 um. The chains now walk each clock branch of the top
+region in turn, and the result buffer's gated branches are interleaved in
+place, so a shift hop in the region grew from 3.1 to 10.5 um on average
+(12,093 to 41,249 um over 3,942 hops, measured on ``4_1_cts_attached.odb``
+of both passes). That is the likely cause. The branch order saved 4,761
+hold buffers, so the next pass needs an order that keeps hops short and
+within a branch only where the branches are not interleaved.
+
+Not run on this pass: fill, the final report, the GDS, sign-off, flat timing,
+the clock-layer report and the scan shift. The flow is committed as it ran
+(adaa7d9), and the routed figures of the fourth pass stand in the pending rows.
