@@ -167,15 +167,27 @@ iteration     violations   fourth pass
 
 The violations of the last iteration lie on the low layers (shorts 625 on
 M2, 428 on M4, 217 on M3; end-of-line keep-out 690 on M4), not on M6 and M7,
-where the grid changed. Global route's demand rose on the vertical layers
-(M3 from 168,000 to 197,000, M5 from 37,000 to 59,000 units) and its wire
-from 617,518 to 656,532 um. The chains now walk each clock branch of the top
-region in turn, and the result buffer's gated branches are interleaved in
-place, so a shift hop in the region grew from 3.1 to 10.5 um on average
-(12,093 to 41,249 um over 3,942 hops, measured on ``4_1_cts_attached.odb``
-of both passes). That is the likely cause. The branch order saved 4,761
-hold buffers, so the next pass needs an order that keeps hops short and
-within a branch only where the branches are not interleaved.
+where the grid changed. The router's report after its fifth iteration
+(``5_route_drc.rpt-5.rpt``) places 4,102 of its 4,132 markers in the north
+corridor, 3,744 of them between x = 130 and 180 um, where the first and second
+broadcast stages' fences meet (``u_broadcast`` nets are named in 2,964 of
+them, the scan-enable tree's in 370), and 310 near x = 360 um at the second
+stage's copy 1. The fences are where they were in the fourth pass. Global
+route had needed 43 overflow iterations there (9 before), and its detours
+show in its own timing report: −1,848 ps of setup on a broadcast bit whose
+repeaters see 500 to 600 ps of wire delay each, and 214 ps of wire on the
+pair node's branch to the clock pin buffer of T2, which is the lateness the
+rebalance read at T1 and T2. What crowds that stretch of the corridor more
+than before was not found in this session: the scan-enable spine and leaves
+and the pair node's drop buffer are new there.
+
+The chains now walk each clock branch of the top region in turn, and the
+result buffer's gated branches are interleaved in place, so a shift hop in
+the region grew from 3.1 to 10.5 um on average (12,093 to 41,249 um over
+3,942 hops, on ``4_1_cts_attached.odb`` of both passes). The region holds
+only 21 of the router's markers, but the order that saved 4,761 hold
+buffers costs that wire, and the next pass needs an order that keeps hops
+short too.
 
 Not run on this pass: fill, the final report, the GDS, sign-off, flat timing,
 the clock-layer report and the scan shift. The flow is committed as it ran
