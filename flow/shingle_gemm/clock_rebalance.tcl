@@ -172,9 +172,9 @@ for {set round 0} {$round < 3} {incr round} {
     lappend shifts $tap $count
   }
 
-  # Only measured unless CLOCK_REBALANCE is 1. In the fifth pass the global route's estimate put
-  # the pins of T1 and T2 180 to 230 ps behind the others, which the routed fourth pass (52 ps
-  # apart in sign-off's extraction) gives no reason to believe, so the moves wait for that check.
+  # Only measured unless CLOCK_REBALANCE is 1. In the fifth pass the global route had detoured
+  # the pair nodes' branches to the pin buffers of T1 and T2 round the north corridor's congestion
+  # (214 ps of wire), and delaying every other tile to meet them would only have spread the fault.
   if {![info exists ::env(CLOCK_REBALANCE)] || !$::env(CLOCK_REBALANCE)} {
     break
   }
