@@ -177,9 +177,12 @@ route had needed 43 overflow iterations there (9 before), and its detours
 show in its own timing report: −1,848 ps of setup on a broadcast bit whose
 repeaters see 500 to 600 ps of wire delay each, and 214 ps of wire on the
 pair node's branch to the clock pin buffer of T2, which is the lateness the
-rebalance read at T1 and T2. What crowds that stretch of the corridor more
-than before was not found in this session: the scan-enable spine and leaves
-and the pair node's drop buffer are new there.
+rebalance read at T1 and T2. In that stretch (x = 125 to 185 um, north
+corridor) the global-route database holds 2,010 cells of 252 um² against
+1,735 of 228 um² in the fourth pass: 1,020 repair buffers of long wires
+(808), 43 scan-enable tree cells (none) and the pair node's extra buffers.
+Whether these 16% more cells are the whole cause was not found in this
+session.
 
 The chains now walk each clock branch of the top region in turn, and the
 result buffer's gated branches are interleaved in place, so a shift hop in
