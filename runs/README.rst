@@ -210,3 +210,13 @@ A dash means that the stage was not reached.
      - \-
      - \-
      - 7,653
+   * - shingle_gemm_pass5
+     - top
+     - adaa7d9
+     - detailed route, stopped after its seventh iteration
+     - −1,848 (global route)
+     - −18,180 (global route)
+     - −135.9 (global route)
+     - 0 (43 overflow iterations)
+     - 3,983 router violations
+     - \-
