@@ -220,3 +220,13 @@ A dash means that the stage was not reached.
      - 0 (43 overflow iterations)
      - 3,983 router violations
      - \-
+   * - gemm_tile_pass5 (outside the flow of record)
+     - tile
+     - bbd367d and gemm_tile_pass5.patch
+     - split ECO, GDS, sign-off, PASS
+     - +62.9 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 5,105
