@@ -52,7 +52,7 @@ tile-eco-split:
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_SPLIT_RESULTS)/5_eco_start.sdc
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_SPLIT_RESULTS)/5_eco_start.spef
 	$(TILE_ORFS) FLOW_VARIANT=split run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/eco_split.tcl RUN_LOG_NAME_STEM=5_eco_split \
-		SIGNAL_SPLIT_SLEW=60 SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL
+		SIGNAL_SPLIT_SLEW=54 SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL
 	$(TILE_ORFS) FLOW_VARIANT=split do-6_report do-gds
 
 # views for the top, one corner a session, from the routed tile and its extracted parasitics

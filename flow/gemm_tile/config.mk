@@ -75,6 +75,12 @@ export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
+# SLVT tree buffers take about a sixth off every tree stage at SS. The tree holds about 330 of the
+# tile's 39,000 cells.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+# Synthesis leaves the gates at ICGx1, which took 37 ps at SS into a BUFx24 root. An ICGx4 in SLVT
+# took 22 ps.
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 # tree buffers driving more than this many buffers get a copy beside them (clock_fanout.tcl)
 export CLOCK_TREE_MAX_FANOUT = 8
