@@ -220,9 +220,9 @@ A dash means that the stage was not reached.
      - 0 (43 overflow iterations)
      - 3,983 router violations
      - \-
-   * - gemm_tile_pass5 (outside the flow of record)
+   * - gemm_tile_pass5 (flow of record from 42a7d33)
      - tile
-     - bbd367d and gemm_tile_pass5.patch
+     - bbd367d and its patch; 42a7d33
      - split ECO, GDS, sign-off, PASS
      - +62.9 (sign-off)
      - 0

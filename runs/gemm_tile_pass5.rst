@@ -1,11 +1,11 @@
-Tile fifth pass: faster clock tree and a slew margin, outside the flow of record
-==================================================================================
+Tile fifth pass: faster clock tree and a slew margin
+====================================================
 
 Runs: the tile flow at 4 threads from synthesis, the split ECO and a full
-``signoff run`` on commit bbd367d with ``runs/gemm_tile_pass5.patch`` applied,
-in a separate checkout, so that the flow of record still rebuilds the signed-off
-fourth pass (``runs/gemm_tile_pass4.rst``), against whose views the top's fifth
-pass was built. The patch carries variant G of
+``signoff run`` on commit bbd367d with a patch applied, in a separate checkout,
+while the flow of record still rebuilt the fourth pass
+(``runs/gemm_tile_pass4.rst``), against whose views the top's fifth pass was
+built. The patch (applied at 42a7d33) carries variant G of
 ``runs/gemm_tile_clock_insertion.rst`` (SLVT tree buffers, the six clock gates
 as ICGx4 SLVT, the gate tree's level removed and the root-fed gates beside the
 root, ``clock_trim.tcl``) and the split ECO's target at 54 ps, a tenth under
@@ -46,7 +46,27 @@ tenth of the limit. ``make clock-layers`` on the routed database still fails
 of 58 and 87.4%), since the guide fix of ``runs/clock_layers_cause.rst`` is
 not part of this flow.
 
-Not done: the tile's views for the top were not written from this database,
-so the top has not been built or balanced on it, and the flat timing, scan
-shift and SLVT share of this tile were not run. The flow of record is
-unchanged; adopting the patch means building the top again on the new views.
+Adopted
+-------
+
+The patch became the flow of record at 42a7d33 (it applied without change; the
+tile's flow files had not changed since bbd367d), and the databases of the run
+above stand for it. ``signoff run signoff/gemm_tile.toml --record -j 4`` in
+the repository's own checkout on that commit gave the same figures and SIGNOFF
+PASS with 28 checks (``record`` is not applicable in a recording run) in
+46 minutes, and wrote them to ``runs/signoff.csv``.
+
+The views for the top (``make tile-views TILE_VARIANT=split``, one corner a
+session, sign-off's parasitics) give the registers' mean clock latency, which
+the top balances its own registers against:
+
+========  ============  ============
+corner    fourth pass   fifth pass
+========  ============  ============
+SS        218.2 ps      153.0 ps
+TT        168.0 ps      124.5 ps
+FF        140.0 ps      110.2 ps
+========  ============  ============
+
+The flat timing, scan shift and SLVT share of this tile run with the top's
+next full pass. ``make clock-layers`` still fails at the tile, as above.
