@@ -39,10 +39,45 @@ proc claim_fenced_cells {} {
 # A call without arguments gets a wider search. The result buffer fills the south of the top
 # region, and after hold repair in global route the default of 500 sites left one of its flops
 # unplaced (DPL-0017).
+#
+# A member whose outline crosses its fence's edge makes the placer give up its first pass for the
+# whole fence and pack the fence from its ends (brick placement): in the fifth pass the first and
+# second broadcast stages' cells moved 5 um on average and the middle of the second stage's fence
+# stood empty while its ends were full, where the router then left 4,102 markers. Every member is
+# therefore moved inside its fence before the placer runs.
+proc clamp_fenced_cells {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set boxes [$region getBoundaries]
+    if {$group eq "" || [llength $boxes] != 1} {
+      continue
+    }
+    set fence [lindex $boxes 0]
+    foreach inst [$group getInsts] {
+      if {[$inst isFixed]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
+      set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box getDY])}]
+      if {$x != [$box xMin] || $y != [$box yMin]} {
+        set location [$inst getLocation]
+        $inst setLocation [expr {[lindex $location 0] + $x - [$box xMin]}] \
+          [expr {[lindex $location 1] + $y - [$box yMin]}]
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 502 "region_claim: $moved fence members moved inside their fence"
+}
+
 if {[info commands ::detailed_placement_unclaimed] eq ""} {
   rename ::detailed_placement ::detailed_placement_unclaimed
   proc ::detailed_placement {args} {
     claim_fenced_cells
+    clamp_fenced_cells
     if {![llength $args]} {
       set args {-max_displacement {2000 200}}
     }
