@@ -181,8 +181,9 @@ rebalance read at T1 and T2. In that stretch (x = 125 to 185 um, north
 corridor) the global-route database holds 2,010 cells of 252 um² against
 1,735 of 228 um² in the fourth pass: 1,020 repair buffers of long wires
 (808), 43 scan-enable tree cells (none) and the pair node's extra buffers.
-Whether these 16% more cells are the whole cause was not found in this
-session.
+They were not the cause: the detailed placer had packed the second stage's
+fence from its ends, because a member stood partly outside it, and the
+router's markers lie at those packed ends (``runs/shingle_gemm_pass6.rst``).
 
 The chains now walk each clock branch of the top region in turn, and the
 result buffer's gated branches are interleaved in place, so a shift hop in

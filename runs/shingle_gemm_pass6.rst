@@ -1,0 +1,107 @@
+Top sixth pass: fences legalised in place, on the fifth-pass tile
+=================================================================
+
+Runs: the top flow at 8 threads from synthesis to global route
+(``make shingle_gemm-step SHINGLE_GEMM_STEP=5_1_grt SHINGLE_GEMM_TILE_VIEW=tile
+TILE_VARIANT=split``), then ``SHINGLE_GEMM_STEP=finish``, at commit 156d8ac,
+on the views of the fifth-pass tile (``runs/gemm_tile_pass5.rst``, mean
+register latency 153.0 ps at SS). Slacks are at SS with the grade's derates in
+the functional mode unless a corner is named.
+
+Cause of the fifth pass's crowding
+----------------------------------
+
+The fifth pass's detailed route left 3,744 of its 4,132 markers between
+x = 130 and 180 um in the north corridor (``runs/shingle_gemm_pass5.rst``).
+Their x positions, from the router's report after its fifth iteration, in
+2 um bins (bins with fewer than 10 left out):
+
+.. code-block:: text
+
+   130: 77  132: 158  134: 179  136: 158  138: 259  140: 619  142: 313
+   144: 665  146: 395  172: 257  174: 329  176: 311  178: 25
+
+Nothing lies between x = 148 and 172 um, the middle of the fence of the
+second broadcast stage's copy 0 (138.3 to 178.4 um). The cells of that
+stage, counted by 10 um bins of x at each placement step of the fifth pass
+and of the fourth:
+
+==============================  ======  ======  ======  ======  ======
+step (stage cells per bin)      130     140     150     160     170
+==============================  ======  ======  ======  ======  ======
+global placement, fourth        34      92      90      72      60
+global placement, fifth         38      90      88      71      61
+after repair, fifth             41      92      88      71      61
+detailed placement, fourth      34      98      89      71      61
+detailed placement, fifth       53      155     11      24      110
+==============================  ======  ======  ======  ======  ======
+
+Global placement and repair left the stage where the fourth pass had it;
+the detailed placer then emptied the middle of the fence and packed both
+ends to full rows (cell width per 4 um of the fence's 25 rows: 94 and 83 um
+at x = 140 and 144, 2 to 20 um from 148 to 164). Nothing blocks those sites:
+no placement blockage, no fixed cell, no halo, and eight buffers put there by
+hand legalised in place (0.2 um). Running the stage's legaliser alone on the
+fifth pass's resized database repeated the pattern, and the mean distance that
+each fence's members moved showed two fences apart from the rest: the second
+stage's copy 0 (5.05 um) and the south first stage's copy 1 (4.17 um), against
+0.07 to 0.2 um for every other fence. In each of them at least one member
+(a repair buffer claimed by its centre) stood with part of its outline outside
+the fence. OpenROAD's detailed placer then gives up its first pass for the
+whole fence and packs the fence from its boundary. With every member moved
+inside its fence first (65 cells by up to a cell width), the same legaliser
+moved those fences' members by 0.16 and 0.09 um on average.
+
+Fix: ``region_claim.tcl`` moves every member of a fence inside it before each
+detailed placement (``clamp_fenced_cells``).
+
+The other explanations tried on the same database did not hold. Spreading
+the repeaters in the corridors by density found no stretch over 70% after
+repair; the cells of the stretch are small (the corridor there was 25 to 67%
+full by area). Estimating signal wires on M4 and M5 in place of the platform's
+M2-to-M3 figure, and keeping BUFx2 and BUFx3 out of the repair, both added
+repeaters (11,922 and 15,330 against 11,691), so the repeater count is not set
+by wire resistance.
+
+Placement and clock tree
+------------------------
+
+The legaliser now moves 65 fence members inside their fences at the
+placement step and 30, 460 and 7 at the tree and route steps. In the north
+corridor at x = 125 to 185 um the global-route database holds 1,836 cells
+(2,010 in the fifth pass, 1,735 in the fourth), and the second stage's fence
+is filled evenly (31 to 55 um of cell width per 4 um from x = 140 to 168).
+
+Repair at the resize step inserted 1,989 and 11,691 buffers (2,771 and 11,782
+in the fifth pass, whose tile views were the fourth pass's). The tree step
+placed 3,430 hold buffers (1,822 endpoints; 3,496 in the fifth pass).
+
+Global route
+------------
+
+Global route converged without any overflow iteration (43 in the fifth
+pass, 9 in the fourth), in 2 min 47 s of routing (9 min 54 s). The corridor
+report of the hook:
+
+.. code-block:: text
+
+   corridor  tile  cut x (um)  nets  tracks   use  overflow
+   north        1       158.4   519     679   76%         0
+   north        2       269.7   347     679   51%         0
+   north        3       381.1   362     679   53%         0
+   north        5       603.8   355     679   52%         0
+   (every other cut at 29% or less)
+
+Setup on the global route's parasitics is met (+18.3 ps; −1,848 ps in the
+fifth pass, whose worst path was a detoured broadcast bit), and hold reads
+−17.7 ps there. The detours had also made the clock pins of T1 and T2 late;
+the tile pins now read within 9.5 ps of each other:
+
+.. code-block:: text
+
+   gen_tile[0] pin 562.9  [1] 556.1  [2] 556.1  [3] 556.9  [4] 555.8  [5] 554.8  [6] 553.7  [7] 553.4
+   taps against 709.0 ps: region 773.2, north 716.5, 712.2, 713.2, 703.5 (and 708.6 to 721.0)
+
+The region's tap (3,776 registers) reads 64 ps late on the global route's
+parasitics; the rebalance is measure-only (``CLOCK_REBALANCE``), so the routed
+database's extraction decides.
