@@ -57,7 +57,8 @@ tile-eco-split:
 
 # views for the top, one corner a session, from the routed tile and its extracted parasitics
 # It reads the routed database as it stands, so that a newer SDC or RTL does not start the whole flow again.
-# TILE_VARIANT=split takes them from the ECO database.
+# TILE_VARIANT=split takes them from the ECO database. VIEW_SPEF_DIR names another folder of sign-off's
+# parasitics than that of the tile's whole sign-off run, such as that of a run of its parasitics check.
 TILE_VIEWS = $(TILE_WORK)/views
 TILE_VARIANT ?= base
 
@@ -67,7 +68,8 @@ tile-views:
 	sed '/set_driving_cell/d' constraints/gemm_tile.func.sdc > $(TILE_VIEWS)/gemm_tile.views.sdc
 	for corner in slow fast typical; do \
 		$(TILE_ORFS) FLOW_VARIANT=$(TILE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/gemm_tile/views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+			RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
+			$(if $(VIEW_SPEF_DIR),VIEW_SPEF_DIR=$(VIEW_SPEF_DIR)) || exit 1; \
 	done
 
 tile-signoff:

@@ -13,7 +13,11 @@ times=$out/times.log
 unset SHINGLE_GEMM_THREADS
 top_views=(SHINGLE_GEMM_TILE_VIEW=tile TILE_VARIANT=split)
 
-declare -A status
+# A kept build folder is judged by content: sources unchanged since their last commit get that
+# commit's time back, so that a stage whose inputs are unchanged is not run again.
+python3 scripts/restore_mtimes.py || exit 1
+
+declare -A status bg_pid
 order=()
 
 # stage NAME "DEPENDENCIES" COMMAND...
@@ -43,6 +47,21 @@ stage() {
   echo "duration $name  $((SECONDS - start)) s" >> "$times"
 }
 
+# bg_stage NAME "DEPENDENCIES" COMMAND... runs a stage beside the ones that follow;
+# join_stage NAME waits for it and takes its result.
+bg_stage() {
+  local name=$1
+  ( stage "$@"; echo "${status[$name]}" > "$out/$name.status" ) &
+  bg_pid[$name]=$!
+}
+
+join_stage() {
+  local name=$1
+  wait "${bg_pid[$name]}"
+  status[$name]=$(cat "$out/$name.status" 2>/dev/null || echo FAILED)
+  order+=("$name")
+}
+
 verdict() {
   signoff run "signoff/$1.toml" -j 4
 }
@@ -67,9 +86,12 @@ stage tile-cts "tile-place" make tile-cts
 stage tile-route "tile-cts" make tile-route
 stage tile-final "tile-route" make tile-final
 stage tile-eco-split "tile-final" make tile-eco-split
-stage tile-signoff "tile-eco-split" verdict gemm_tile
-# The views read the parasitics that the tile's sign-off run extracts, so they follow it.
-stage tile-views "tile-eco-split" make tile-views TILE_VARIANT=split
+# The views read sign-off's own extraction of the tile, which a run of its parasitics check alone
+# writes in minutes; the whole sign-off run of the tile then goes on beside the top's flow, at 4 jobs
+# beside the top's 8 threads, and the top's sign-off, whose levels check reads its report, waits for it.
+stage tile-rc "tile-eco-split" signoff run signoff/gemm_tile.toml --only parasitics --out build/signoff/gemm_tile_rc
+bg_stage tile-signoff "tile-eco-split" verdict gemm_tile
+stage tile-views "tile-rc" make tile-views TILE_VARIANT=split VIEW_SPEF_DIR=$PWD/build/signoff/gemm_tile_rc/parasitics
 
 # top
 # Each target below runs the chain of stages before it again, which finds them up to date.
@@ -80,7 +102,8 @@ stage top-cts "top-place" make shingle_gemm-cts "${top_views[@]}"
 stage top-route "top-cts" make shingle_gemm-route "${top_views[@]}"
 stage top-final "top-route" make shingle_gemm-final "${top_views[@]}"
 stage top-eco "top-final" make shingle_gemm-eco "${top_views[@]}"
-stage top-signoff "top-eco" verdict shingle_gemm
+join_stage tile-signoff
+stage top-signoff "top-eco tile-signoff" verdict shingle_gemm
 
 # own checks on the signed-off databases
 tile_odb=$(signed_off_odb gemm_tile)

@@ -17,7 +17,8 @@ unset_timing_derate
 
 # parasitics as sign-off extracted them
 # The flow's own extraction put the tile's clock tree about 40 ps faster than sign-off's (218 against
-# 178 ps mean at SS), and the top was balanced against that. The tile's sign-off run must come first.
+# 178 ps mean at SS), and the top was balanced against that. The tile's sign-off run, or a run of its
+# parasitics check named by VIEW_SPEF_DIR, must come first.
 set spef [file normalize [file join [file dirname [info script]] ../../build/signoff/gemm_tile/parasitics \
     [dict get {slow SS fast FF typical TT} $corner].spef]]
 if {[info exists ::env(VIEW_SPEF_DIR)]} {
