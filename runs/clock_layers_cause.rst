@@ -137,7 +137,7 @@ block, so one script serves both levels. For each such net:
 It must be sourced at the end of ``POST_GLOBAL_ROUTE_TCL`` (at the top after
 ``clock_rebalance.tcl``), before ``5_1_grt.odb`` is written, because detailed
 route reads the guides from that database. Any later ``global_route`` of a
-trunk net undoes it. It is not hooked into either flow yet.
+trunk net undoes it. The top's flow sources it (see the tile's route below); the tile's does not yet.
 
 Measured on the guides
 ----------------------
@@ -195,12 +195,44 @@ whether these violations belong to the trunk nets or clear in later
 iterations is not known. No run with the original guides was made to compare
 against.
 
+Detailed route of the tile with the rewritten guides
+----------------------------------------------------
+
+The tile's route step was run again from its own ``4_cts.odb`` (the fifth
+pass's flow at commit 65c2e45, 4 threads) with the script as
+``POST_GLOBAL_ROUTE_TCL``, as variant ``layers`` beside the base route of
+the same run. The hook reported ``54 trunk nets, 24 runs of 4 nets moved to
+M5-M6, 677 runs widened``. Detailed route ended with 0 violations in both
+(8,042 and 7,921 after the 0th iteration). ``scripts/clock_layers_report.tcl``
+on each ``5_2_route.odb``:
+
+===================  ==============  ===================  ===============
+route                trunk nets off  trunk wire on M5/M6  worst net, off
+                     M5/M6 beyond    (M4 of all trunks)   layer against
+                     1 um a pin                           allowance (um)
+===================  ==============  ===================  ===============
+base                 8 of 54         90.2% (201.6 um)     30.03 / 11.00
+rewritten guides     2 of 54         94.7% (86.3 um)      12.88 / 11.00
+===================  ==============  ===================  ===============
+
+The two nets left are ``clknet_0_clk_core`` (7.84 um off against 7.00) and
+``clknet_2_3_0_lane[1].lane_clk`` (12.88 against 11.00). Their guides are
+on M5 and M6 but for single-gcell via stacks at the pins. The root net's
+off-layer wire is 5.78 um of M4 among five clock gates that stand side by
+side in one row (x = 49.3 to 54.1 um, pins 1.13 um apart), where the router
+joins neighbouring pins below M5 instead of climbing to the trunk between
+them. The rewrite does not reach such pin-to-pin hops, and the allowance
+was left at 1 um a pin. The tile flow of record does not carry the hook yet,
+since adopting it means a new tile pass and sign-off run; the top's flow
+carries it from the commit that adds this section
+(``flow/shingle_gemm/post_global_route.tcl``).
+
 Not checked
 -----------
 
-* A complete detailed route of either level with the rewritten guides, and
-  with it ``make clock-layers``, DRC and timing on the result. Whether the
-  widened runs keep the south-edge trunks off M4 is therefore open.
+* A complete detailed route of the top with the rewritten guides, and timing
+  and DRC of the tile's ``layers`` route (only its router count and
+  ``make clock-layers`` were read).
 * Whether the moved runs overflow M6 and M7. They return to the corridor rows
   that the overflow iterations had cleared, and global route does not count
   them again.
