@@ -70,3 +70,34 @@ FF        140.0 ps      110.2 ps
 
 The flat timing, scan shift and SLVT share of this tile run with the top's
 next full pass. ``make clock-layers`` still fails at the tile, as above.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+On a new machine with an empty ``build/``, the tile was rebuilt by the make
+targets that ``make signoff`` runs, at commit 65c2e45 (the flow of 42a7d33;
+the tile's flow files unchanged since), at 4 threads, with a second 4-thread
+route of the tile beside it (``runs/clock_layers_cause.rst``):
+
+===================================================  ========
+stage                                                time
+===================================================  ========
+``make tile-synth``                                  1:46
+``make tile-floorplan``                              1:32
+``make tile-place``                                  6:17
+``make tile-cts``                                    3:42
+``make tile-route``                                  1:11:26
+``make tile-final``                                  3:24
+``make tile-eco-split``                              50:32
+sign-off's parasitics alone (``--only parasitics``)  2:12
+``make tile-views TILE_VARIANT=split``               2:39
+``signoff run signoff/gemm_tile.toml -j 4``          34:00
+===================================================  ========
+
+The database came out the same: the views' mean register latency is again
+153.0, 124.5 and 110.2 ps, ``make clock-layers`` again reports 8 of 54 trunk
+nets off (90.2%), and the sign-off run gave SIGNOFF PASS with 29 checks, its
+``record`` check passing 16 of 16 figures against ``runs/signoff.csv``
+(setup +62.9 ps, hold +11.5 ps, cell area 5,105.5 um², wire 140,180 um).
+The parasitics of the run of the ``parasitics`` check alone, which the views
+read, equal those of the whole run but for the date in the header.
