@@ -222,7 +222,17 @@ off-layer wire is 5.78 um of M4 among five clock gates that stand side by
 side in one row (x = 49.3 to 54.1 um, pins 1.13 um apart), where the router
 joins neighbouring pins below M5 instead of climbing to the trunk between
 them. The rewrite does not reach such pin-to-pin hops, and the allowance
-was left at 1 um a pin. The tile flow of record does not carry the hook yet,
+was left at 1 um a pin. The tile's split ECO then undoes part of it. The same route taken through
+``make tile-final`` and the split ECO (variant ``layers_split``) has 5 of 54
+trunk nets off (93.5%), and a copy of the ECO that sources the script again
+after its incremental global route (``layers_split2``; the script moved no
+run there and widened 701) has 6 of 54 (92.2%); both ECO routes end at 0
+violations. The nets that the ECO changed (``clknet_0_clk_core_regs``,
+``lane[1].lane_clk``, ``lane[2].lane_clk`` among them) have neither a new
+pin nor a moved cell: their drivers and loads stand where they stood before
+the ECO, so their wires were replaced by the ECO's detailed route itself, on
+guides that lie on M5 and M6. Why the router takes M4 there was not traced.
+The tile flow of record does not carry the hook yet,
 since adopting it means a new tile pass and sign-off run; the top's flow
 carries it from the commit that adds this section
 (``flow/shingle_gemm/post_global_route.tcl``).

@@ -79,8 +79,10 @@ placed 3,430 hold buffers (1,822 endpoints; 3,496 in the fifth pass).
 Global route
 ------------
 
-Global route converged without any overflow iteration (43 in the fifth
-pass, 9 in the fourth), in 2 min 47 s of routing (9 min 54 s). The corridor
+Global route ended with no overflow after 9 extra iterations, as many as in
+the fourth pass (43 in the fifth). An earlier draft of this record said that
+it needed none; that was wrong, and the log of the rebuild below, whose
+figures are the same, shows the nine. Routing took 2 min 23 s there. The corridor
 report of the hook:
 
 .. code-block:: text
