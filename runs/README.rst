@@ -230,3 +230,23 @@ A dash means that the stage was not reached.
      - 0
      - 0
      - 5,105
+   * - shingle_gemm_pass6, rebuilt from an empty build folder
+     - top
+     - de8ada1
+     - detailed route capped at 12 iterations, GDS
+     - +18.3 (global route)
+     - \-
+     - −17.7 (global route)
+     - 0 (9 overflow iterations)
+     - 179 router violations
+     - \-
+   * - gemm_tile_pass5, rebuilt from an empty build folder
+     - tile
+     - 65c2e45
+     - split ECO, GDS, sign-off, PASS
+     - +62.9 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 5,105

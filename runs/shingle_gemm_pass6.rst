@@ -107,3 +107,100 @@ the tile pins now read within 9.5 ps of each other:
 The region's tap (3,776 registers) reads 64 ps late on the global route's
 parasitics; the rebalance is measure-only (``CLOCK_REBALANCE``), so the routed
 database's extraction decides.
+
+Rebuilt from an empty build folder and routed
+---------------------------------------------
+
+On a new machine the whole pass was built again from an empty ``build/`` at
+commit de8ada1: the tile by the targets that ``make signoff`` runs
+(``runs/gemm_tile_pass5.rst``, the same database as before), then
+``make shingle_gemm-step SHINGLE_GEMM_STEP=5_1_grt`` and
+``SHINGLE_GEMM_STEP=finish`` with ``SHINGLE_GEMM_TILE_VIEW=tile
+TILE_VARIANT=split`` at 8 threads, the tile's sign-off run going on beside
+it. The one change against the run above is the guide rewrite of the clock
+trunks after global route (``runs/clock_layers_cause.rst``), which comes
+after every figure above; those figures came out the same (1,989 and 11,691
+repair buffers, 3,430 hold buffers, the same tile pin arrivals, corridor
+report and the 9 overflow iterations). The rewrite moved 299 guide runs of
+46 trunk nets onto M6 and M7 and widened 1,005.
+
+Stage times (the flow's own log of each step):
+
+==============================  ========
+step                            time
+==============================  ========
+synthesis                       1:46
+floorplan, macros, taps, grid   2:50
+placement                       11:38
+clock tree (with hold repair)   11:12
+global route                    12:04
+detailed route, 12 iterations   1:49:29
+fill, final report, GDS         8:57
+==============================  ========
+
+Detailed route, capped at 12 iterations as in the fourth pass:
+
+============  ===========  ===========
+iteration     violations   fourth pass
+============  ===========  ===========
+0             19,374       19,857
+1             6,242        5,957
+2             4,782        5,041
+3             1,212        1,927
+4             836          1,550
+5             716          1,166
+6             484          875
+7             445          739
+8             444          716
+9             389          595
+10            248          452
+11            205          351
+12            179          237
+============  ===========  ===========
+
+Where the 179 are, from the router's final report: 13 in the top region
+(173 in the fourth pass, which had 11,131 hold buffers there; this pass has
+3,430, 2,996 of them in the region), and 166 in two spots of the north
+corridor, each about 3 by 5 um at y = 140 to 145 um:
+
+* x = 134 to 136 um (80): where the first broadcast stage's copies 0 and 1
+  meet, on M2 (34) and M4 (33), end-of-line keep-out 39, shorts 18; nets of
+  ``gen_first[0]`` and ``gen_first[1]`` and repair buffers.
+* x = 361 to 364 um (86): the second stage's copy 1 with the scan-enable
+  tree's ``scan_enable_tree_630_y`` and tile broadcast nets, on M2 (40),
+  M4 (25) and M3 (15), shorts 30, end-of-line keep-out 31.
+
+In an 8 by 8 um window round each spot the cells cover 60% and 55% of the
+area with 1,373 and 1,206 pins (292 and 257 cells), against 16% and 484 pins
+at x = 250 um in the same corridor: the violations sit where small cells
+crowd, so pin access, not track supply, is what the router could not solve
+there.
+
+Checks of the project on the routed top:
+
+.. code-block:: text
+
+   clock-layers: FAILED, shingle_gemm: 23 of 245 trunk nets off M6/M7 beyond the allowance, 0 unrouted, 92.9% of trunk wire on M6/M7
+   slvt-share: passed, whole block 19.4% SLVT, at most 32% (tile 19.2%, top 21.6%)
+
+The fourth pass had 49 of 270 trunk nets off (78.3%). The hold buffers of
+the tree step by path class (``make hold-buffers``), the largest classes:
+
+=======  =========  =============================================
+buffers  endpoints  class
+=======  =========  =============================================
+1,127    572        into the FIFO macros, region flops to the same branch
+629      64         port ``act_data`` into region flops
+619      64         port ``wt_data`` into region flops
+307      179        S01 flops into the result buffer's entry gates
+207      179        scan, region to region
+=======  =========  =============================================
+
+By endpoint kind: functional 1,374, macro 1,127, clock-gate enables 496,
+scan 433. The two stream ports take nearly ten buffers an endpoint: their
+minimum input delay counts from the clock at the port, while the region's
+flops see it some 700 ps later through the tree.
+
+Pictures of this database: ``runs/img/shingle_gemm_strip.png`` (the whole
+routed strip) and ``runs/img/shingle_gemm_clock.png`` (its clock wiring), by
+``make shingle_gemm-images``.
