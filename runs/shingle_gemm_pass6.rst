@@ -176,6 +176,18 @@ at x = 250 um in the same corridor: the violations sit where small cells
 crowd, so pin access, not track supply, is what the router could not solve
 there.
 
+Both spots are at a fence's end that faces the stage before it. The first
+lies at the east end of ``gen_first[0]``'s fence (x = 96.3 to 136.3 um, the
+second stage's copy 0 starting at 138.3 um): within 2 by 3 um of it stand
+24 of the stage's scan flops, 37 of its INVx4 and 40 repeaters (BUFx2 and
+BUFx3) of the global-route repair. The second lies at the west end of
+``gen_second[1]``'s fence (x = 361.1 to 401.1 um): 26 scan flops, 22
+inverters, 36 repeaters and 12 slew buffers. The stage's flops are drawn to
+the end of their fence nearest their inputs, and the repeaters of the nets
+that pass them fill the rows beside it. Spreading the cells at these fence
+ends (padding for the stage's flops and inverters, or a density bound on a
+strip at each fence end) is the next pass's change; it has not been tried.
+
 Checks of the project on the routed top:
 
 .. code-block:: text
@@ -200,6 +212,25 @@ By endpoint kind: functional 1,374, macro 1,127, clock-gate enables 496,
 scan 433. The two stream ports take nearly ten buffers an endpoint: their
 minimum input delay counts from the clock at the port, while the region's
 flops see it some 700 ps later through the tree.
+
+Timing of the routed database on sign-off's parasitics (a run of the
+``parasitics`` check alone, ``--out build/signoff/shingle_gemm_rc``), as the
+ECO script reads it before its edits:
+
+.. code-block:: text
+
+   eco_timing before: setup 39.4 / 382.4 ps, hold -9.9 / -40.0 ps (slow / fast),
+   1626 data nets over 60 ps at slow, worst 227.2 ps
+
+The worst slews are on the scan-enable tree that ``scan_enable_tree.tcl``
+builds (227.2, 179.5 and 138.6 ps on ``scan_enable_tree_628_y``, ``_692_y``
+and ``_671_y``), which the flow marks dont_touch so that its repair leaves
+it alone, and so does the ECO. Each of those three nets is driven by one
+BUFx4f and has eight loads spread over 130 to 185 um of the north corridor
+(``_628_y``: driver at x = 339.4 um, loads from x = 176.8 to 361.7 um): the
+tree's branches are far longer than a BUFx4f can drive within 60 ps. The
+tree builder must bound the span of each buffer's loads; it has not been
+changed yet.
 
 Pictures of this database: ``runs/img/shingle_gemm_strip.png`` (the whole
 routed strip) and ``runs/img/shingle_gemm_clock.png`` (its clock wiring), by
