@@ -135,3 +135,38 @@ Not checked
   corrected (slack in ps) after the run.
 - The via guard never fired, since the fourth pass predates the renamed
   supply vias, and no run reached it.
+
+Second run, on the sixth pass
+-----------------------------
+
+Run: ``ECO_SIGNOFF_PARASITICS=build/signoff/shingle_gemm_rc/parasitics make
+shingle_gemm-eco SHINGLE_GEMM_TILE_VIEW=tile TILE_VARIANT=split`` at commit
+483a50e, 8 threads, on the sixth pass's routed top
+(``runs/shingle_gemm_pass6.rst``) and the parasitics of a run of sign-off's
+``parasitics`` check alone on that database (0 routed nets left
+unannotated at either corner).
+
+.. code-block:: text
+
+   eco_timing before, .../shingle_gemm_rc/parasitics: setup 39.4 / 382.4 ps, hold -9.9 / -40.0 ps (slow / fast),
+   1626 data nets over 60 ps at slow, worst 227.2 ps
+   eco_timing: 4261 slew splits, 0 hold buffers by pin, 5182 new and 0 moved or resized cells, 10022 nets lose their wires
+
+``repair_timing -hold`` started from 487 endpoints and inserted 921 hold
+buffers; 3,948 new cells were set in their fences by the script, and HPWL
+after legalisation was 538,433 um. The slew splits at the 54 ps target
+(4,261) are 2.6 times the nets over the 60 ps limit (1,626); many are nets
+with one load over 75 to 140 ps, long single-load nets of the broadcast
+stages and the result buffer that the flow's repair left unbuffered. 25
+nets over 54 ps were left alone as dont_touch, among them the scan-enable
+tree's branches (227.2 ps at worst) and the scan links.
+
+The edits took about 8 minutes. ``global_route -end_incremental`` then ran
+from about 19:30 to 20:13 on one thread without finishing. A stack sample
+showed it in ``FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::updateDirtyRoutes``, as in the first run, so it was stopped
+and no routed ECO database was written. The same stall with 9,719 and 10,022
+dirty nets points at the size of the ECO: the next attempt is to fix the
+scan-enable tree at its builder and the single-load nets in the flow's own
+repair, so that the ECO is left with a few hundred nets, and to judge its
+incremental route on that. Neither has been tried.
