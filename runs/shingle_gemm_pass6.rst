@@ -235,3 +235,24 @@ changed yet.
 Pictures of this database: ``runs/img/shingle_gemm_strip.png`` (the whole
 routed strip) and ``runs/img/shingle_gemm_clock.png`` (its clock wiring), by
 ``make shingle_gemm-images``.
+
+Flat timing over both levels (``make flat-timing``, on sign-off's netlists
+and parasitics of the sixth-pass top and the rebuilt fifth-pass tile):
+
+.. code-block:: text
+
+   flat_timing: func FF FAILED, setup 406.9 ps, hold -14.5 ps, boundary skew 51.6 ps over 4256 checks, arrival spread 112.0 ps over 42620 pins
+   flat_timing: func SS FAILED, setup 39.4 ps, hold -9.9 ps, boundary skew 67.4 ps over 4256 checks, arrival spread 114.6 ps over 42620 pins
+   flat_timing: shift FF FAILED, setup 703.5 ps, hold -14.5 ps, boundary skew -113.9 ps over 4314 checks, arrival spread 100.9 ps over 42620 pins
+   flat_timing: shift SS FAILED, setup 382.8 ps, hold -9.9 ps, boundary skew -186.7 ps over 4314 checks, arrival spread 107.2 ps over 42620 pins
+   flat-timing: FAILED, 0 of 4 sessions passed, worst setup 39.4 ps, hold -14.5 ps, boundary skew -186.7 ps, arrival spread 114.6 ps (limit 100 ps)
+
+The fourth pass read 194 ps of spread and −299 ps of skew across the tile
+edge. In func the skew across the edge is now within 100 ps at both corners.
+The spread runs from 655.7 ps (the result buffer's first entry) to 770.3 ps
+(its last entry) at SS, both in the top region. In shift the worst edge
+path is the scan lockup of tile 3 into a flop of tile 4
+(``gen_tile[3].u_tile/scan_lockup_7/Q`` to ``gen_tile[4]``'s
+``write_data_q[47]``, −186.7 ps); whether the skew measure should take a
+lockup element's launch as it does a flop's has not been examined.
+
