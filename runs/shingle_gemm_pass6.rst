@@ -256,3 +256,33 @@ path is the scan lockup of tile 3 into a flop of tile 4
 ``write_data_q[47]``, −186.7 ps); whether the skew measure should take a
 lockup element's launch as it does a flop's has not been examined.
 
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/shingle_gemm.toml -j 4`` on this database (without
+the ECO), beside the ECO run and the flat timing above. When this record
+was written, after 89 minutes, every check but ``drc`` (150 of its 301
+windows done) and the ones that follow it had reported; the verdict,
+``levels``, ``goals``, ``faults`` and ``record`` had not. Passed: lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, parasitics, corners, sdc,
+constrained, exceptions. Open, each with its row in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed   slew/func/SS: 4393 pins over; worst u_broadcast/gen_second[0].u_stage/data_out[28]$_DFF_P_/SE 0.2272 ns
+   OPEN  slack        31 of 36 items passed  hold/func/FF: -0.014528 ns, u_act_distributor/aw_data[19]$_DFF_P_/QN to u_broadcast/gen_first[0].u_stage/data_out[92]$_DFF_P_/D; 46 of 13468 endpoints miss
+   OPEN  clocks       14 of 16 items passed  slew/func/TT: 80.453 ps (at most 40), gen_chain[0].u_stage/chain_out[10]$_DFF_P_/CLK; 70 of 5775 pins over
+   OPEN  lvs          6 of 7 items passed    shorts: 23 shorts
+   OPEN  ir           1 of 2 items passed    drop/VSS: 1.6499 % (at most 1.5), 11.5 mV at u_weight_ingress/word_data[23]$_DFF_P_ (1.458, 151.2)
+   OPEN  routing      3 of 20 items passed   rules at x = 134 to 136 um and 361 to 364 um, y = 140 to 145 um; Metal_Spacing/M5 VSS to act_data pins at y = 151.2 um
+
+Setup passed in every mode and corner. The hold misses at SS are 5
+endpoints (−9.9 ps) and in shift at TT one, from ``scan_in[8]`` (−5.3 ps).
+LVS was traced this time (the top's supply vias are named apart from the
+tile's); its 23 shorts are on nets of the router's leftovers. The drop on
+VDD is within its 1.5% share on the denser grid; VSS is at 1.65% at the
+north-west corner. Besides the two spots, routing reports M5 spacing between
+VSS and ``act_data`` pins at y = 151.2 um, the north edge above the top
+region.
+
