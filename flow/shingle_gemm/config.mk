@@ -65,7 +65,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# At the platform's 0.60 the placer packed the first broadcast stage's flops and inverters at the fence
+# end facing the stage before, and the router left 166 of its 179 markers in two such spots of 3 by
+# 5 um with 55 to 60% of their area in cells (sixth pass). The fences and the top region are 19 to 34%
+# full at global placement, so a target of 0.45 holds everywhere and bounds such clusters.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 # Buffers that timing-driven placement keeps belong to no fence, and with every cell fenced they
 # were placed in the corridors. Its repair is therefore virtual, and repair after placement adds
@@ -77,11 +81,18 @@ export PRE_DETAIL_PLACE_TCL = $(SHINGLE_FLOW)/region_claim.tcl
 # does not converge, so global placement is driven by timing alone.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(SHINGLE_FLOW)/pre_resize.tcl
+# Repair reads placement parasitics, and 1,626 data nets of the routed sixth pass were over the 60 ps
+# limit on sign-off's parasitics, most by under a fifth. Repair aims a fifth under the limit.
+export SLEW_MARGIN = 20
 
 # clock tree
 # The SDC is read again once the tree is built, so the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# The tree step's repair reads placement parasitics; with a margin of 10 ps the routed top missed hold
+# by 14.5 ps at FF on sign-off's parasitics (sixth pass). A margin of 25 ps read +18.0 ps at global
+# route but took 7,046 hold buffers (3,430 at 10), 153 of them in one 16 by 8 um spot of the north
+# corridor; 15 ps is the tile's margin, and the ECO stage repairs what is left on the routed database.
+export HOLD_SLACK_MARGIN = 15
 # Repair after the tree left +4.9 ps of setup with placement parasitics, and global route then read
 # -100 ps on the 390 um reset hop into stage-4 copy 3. Repair after global route is off, so the
 # tree step repairs with half that to spare. A margin of 100 ps left 348 endpoints short.

@@ -13,7 +13,53 @@ proc port_names {patterns} {
   return $names
 }
 
-# Pins are spread evenly over one span of an edge, on the tracks of their layer.
+# Spans along an edge (um) where a pin of the layer would stand within clearance of a supply strap
+# of that layer reaching the edge. In the sixth pass, north pins on M5 stood beside the grid's M5
+# straps, and sign-off's routing check read M5 spacing between VSS and act_data pins there.
+proc strap_keepouts {edge tech_layer clearance} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $tech_layer} {
+          continue
+        }
+        switch $edge {
+          north { set near [expr {[$box yMax] >= [$die yMax] - $micron}] }
+          south { set near [expr {[$box yMin] <= [$die yMin] + $micron}] }
+          west  { set near [expr {[$box xMin] <= [$die xMin] + $micron}] }
+        }
+        if {!$near} {
+          continue
+        }
+        if {$edge eq "west"} {
+          lappend spans [list [expr {[$box yMin] / $micron - $clearance}] [expr {[$box yMax] / $micron + $clearance}]]
+        } else {
+          lappend spans [list [expr {[$box xMin] / $micron - $clearance}] [expr {[$box xMax] / $micron + $clearance}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+proc in_keepout {spans position} {
+  foreach span $spans {
+    if {$position > [lindex $span 0] && $position < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pins are spread evenly over one span of an edge, on the tracks of their layer, clear of the
+# layer's supply straps.
 proc place_edge {edge layer from to patterns} {
   set names [port_names $patterns]
   set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -33,15 +79,23 @@ proc place_edge {edge layer from to patterns} {
     set size [list $width 0.4]
   }
   set die [[ord::get_db_block] getDieArea]
-  set position [expr {$from + $step / 2}]
+  set keepouts [strap_keepouts $edge $tech_layer [expr {2 * $pitch + $width / 2}]]
+  set position [expr {$from + $step / 2 - $step}]
   foreach name $names {
+    # the next position a step on, moved on by tracks off the supply straps of the layer
+    set position [expr {$position + $step}]
+    while {[in_keepout $keepouts $position]} {
+      set position [expr {$position + $pitch}]
+    }
+    if {$position > $to} {
+      utl::error FLW 323 "[llength $names] pins do not fit on the $edge edge between $from and $to um beside the straps."
+    }
     switch $edge {
       north { set location [list $position [expr {[$die yMax] / $micron}]] }
       south { set location [list $position 0] }
       west { set location [list 0 $position] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $step}]
   }
 }
 

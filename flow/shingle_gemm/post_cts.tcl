@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 set common [file normalize $flow_dir/../common]
 source $common/macro_clock_attach.tcl
+source $flow_dir/clock_leaf_split.tcl
 source $flow_dir/tile_clock_attach.tcl
 
 # port budgets against the built tree

@@ -2,15 +2,18 @@
 # scan_en reaches every scan flop of the top and each tile's scan_en pin. Left to repair_design it
 # became a chain of HB1xp67 repeaters (207 ps of slew at SS), and naming the don't-use list for
 # that repair rebuilt other nets badly. The tree is therefore built here from allowed cells and
-# kept from later repair. A leaf drives at most 12 pins and every other buffer at most 8 loads. In
-# each corridor a spine runs east with a buffer every 50 um, each driving the leaves and tile pins
-# of its own stretch and the next spine buffer.
+# kept from later repair. A leaf drives at most 12 pins and every other buffer at most 8 loads, and
+# the loads of each buffer lie within 30 um (width plus height of their box): in the sixth pass,
+# with groups formed by count alone, a BUFx4f drove eight loads spread over 185 um of the north
+# corridor (227 ps at SS). In each corridor a spine runs east with a buffer every 50 um, each
+# driving the leaves and tile pins of its own stretch and the next spine buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::scan_leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::scan_node_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::scan_leaf_loads 12
 set ::scan_node_loads 8
+set ::scan_max_span 30.0
 set spine_span 50.0
 set ::scan_tree_count 0
 set ::scan_tree_nets {}
@@ -45,25 +48,32 @@ proc scan_centre {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Splits items at the median of their longer side until no group holds more than limit.
-proc scan_bisect {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
+# Splits items at the median of their longer side until no group holds more than limit and each
+# group's box measures at most span um in width plus height (no bound when span is empty).
+proc scan_bisect {items limit {span ""}} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && ($span eq "" || $width + $height <= $span))} {
+    return [list $items]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [scan_bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [scan_bisect [lrange $sorted $half end] $limit]]
+  return [concat [scan_bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [scan_bisect [lrange $sorted $half end] $limit $span]]
 }
 
 # Node buffers over groups of items until no more than limit are left.
+# A node's loads lie within twice the leaves' span; where that bound would leave as many groups as
+# items, the level is grouped by count alone, so that the loop ends.
 proc scan_reduce {items limit} {
   while {[llength $items] > $limit} {
-    set items [lmap group [scan_bisect $items $::scan_node_loads] {
+    set groups [scan_bisect $items $::scan_node_loads [expr {2 * $::scan_max_span}]]
+    if {[llength $groups] == [llength $items]} {
+      set groups [scan_bisect $items $::scan_node_loads]
+    }
+    set items [lmap group $groups {
       scan_drive $::scan_node_master $group {*}[scan_centre $group]
     }]
   }
@@ -150,7 +160,7 @@ foreach iterm $sinks {
 
 # top region: leaves, then nodes down to one
 set region [dict get $zones region]
-set region [lmap group [scan_bisect $region $::scan_leaf_loads] {
+set region [lmap group [scan_bisect $region $::scan_leaf_loads $::scan_max_span] {
   scan_drive $::scan_leaf_master $group {*}[scan_centre $group]
 }]
 set roots [scan_reduce $region 1]
@@ -166,7 +176,7 @@ foreach side {north south} {
       lappend flops $item
     }
   }
-  set leaves [lmap group [scan_bisect $flops $::scan_leaf_loads] {
+  set leaves [lmap group [scan_bisect $flops $::scan_leaf_loads $::scan_max_span] {
     scan_drive $::scan_leaf_master $group {*}[scan_centre $group]
   }]
   set loads [concat $leaves $tile_pins]

@@ -30,7 +30,7 @@ SHINGLE_GEMM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # The top runs at a fixed thread count, so that a run repeats exactly; detailed route at 4 threads
 # took over 2.5 hours.
-SHINGLE_GEMM_THREADS ?= 8
+SHINGLE_GEMM_THREADS ?= 12
 SHINGLE_GEMM_ORFS = cd $(SHINGLE_GEMM_ROOT) && env -u MAKEFLAGS -u MFLAGS \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(SHINGLE_GEMM_THREADS) TMPDIR=/tmp \
