@@ -73,49 +73,15 @@ proc clamp_fenced_cells {} {
   utl::info FLW 502 "region_claim: $moved fence members moved inside their fence"
 }
 
-# Small repeaters keep two sites free on each side. In the sixth and seventh passes the north
-# corridor held spots of 8 by 8 um at 55 to 62% cell area and about 900 pins, where the first and
-# second broadcast stages' flops meet the repeaters of the nets that leave them (342 BUFx2 and BUFx3
-# wire repeaters and 153 hold buffers in 16 by 8 um), and the router left 166 of its 179 markers
-# there. Padded, the placer spreads them over the rows around.
-proc pad_small_repeaters {} {
-  set masters {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp {^BUFx(2|3)_ASAP7} [$master getName]]} {
-        lappend masters [$master getName]
-      }
-    }
-  }
-  if {![llength $masters]} {
-    error "region_claim: no BUFx2 or BUFx3 master found to pad"
-  }
-  set_placement_padding -masters $masters -left 2 -right 2
-  return $masters
-}
-
 if {[info commands ::detailed_placement_unclaimed] eq ""} {
   rename ::detailed_placement ::detailed_placement_unclaimed
   proc ::detailed_placement {args} {
     claim_fenced_cells
     clamp_fenced_cells
-    set padded [pad_small_repeaters]
     if {![llength $args]} {
       set args {-max_displacement {2000 200}}
     }
-    # A few repeaters at fence edges cannot keep their padding, and the placer's own check then stops
-    # it (DPL-0011, DPL-0033) with every cell placed. The padding is then taken off and the placement
-    # legalised once more, which moves those few only. The padding is off after every call, so that
-    # the flow's own placement checks judge legality alone.
-    set failed [catch {::detailed_placement_unclaimed {*}$args} message]
-    set_placement_padding -masters $padded -left 0 -right 0
-    if {$failed} {
-      if {![string match *DPL-0033* $message]} {
-        error $message
-      }
-      utl::warn FLW 503 "region_claim: padding of small repeaters not met everywhere, legalised again without it"
-      ::detailed_placement_unclaimed {*}$args
-    }
+    ::detailed_placement_unclaimed {*}$args
   }
 }
 
