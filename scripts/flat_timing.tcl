@@ -75,11 +75,12 @@ proc clock_latency {path} {
     return [expr {[lindex $arrivals end] - [lindex $arrivals 1]}]
 }
 
-set json $report.boundary.json
 set worst_skew 0.0
 set worst_path ""
 set crossings 0
 foreach delay {max min} {
+    # each delay's paths kept in a file of its own, for reading the worst check afterwards
+    set json $report.boundary.$delay.json
     report_checks -path_delay $delay -through $boundary -group_path_count 1000000 -endpoint_path_count 4 \
         -unique_paths_to_endpoint -format json > $json
     set channel [open $json]

@@ -88,10 +88,11 @@ export SLEW_MARGIN = 20
 # clock tree
 # The SDC is read again once the tree is built, so the port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree step's repair reads placement parasitics; with a margin of 10 ps the routed top missed hold
-# by 14.5 ps at FF on sign-off's parasitics (sixth pass). At 25 ps global route reads +18.0 ps, for
-# 7,046 hold buffers (3,430 at 10 ps).
-export HOLD_SLACK_MARGIN = 25
+# The tree step's repair reads placement parasitics, and the routed top missed hold by 14.5 ps at FF
+# on sign-off's parasitics with this margin (sixth pass); the ECO stage repairs that on the routed
+# database. A margin of 25 ps took 7,046 hold buffers (3,430 at 10 ps), 6,291 of them in the top
+# region, whose detailed route then still had 3,624 violations after five iterations (seventh pass).
+export HOLD_SLACK_MARGIN = 10
 # Repair after the tree left +4.9 ps of setup with placement parasitics, and global route then read
 # -100 ps on the 390 um reset hop into stage-4 copy 3. Repair after global route is off, so the
 # tree step repairs with half that to spare. A margin of 100 ps left 348 endpoints short.
