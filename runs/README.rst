@@ -240,6 +240,36 @@ A dash means that the stage was not reached.
      - 0 (9 overflow iterations)
      - 179 router violations
      - \-
+   * - shingle_gemm_pass7, hold margin 25 ps
+     - top
+     - 3b69c90 without the padding (1f67608)
+     - detailed route, stopped after iteration 5
+     - −13.1 (global route)
+     - −45.6 (global route)
+     - +18.0 (global route)
+     - 0 (4 overflow iterations)
+     - 5,051 router violations at iteration 5
+     - \-
+   * - shingle_gemm_pass7, small repeaters padded
+     - top
+     - 3b69c90
+     - global route, stopped at overflow iteration 48 of 60
+     - \-
+     - \-
+     - \-
+     - 43 congested gcells at iteration 40
+     - \-
+     - \-
+   * - shingle_gemm_pass7
+     - top
+     - 94e0798
+     - detailed route capped at 12 iterations, GDS
+     - −7.2 (global route)
+     - −20.2 (global route)
+     - −3.4 (global route)
+     - 0 (4 overflow iterations)
+     - 753 router violations
+     - \-
    * - gemm_tile_pass5, rebuilt from an empty build folder
      - tile
      - 65c2e45
