@@ -307,3 +307,33 @@ fell from 92.9% to 90.8%; the cause has not been read on this pass.
 
 Pictures of this database: ``runs/img/shingle_gemm_strip.png`` and
 ``runs/img/shingle_gemm_clock.png`` (``make shingle_gemm-images``).
+
+Flat timing
+-----------
+
+``make -f scripts/checks.mk flat-timing`` with the seventh pass's netlist and
+parasitics from the run above (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF`` under
+``build/signoff/shingle_gemm_p7``) and the fifth-pass tile's from its
+sign-off run:
+
+.. code-block:: text
+
+   flat_timing: func FF FAILED, setup 396.3 ps, hold -3.5 ps, boundary skew 51.5 ps over 4256 checks, arrival spread 100.6 ps over 42620 pins
+   flat_timing: func SS FAILED, setup -7.5 ps, hold 19.9 ps, boundary skew 66.3 ps over 4256 checks, arrival spread 128.8 ps over 42620 pins
+   flat_timing: shift FF FAILED, setup 710.0 ps, hold -2.7 ps, boundary skew -109.9 ps over 4314 checks, arrival spread 96.4 ps over 42620 pins
+   flat_timing: shift SS FAILED, setup 395.2 ps, hold 9.6 ps, boundary skew -181.7 ps over 4314 checks, arrival spread 103.8 ps over 42620 pins
+   flat-timing: FAILED, 0 of 4 sessions passed, worst setup -7.5 ps, hold -3.5 ps, boundary skew -181.7 ps, arrival spread 128.8 ps (limit 100 ps)
+
+The spread at SS runs from 646.9 ps (a tile 7 register) to 775.7 ps (the
+result buffer's entry 6), 14 ps more than in the sixth pass; skew across the
+tile edge in func is within 100 ps at both corners, as before. The script now
+keeps the setup and the hold checks across the tile edge in files of their
+own, and the worst one in shift reads, at SS: the scan lockup latch of tile
+3 launches on the falling edge with a late clock latency of 878 ps (the
+grade's 1.13 on the clock tree), the first flop of tile 4 captures with an
+early latency of 637 ps (0.90), and the common trunk gives 60.6 ps of CRPR
+credit, so −181.7 ps is the derates on the two tiles' separate branches
+(tile 3 and tile 4 hang on different pair nodes) rather than a difference in
+their nominal arrivals, which is about −70 ps. The skew measure takes the
+derates and CRPR as sign-off does; whether the hierarchy's skew target
+means the derated or the nominal figure is not settled here.

@@ -88,7 +88,7 @@ stage tile-final "tile-route" make tile-final
 stage tile-eco-split "tile-final" make tile-eco-split
 # The views read sign-off's own extraction of the tile, which a run of its parasitics check alone
 # writes in minutes; the whole sign-off run of the tile then goes on beside the top's flow, at 4 jobs
-# beside the top's 8 threads, and the top's sign-off, whose levels check reads its report, waits for it.
+# beside the top's 12 threads, and the top's sign-off, whose levels check reads its report, waits for it.
 stage tile-rc "tile-eco-split" signoff run signoff/gemm_tile.toml --only parasitics --out build/signoff/gemm_tile_rc
 bg_stage tile-signoff "tile-eco-split" verdict gemm_tile
 stage tile-views "tile-rc" make tile-views TILE_VARIANT=split VIEW_SPEF_DIR=$PWD/build/signoff/gemm_tile_rc/parasitics
