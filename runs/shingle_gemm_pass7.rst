@@ -5,10 +5,11 @@ Runs: the top flow at 12 threads from placement to global route
 (``make shingle_gemm-step SHINGLE_GEMM_STEP=5_1_grt SHINGLE_GEMM_TILE_VIEW=tile
 TILE_VARIANT=split``), then ``SHINGLE_GEMM_STEP=route`` and ``finish``, on
 the views of the fifth-pass tile (``runs/gemm_tile_pass5.rst``, the same
-tile database as in the sixth pass). Synthesis and the floorplan are those of
-the sixth pass, run again with the same result. The flow of record is commit
-1f67608; commit 3b69c90 held one more change (padding, below) that was tried
-and taken out. Slacks are at SS with the grade's derates in the functional
+tile database as in the sixth pass). The synthesized netlist is the sixth
+pass's, and the floorplan step was run again from it before placement (its
+result was not compared with the sixth pass's). The routed database is built
+by the flow of commit 94e0798; commits 3b69c90 and 1f67608 held the two
+tries recorded below (padding, and a hold margin of 25 ps). Slacks are at SS with the grade's derates in the functional
 mode unless a corner is named.
 
 Changes against the sixth pass, each at a cause that its record names
@@ -29,8 +30,8 @@ placement density 0.45 (was 0.60)           166 of 179 router markers in two spo
                                             55 to 60% cell area
 repair slew margin 20%                      1,626 data nets over 60 ps at SS on sign-off's
                                             parasitics, most by under a fifth
-hold margin 25 ps (was 10)                  hold −14.5 ps at FF and −9.9 ps at SS on
-                                            sign-off's parasitics
+hold margin 25 ps (tried, back to 10 in     hold −14.5 ps at FF and −9.9 ps at SS on
+94e0798)                                    sign-off's parasitics
 12 threads (was 8)                          detailed route took 1 h 49 min at 8 threads
 ==========================================  ==============================================
 
@@ -54,16 +55,16 @@ globally placed database without the slew margin (variant ``noslew``):
 2,058 and 11,965 buffers and −249.9 ps. The lower density therefore costs most
 of the setup at placement, and the slew margin costs the extra buffers.
 
-Clock tree
-----------
+Clock tree, first at a hold margin of 25 ps
+-------------------------------------------
 
 The tree step's repair met setup with its 50 ps margin (210 endpoints
 repaired) and placed 7,046 hold buffers for 5,571 endpoints at the 25 ps
 margin (3,430 in the sixth pass at 10 ps). The leaf split cut 11 nets with
 13 buffers; the scan-enable tree has 952 buffers (916).
 
-Global route
-------------
+Global route at a hold margin of 25 ps
+--------------------------------------
 
 No overflow after 4 extra iterations (9 in the sixth pass); setup −13.1 ps
 (TNS −45.6 ps) and hold +18.0 ps on the global route's parasitics, and 493
