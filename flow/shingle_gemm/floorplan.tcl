@@ -339,6 +339,12 @@ foreach path $stages {
     lappend upstream $path
   }
 }
+# Where two fences meet, the upstream stage's flops gather at its end that faces the next stage, and
+# the next stage's at the end that faces them. In the seventh pass the first broadcast stage's fence
+# ended 2 um from the second's, and the first repeaters and hold buffers of their nets filled that
+# gap and the lane above both ends (60% cell area in 8 by 8 um; 242 of the router's 753 violations
+# at x = 130 to 140 um). Fences that meet now keep 10 um free between them for those cells.
+set fence_clearance 10.0
 set placed {}
 foreach path [concat $beside $upstream] {
   if {![dict exists $centre $path]} {
@@ -359,8 +365,8 @@ foreach path [concat $beside $upstream] {
     set y0 [expr {$y1 - $fence_height}]
   }
 
-  # A fence that meets one already placed on its side takes the nearest free place, 2 um clear of it.
-  # A stage held at its nearest stage ends there, so its fence lies upstream.
+  # A fence that meets one already placed on its side takes the nearest free place, clear of it by
+  # fence_clearance. A stage held at its nearest stage ends there, so its fence lies upstream.
   set wanted [expr {[dict get $centre $path] - $width / 2}]
   if {[dict exists $west_of $path]} {
     set wanted [expr {[dict get $centre $path] - $width}]
@@ -371,7 +377,7 @@ foreach path [concat $beside $upstream] {
   foreach other $placed {
     lassign $other other_path other_side other_x0 other_x1
     if {$other_side eq $side} {
-      lappend candidates [expr {$other_x1 + 2.0}] [expr {$other_x0 - 2.0 - $width}]
+      lappend candidates [expr {$other_x1 + $fence_clearance}] [expr {$other_x0 - $fence_clearance - $width}]
     }
   }
   set x0 ""
@@ -380,7 +386,7 @@ foreach path [concat $beside $upstream] {
     set free 1
     foreach other $placed {
       lassign $other other_path other_side other_x0 other_x1
-      if {$other_side eq $side && $candidate < $other_x1 + 2.0 && $other_x0 < $candidate + $width + 2.0} {
+      if {$other_side eq $side && $candidate < $other_x1 + $fence_clearance && $other_x0 < $candidate + $width + $fence_clearance} {
         set free 0
         break
       }

@@ -15,9 +15,39 @@ unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_attached.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_cts_attached.sdc
 
-# Hold at the stream inputs takes thousands of buffers: the third pass placed 7,865, and the fourth
-# stopped at 7,442 on the default cap of 20% of the instances (RSZ-0060).
-repair_timing_helper -max_buffer_percent 30
+# Setup first, then hold with the platform's delay cells.
+# The stream inputs' hold requirement is their port budget (at least 0 ps after the mean clock
+# arrival) under the grade's derates: the reference register's early latency against the capturing
+# flop's late one leaves about 135 ps to fill at SS and 50 at FF. With BUFx2, about 16 ps at FF, that
+# took ten buffers a bit, about 600 in 8 by 10 um under the stream pins, where the seventh pass's
+# router left 323 violations. HB4xp67 gives 38 ps at FF for 1.4 times the area of BUFx2. The
+# platform's don't-use list bars the HB cells (*xp*) for every repair, since they drive long wires
+# slowly; they are freed for the hold repair alone, here, and barred again after it. Every later
+# stage reads the platform's list afresh.
+repair_timing_helper -setup
+set hold_delay_cells [get_lib_cells -quiet {*/HB4xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
+if {![llength $hold_delay_cells]} {
+  error "post_cts: no HB delay cells in the loaded libraries"
+}
+proc post_cts_masters {} {
+  set count [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict incr count [[$inst getMaster] getName]
+  }
+  return $count
+}
+set masters_before [post_cts_masters]
+unset_dont_use $hold_delay_cells
+repair_timing_helper -hold
+set_dont_use $hold_delay_cells
+set added {}
+dict for {master count} [post_cts_masters] {
+  set old [expr {[dict exists $masters_before $master] ? [dict get $masters_before $master] : 0}]
+  if {$count != $old && ([string match {BUF*} $master] || [string match {HB*} $master])} {
+    lappend added "$master [expr {$count - $old}]"
+  }
+}
+utl::info FLW 461 "post_cts: hold repair, [rsz::hold_buffer_count] hold buffers; buffer and delay cell counts changed by [join $added {, }]"
 
 # The hold buffers and resized flops crowd the result buffer, which the default displacement of
 # 500 sites could not legalise (DPL-0034 on 53 of its flops).

@@ -145,4 +145,5 @@ foreach net [$block getNets] {
 utl::info FLW 454 "pre_resize: $split nets into both corridors split"
 
 source [file dirname [info script]]/scan_enable_tree.tcl
+source [file dirname [info script]]/fanout_tree.tcl
 source [file dirname [info script]]/../common/scan_enable.tcl

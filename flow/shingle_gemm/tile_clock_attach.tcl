@@ -270,10 +270,42 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 
-# one driver beside each group of gates that shares a distant net
+# one driver for each cluster of gates that shares a distant net
 # The seventeen gates of the result buffer sit together 65 um from the driver of the net they join.
 # Sharing that wire, their clock pins saw 340 ps of slew at SS and their registers ran 100 ps behind
 # the rest of the region. Gates far apart keep the net, since a driver between them delays them all.
+# The gates on one net are therefore split into clusters (a gate joins a cluster when it stands
+# within 15 um of one of its gates), and each cluster whose centre lies 20 um or more from the net's
+# driver gets a driver of its own at that centre (a lone gate only beyond 50 um). In the seventh pass the result port's two entry
+# gates, 85 um south of the driver and 40 um from the other entries, kept all nineteen gates on one
+# net, and their clock pins read 132.5 ps at SS. A cluster further than 50 um gets its driver
+# halfway along, so that neither wire is longer than the entries' 50 um.
+proc gate_clusters {gates reach} {
+  set clusters {}
+  foreach gate $gates {
+    lassign [inst_centre $gate] x y
+    set joined {}
+    set rest {}
+    foreach cluster $clusters {
+      set near 0
+      foreach other $cluster {
+        lassign [inst_centre $other] other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $cluster]
+      } else {
+        lappend rest $cluster
+      }
+    }
+    set clusters [concat $rest [list [concat $joined [list $gate]]]]
+  }
+  return $clusters
+}
+
 set driver_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -285,43 +317,49 @@ set gate_drivers 0
 dict for {name gates} $groups {
   set net [$block findNet $name]
   set driver [net_driver $net]
-  if {$driver eq "" || [llength $gates] < 2} {
+  if {$driver eq ""} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach gate $gates {
-    lassign [inst_centre $gate] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $gates]}]
-  set y [expr {$sum_y / [llength $gates]}]
-  set spread 0
-  foreach gate $gates {
-    lassign [inst_centre $gate] gate_x gate_y
-    set spread [expr {max($spread, abs($gate_x - $x) + abs($gate_y - $y))}]
-  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
   lassign [inst_centre [$driver getInst]] driver_x driver_y
-  if {abs($x - $driver_x) + abs($y - $driver_y) < 20 * $micron || $spread > 15 * $micron} {
-    continue
+  foreach cluster [gate_clusters $gates [expr {15 * $micron}]] {
+    set sum_x 0
+    set sum_y 0
+    foreach gate $cluster {
+      lassign [inst_centre $gate] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    # A lone gate, or a cluster that is the net's only load, gains nothing from a driver at its own
+    # place, only the driver's delay.
+    if {$distance < 20 * $micron || (([llength $cluster] == 1 || [llength $cluster] == $loads) && $distance <= 50 * $micron)} {
+      continue
+    }
+    if {$distance > 50 * $micron} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set local [odb::dbInst_create $block $driver_master "clk_gate_driver_$gate_drivers"]
+    set local_net [odb::dbNet_create $block "clk_gate_driver_${gate_drivers}_y"]
+    $local_net setSigType CLOCK
+    [$local findITerm A] connect $net
+    [$local findITerm Y] connect $local_net
+    [$local findITerm VDD] connect [$block findNet VDD]
+    [$local findITerm VSS] connect [$block findNet VSS]
+    foreach gate $cluster {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $local_net
+    }
+    $local setLocation $x $y
+    $local setPlacementStatus PLACED
+    utl::info FLW 435 [format "clock_attach: clk_gate_driver_%d drives %d gates on %s, %.0f um from its driver, placed %s" \
+      $gate_drivers [llength $cluster] $name [expr {$distance / $micron}] \
+      [expr {$distance > 50 * $micron ? "halfway" : "at their centre"}]]
+    incr gate_drivers
   }
-  set local [odb::dbInst_create $block $driver_master "clk_gate_driver_$gate_drivers"]
-  set local_net [odb::dbNet_create $block "clk_gate_driver_${gate_drivers}_y"]
-  $local_net setSigType CLOCK
-  [$local findITerm A] connect $net
-  [$local findITerm Y] connect $local_net
-  [$local findITerm VDD] connect [$block findNet VDD]
-  [$local findITerm VSS] connect [$block findNet VSS]
-  foreach gate $gates {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $local_net
-  }
-  $local setLocation $x $y
-  $local setPlacementStatus PLACED
-  utl::info FLW 435 [format "clock_attach: clk_gate_driver_%d drives %d gates on %s, %.0f um from its driver" \
-    $gate_drivers [llength $gates] $name [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $micron}]]
-  incr gate_drivers
 }
 
 # tree buffers left without loads
