@@ -207,7 +207,8 @@ grade-report-fault:
 # hold buffers of the top's tree step by endpoint, start, clock branch and zone
 # A report, not a limit. It fails when a database cannot be read or when it finds no hold buffer, which
 # with HOLD_BEFORE_ODB means none new since that database.
-HOLD_RESULTS = $(or $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/shingle_gemm.toml', 'rb'))['vars']['results'])" 2>/dev/null),$(call level_results,shingle_gemm))
+# The tree step's databases stand in the flow's base folder whether or not an ECO follows.
+HOLD_RESULTS = $(call level_results,shingle_gemm)
 HOLD_ODB ?= $(HOLD_RESULTS)/4_1_cts.odb
 HOLD_BEFORE_ODB ?= $(HOLD_RESULTS)/4_1_cts_attached.odb
 HOLD_REPORT ?= $(OWN_CHECKS)/hold_buffers/shingle_gemm.rpt

@@ -445,7 +445,12 @@ foreach net $touched {
 }
 utl::info FLW 461 "eco_timing: $split_count slew splits, $hold_count hold buffers by pin, $new_cells new and $changed_cells moved or resized cells, [llength $touched] nets lose their wires"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# In the runs on the fourth and sixth passes the incremental route spent over 37 minutes on one
+# thread in its overflow loop (mazeRouteMSMD under updateDirtyRoutes) with about 10,000 dirty nets
+# and never ended. Its overflow iterations are bounded here, and what overflow is left goes to the
+# detailed router, which reports any marker it cannot clear.
+global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched.
 # Every net of the cell it names loses its wires, or, where the message names none, every net of
