@@ -280,3 +280,43 @@ A dash means that the stage was not reached.
      - 0
      - 0
      - 5,105
+   * - shingle_gemm_pass8, tree step alone (try8a)
+     - top
+     - 1c279eb
+     - tree step
+     - \-
+     - \-
+     - 1,734 hold buffers
+     - \-
+     - \-
+     - \-
+   * - shingle_gemm_pass8
+     - top
+     - 1c279eb (sign-off at 14ada15)
+     - detailed route, 20 iterations, GDS, sign-off, FAIL
+     - +0.1 (sign-off)
+     - 0
+     - −13.5 (FF, sign-off)
+     - 0 (5 overflow iterations)
+     - 29 router violations
+     - 5,697.9 (cells)
+   * - shingle_gemm_pass8, ECO with slew splits
+     - top
+     - 14ada15
+     - ECO, stopped in the incremental global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - shingle_gemm_pass8, ECO hold only
+     - top
+     - 14ada15 with ECO_SLEW_SPLITS=0
+     - ECO detailed route, cut off in iteration 12; not adopted
+     - \-
+     - \-
+     - \-
+     - \-
+     - 72 router violations at iteration 11
+     - \-

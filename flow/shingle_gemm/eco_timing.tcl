@@ -150,8 +150,16 @@ global_route -start_incremental
 # net over it gets a buffer for the far half of its loads, placed at their centre, or on the far
 # load nearest that centre where the centre falls on a macro. A net with one load gets its buffer
 # halfway along.
+# ECO_SLEW_SPLITS=0 leaves the splits out and runs the hold and setup part alone. On the eighth
+# pass the 1,792 splits left 4,791 nets without wires, and the incremental global route stalled on
+# them as on the fourth and sixth passes.
 set slew_target [expr {0.9 * $grade_data_slew}]
-set split_nets [slew_violations $slew_target]
+if {[info exists ::env(ECO_SLEW_SPLITS)] && !$::env(ECO_SLEW_SPLITS)} {
+  set split_nets {}
+  utl::warn FLW 475 "eco_timing: slew splits left out (ECO_SLEW_SPLITS=0)"
+} else {
+  set split_nets [slew_violations $slew_target]
+}
 
 set core [$block getCoreArea]
 set macros {}
