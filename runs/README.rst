@@ -320,3 +320,23 @@ A dash means that the stage was not reached.
      - \-
      - 72 router violations at iteration 11
      - \-
+   * - shingle_gemm_pass9, tile rebuilt from an empty build folder
+     - tile
+     - 9f01c63
+     - split ECO, views, sign-off, PASS
+     - +62.9 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 5,105.5
+   * - shingle_gemm_pass9
+     - top
+     - 9f01c63 with this pass's flow changes
+     - global route
+     - not read
+     - not read
+     - 1,749 hold buffers
+     - 0 (4 overflow iterations)
+     - \-
+     - \-

@@ -8,7 +8,13 @@
 # keeps it from repair (scan_enable_tree.tcl), and does not name them: named here, the list left
 # the result port's read-pointer fan-out as a chain of 50 BUFx2 (-1,542 ps at the resize step,
 # against -107 ps).
-if {[info exists ::env(SCAN_ENABLE_DONT_USE)] && $::env(SCAN_ENABLE_DONT_USE)} {
+# SCAN_ENABLE_DONT_USE_CELLS names a list of its own. The top names the flow's list without SDF*:
+# barred, the scan flops could not be sized, and the read-pointer chain above came from that. Left
+# without a list, this repair placed about 100 HB1xp67 repeaters (207 ps of slew at SS), most on the
+# region's wide nets, which have fan-out trees of allowed cells since the eighth pass.
+if {[info exists ::env(SCAN_ENABLE_DONT_USE_CELLS)] && $::env(SCAN_ENABLE_DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(SCAN_ENABLE_DONT_USE_CELLS)
+} elseif {[info exists ::env(SCAN_ENABLE_DONT_USE)] && $::env(SCAN_ENABLE_DONT_USE)} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 unset_case_analysis [get_ports scan_en]

@@ -101,16 +101,17 @@ export PRE_CTS_TCL = $(SHINGLE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SHINGLE_FLOW)/post_cts.tcl
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
 export REPAIR_FREE_PORTS = scan_en
+# the scan-enable repair of the resize step names the flow's don't-use list without SDF*
+# (flow/common/scan_enable.tcl)
+export SCAN_ENABLE_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # routing
 # Repair after global route is skipped. It took 26 of the step's 53 minutes and stopped in the
 # legaliser (DPL-0017) the first time, so the routed database keeps the tree step's repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 export CLOCK_TOP_LAYER = $(MAX_ROUTING_LAYER)
-# Detailed route stops after 12 iterations. At 4 threads it took 2.5 hours to reach 1,180
-# violations in its tenth, falling by a tenth every few minutes; what is left at the cap is
-# listed with the routing check.
-export DETAILED_ROUTE_END_ITERATION ?= 12
+# Detailed route runs to the flow's own end (64 iterations) or to no violations. The eighth pass,
+# capped at 20, still fell from 48 to 29 in its last two iterations.
 export PRE_GLOBAL_ROUTE_TCL = $(SHINGLE_FLOW)/pre_route.tcl
 # The fifth pass's first global route ended with 11 units of overflow in the north corridor after
 # 30 extra iterations, down from 36 at the fifth.

@@ -469,10 +469,15 @@ foreach inst [$block getInsts] {
     lappend new_boxes [$inst getBBox]
   }
 }
+# The route runs to the flow's own end of 64 iterations unless DETAILED_ROUTE_END_ITERATION names one.
+set eco_end_iter 64
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  set eco_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
                  -output_maze $::env(RESULTS_DIR)/maze.log \
-                 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+                 -droute_end_iter $eco_end_iter -verbose 1} message]} {
     break
   }
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {

@@ -49,6 +49,28 @@ dict for {master count} [post_cts_masters] {
 }
 utl::info FLW 461 "post_cts: hold repair, [rsz::hold_buffer_count] hold buffers; buffer and delay cell counts changed by [join $added {, }]"
 
+# The HB cells drive as weakly as an x1 buffer (78 ps at 2.9 fF at SS). On the eighth pass 246 of
+# the 418 nets over the slew limit at global route were driven by them, and the ECO stage's slew
+# splits, which were to mend them, stall its incremental global route. With the HB cells barred
+# again, a repair of slew and capacitance now gives such a net a buffer of the allowed cells behind
+# its delay cell; a buffer there only adds delay to a path that needed hold delay.
+set hb_nets_before 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    incr hb_nets_before
+  }
+}
+set masters_before_slew [post_cts_masters]
+repair_design_helper
+set added {}
+dict for {master count} [post_cts_masters] {
+  set old [expr {[dict exists $masters_before_slew $master] ? [dict get $masters_before_slew $master] : 0}]
+  if {$count != $old && [string match {BUF*} $master]} {
+    lappend added "$master [expr {$count - $old}]"
+  }
+}
+utl::info FLW 476 "post_cts: slew repair after hold repair ($hb_nets_before HB cells in the block); buffer counts changed by [join $added {, }]"
+
 # The hold buffers and resized flops crowd the result buffer, which the default displacement of
 # 500 sites could not legalise (DPL-0034 on 53 of its flops).
 detailed_placement -max_displacement {2000 200}
