@@ -70,6 +70,11 @@ The clock tree step's hold repair placed 1,749 hold buffers (1,830 in the
 eighth pass): 1,075 HB4xp67, 417 HB3xp67 and 257 BUFx2. The slew repair after
 it added 1,175 buffers, most of them BUFx2 (1,031 of the three flavours).
 
+The global-route database still holds 24 HB1xp67 cells (96 nets were
+driven by HB1xp67 repeaters at the eighth pass's global route), so the
+changed scan-enable repair did not take them all out, against what the
+message of commit 5d43510 says; which step places the 24 has not been read.
+
 Global route: no overflow after 4 extra iterations (5 in the eighth pass),
 647,896 um of wire (647,831 um). The tile pins' clock arrivals at global
 route lie within 548.5 and 552.8 ps against the target of 549.7 ps.
