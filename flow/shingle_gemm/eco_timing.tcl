@@ -161,6 +161,16 @@ if {[info exists ::env(ECO_SLEW_SPLITS)] && !$::env(ECO_SLEW_SPLITS)} {
   set split_nets [slew_violations $slew_target]
 }
 
+# The incremental global route ended within a minute at 1,106 nets without wires (the eighth pass's
+# hold-only run) and stalled at 4,791, so only the worst nets up to ECO_SLEW_SPLIT_LIMIT are split,
+# and the rest stay over the limit for sign-off to report.
+set split_limit [expr {[info exists ::env(ECO_SLEW_SPLIT_LIMIT)] ? $::env(ECO_SLEW_SPLIT_LIMIT) : 300}]
+if {[dict size $split_nets] > $split_limit} {
+  set ranked [lsort -real -decreasing -stride 2 -index 1 $split_nets]
+  utl::warn FLW 477 "eco_timing: [dict size $split_nets] nets over the slew target, the worst $split_limit split"
+  set split_nets [lrange $ranked 0 [expr {2 * $split_limit - 1}]]
+}
+
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
