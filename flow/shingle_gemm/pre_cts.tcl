@@ -28,6 +28,21 @@ foreach inst [$block getInsts] {
 # The chain hops add loads to functional nets, so their slew is repaired before the tree is built.
 estimate_parasitics -placement
 repair_design_helper
+
+# The tree step names the flow's don't-use list only after this hook, so the repair above is free to
+# take the HB delay cells as repeaters (24 HB1xp67 in the ninth pass, 207 ps of slew at SS on such a
+# net). Named here, the list changed the tree step's later hold repair (2,587 hold buffers, BUFx2 and
+# HB4xp67 only, against 2,392 with HB3xp67 too, on the same placement), so the repeaters are swapped
+# to BUFx2 instead.
+set delay_repeaters 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^HB[12]xp67_ASAP7_75t_(.*)$} $master -> flavour]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
+    incr delay_repeaters
+  }
+}
+utl::info FLW 478 "pre_cts: $delay_repeaters HB1xp67 and HB2xp67 repeaters of the scan-net repair swapped to BUFx2"
 detailed_placement
 
 source $common/clock_layers.tcl
