@@ -455,6 +455,33 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+# The flow's own route ended with markers it could not clear in its last iterations (on the tenth
+# pass 3 or 4 from its 22nd iteration on, shorts of signal wires on M4 against the M5 straps' via
+# stacks). Those signal nets lose their wires too, so that the route below lays them afresh.
+set route_report [file normalize $::env(REPORTS_DIR)/$::env(ECO_SOURCE)/5_route_drc.rpt]
+if {![file exists $route_report]} {
+  error "eco_timing: $route_report does not exist"
+}
+set channel [open $route_report]
+set marked 0
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+      incr marked
+    }
+  }
+}
+close $channel
+utl::info FLW 479 "eco_timing: $marked signal nets named in the flow's route report lose their wires"
+
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
