@@ -17,6 +17,32 @@ top_views=(SHINGLE_GEMM_TILE_VIEW=tile TILE_VARIANT=split)
 # commit's time back, so that a stage whose inputs are unchanged is not run again.
 python3 scripts/restore_mtimes.py || exit 1
 
+# The flow's hook scripts are no prerequisites of its make targets, so a level's folder is removed
+# when any file that its results rest on has changed since they were built. The ECO, view and
+# picture scripts are left out, since their targets run every time.
+fingerprint() {
+  local inputs
+  if [ "$1" = gemm_tile ]; then
+    inputs=(Makefile rtl constraints/gemm_tile.func.sdc constraints/gemm_tile.shift.sdc constraints/grade.tcl
+            flow/common flow/gemm_tile)
+  else
+    inputs=(Makefile rtl constraints flow)
+  fi
+  git ls-files -z -- "${inputs[@]}" \
+    | grep -zv -e '/eco_[a-z]*\.tcl$' -e '/views\.tcl$' -e '_image\.tcl$' -e '_images\.tcl$' -e '_report\.tcl$' \
+    | sort -z | xargs -0 sha256sum | sha256sum | cut -d ' ' -f 1
+}
+for level in gemm_tile shingle_gemm; do
+  print=$(fingerprint $level) || exit 1
+  stamp=build/flow/$level.fingerprint
+  if [ -d build/flow/$level ] && [ "$(cat "$stamp" 2>/dev/null)" != "$print" ]; then
+    echo "signoff_all: the inputs of $level changed since its build, so build/flow/$level is removed"
+    rm -rf "build/flow/$level"
+  fi
+  mkdir -p build/flow
+  echo "$print" > "$stamp"
+done
+
 declare -A status bg_pid
 order=()
 
