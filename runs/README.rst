@@ -340,3 +340,23 @@ A dash means that the stage was not reached.
      - 0 (4 overflow iterations)
      - \-
      - \-
+   * - shingle_gemm_pass10, tile in the first make signoff run
+     - tile
+     - 58a8262
+     - split ECO, views, sign-off, PASS
+     - +62.9 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 5,105.5
+   * - shingle_gemm_pass10, top in the first make signoff run
+     - top
+     - 58a8262 (ninth pass's flow)
+     - detailed route, not ended (3 markers from iteration 22 to 45)
+     - −4.8 at global route (flow's estimate)
+     - \-
+     - 1,749 hold buffers
+     - 0 (4 overflow iterations)
+     - 3 router violations
+     - \-

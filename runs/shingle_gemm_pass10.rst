@@ -1,0 +1,151 @@
+First run of make signoff from an empty build folder
+====================================================
+
+``make signoff`` was started at commit 58a8262 on an empty build folder. The
+trial runs named below ran beside it at 3 to 6 threads. The tile's stages and the top up to its
+clock tree ran on the flow of that commit; the ECO script was changed by
+4011493 (slew splits bounded) before any top stage began, and by f630424
+(route-report nets) while the top's detailed route ran, and the top's
+sign-off configuration was pointed at the ECO's database by a50db4a. The
+top's flow up to detailed route is the ninth pass's, so this run is the ninth
+pass's configuration routed in detail. It did not end within the working
+session: the top's detailed route was still in its endgame when the session
+was closed, so the top has no routed database, ECO or sign-off from it.
+
+Times by stage
+--------------
+
+From ``build/signoff_all/times.log`` (wall clock, tile at 4 threads, top at
+12, tile sign-off at 4 jobs beside the top's stages):
+
+=========================  ==============  ===================================
+stage                      time            ninth pass's rebuild             
+=========================  ==============  ===================================
+tile synthesis             1 min 5 s       2 min 49 s
+tile floorplan             1 min 10 s      2 min 3 s
+tile placement             4 min 12 s      9 min 10 s
+tile clock tree            2 min 4 s       3 min 43 s
+tile route                 36 min 50 s     80 min 33 s
+tile final                 2 min 7 s       4 min 7 s
+tile split ECO             21 min 5 s      46 min 44 s
+tile parasitics alone      58 s            1 min 56 s
+tile views                 1 min 16 s      2 min 20 s
+tile sign-off (beside)     15 min 51 s     28 min 16 s
+top synthesis              55 s            71 s
+top floorplan              1 min 21 s      2 min 4 s
+top placement              9 min 40 s      8 min 22 s
+top clock tree             5 min 13 s      9 min 27 s
+top global route           3 min 36 s      6 min 56 s
+top detailed route         not ended       not run
+=========================  ==============  ===================================
+
+The tile's part took 70 minutes from the start to its views, against 2 h 33
+min when the same stages were run by hand in the ninth pass; what made that
+run slower was not traced. The tile's
+detailed route needed six iterations (7,921, 950, 540, 16, 2, 2, 0) and the
+split ECO's route four (91, 49, 49, 0).
+
+Tile
+----
+
+``signoff run signoff/gemm_tile.toml -j 4`` inside the run:
+``SIGNOFF PASS gemm_tile: 29 passed``, setup +62.9 ps, hold +11.5 ps at FF,
+140,180 um of wire, the same figures as the fifth and ninth passes.
+
+Top up to global route
+----------------------
+
+The top's stages came out as in the ninth pass: 1,749 hold buffers (1,075
+HB4xp67, 417 HB3xp67, 257 BUFx2), the tile pins' clock arrivals within 548.5
+and 552.8 ps against 549.7 ps, no overflow after 4 extra iterations and
+647,896 um of wire. On the global route's parasitics (the flow's report,
+both corners loaded in one session):
+
+.. code-block:: text
+
+   worst slack max -4.84          (u_reg_block/reg_rdata[12] to u_drain_controller/bank_flag[0][7])
+   hold -27.19                    (into u_act_distributor/load_buf, fast corner)
+   max slew: 98 pins over 60 ps   (worst wire81759/A 103.6 ps; 892 in the eighth pass)
+
+The slew repair after the tree step's hold repair took the pins over the
+limit from 892 to 98 by the flow's estimate. The north corridor's busiest cut
+is at 78% (530 nets), as before.
+
+Detailed route
+--------------
+
+At 12 threads:
+
+============  ===========  ===========
+iteration     violations   eighth
+============  ===========  ===========
+0             23,176       21,883
+1             7,978        7,761
+3             2,280        1,953
+5             1,242        956
+8             793          640
+10            437          377
+13            83           68
+15            65           62
+17            9            75
+19            6            48
+20            5            29
+22 to 45      3 or 4       capped at 20
+============  ===========  ===========
+
+The first 22 iterations took about 70 minutes. The router then held 3 or 4
+markers for every later iteration, all but one within 0.3 um of x = 362.7 um,
+y = 141.6 to 143.9 um (the second stage copy 1's west end), where an M5
+strap's via stack from the M2 rails lands its M3 and M4 pads among the
+broadcast's wires. After iteration 22 they were three M4 shorts against VDD
+and VSS there and one M3 spacing at x = 162.9 um; after iteration 45, shorts
+on M2 and M4 between broadcast nets (``tile_bc_data[161]``, ``[164]``,
+``[188]``) and one M4 short against VDD, all at x = 362.6 to 362.9 um. From
+iteration 22 the router turns to its guide and stubborn-tile iterations,
+some of which run on one thread for up to 22 minutes (iteration 43: 21 min
+37 s). Run to the flow's
+own end of 64 iterations, the route would take about two more hours for
+those markers at that pace. The eighth pass's markers at sign-off lay at the same spot
+(M4.AUX.3 and M4.S.1 at x = 362.6 um).
+
+Changes that this run led to
+----------------------------
+
+Committed after the top's stages had passed them, and therefore not part of
+this run up to detailed route:
+
+- The scan-net repair that ``pre_cts.tcl`` runs ahead of the tree step's
+  don't-use list placed the HB1xp67 repeaters (traced on the stage databases
+  of a trial run: none in ``3_place.odb``, 244 HB1xp67 and one HB2xp67 in
+  ``4_1_cts_attached.odb``).
+  Naming the list there (SDF* left free) removed them but changed the later
+  hold repair to BUFx2 and HB4xp67 alone (2,587 hold buffers against 2,392 on
+  the same trial placement), and taking the list off again after the repair
+  gave the same 2,587. The repeaters are therefore swapped to BUFx2 after the
+  repair (e051cad): 245 swapped, and the hold repair came out as before
+  (2,392, with HB3xp67).
+- Leaves of at most 24 sinks in the top's tree (acb07ad). Clustered by the
+  buffer's capacitance, leaves took up to 39 sinks over 20 to 36 um of the
+  corridor; with the limit, at most 25 loads and 2,315 hold buffers on the
+  trial placement. On global-route parasitics at SS the broadcast stages'
+  worst clock slew read 34.5 ps on the trial, against 36.3 ps on this run's
+  database with other tile views; sign-off's 45.3 ps at TT has not been
+  measured again.
+- The ECO splits only the worst 300 nets over the slew target (4011493), and
+  the signal nets that the flow's route report names lose their wires in the
+  ECO, so that its route lays them afresh (f630424).
+- ``make signoff`` removes a level's build folder when a file that its
+  results rest on has changed (82817f7): the flow's hook scripts are no
+  prerequisites of its make targets, so a kept folder would have passed the
+  changes above unseen.
+
+The trials ran against the tile's tree-step views (``SHINGLE_GEMM_TILE_VIEW=
+cts``) at 3 to 6 threads, so their figures compare with one another and not
+with this run's.
+
+Not run
+-------
+
+The top's final step, ECO, sign-off and the own checks on a new top
+database, the grade tables and the hand-off from this run. The top's signed
+figures stay the eighth pass's.
