@@ -261,8 +261,5 @@ lappend clock_nets [$block findNet clk_reg]
 # The tree builder splits the names at spaces and looks each up as written, brackets escaped.
 # Its nets get no non-default rule. With the double spacing, the root net of one result buffer
 # entry took 200 tracks of a cell with 22, and global route cleared it only in its last iterations.
-# Clustered by the buffer's maximum capacitance, leaves took up to 39 sinks over 20 to 36 um of the
-# corridor, and the first broadcast stage's clock pins read 45.3 ps of slew at TT against 40 (eighth
-# pass), so a leaf takes at most 24 sinks.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 24 -repair_clock_nets -apply_ndr none \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -clk_nets [join [lmap net $clock_nets {$net getName}] " "]]
