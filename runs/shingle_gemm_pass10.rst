@@ -124,13 +124,12 @@ this run up to detailed route:
   gave the same 2,587. The repeaters are therefore swapped to BUFx2 after the
   repair (e051cad): 245 swapped, and the hold repair came out as before
   (2,392, with HB3xp67).
-- Leaves of at most 24 sinks in the top's tree (acb07ad). Clustered by the
-  buffer's capacitance, leaves took up to 39 sinks over 20 to 36 um of the
-  corridor; with the limit, at most 25 loads and 2,315 hold buffers on the
-  trial placement. On global-route parasitics at SS the broadcast stages'
-  worst clock slew read 34.5 ps on the trial, against 36.3 ps on this run's
-  database with other tile views; sign-off's 45.3 ps at TT has not been
-  measured again.
+- Leaves of at most 24 sinks in the top's tree were tried (acb07ad) and
+  taken back (ff3985c). Clustered by the buffer's capacitance, leaves take up
+  to 39 sinks over 20 to 36 um of the corridor, where sign-off read 45.3 ps
+  of clock slew at TT in the eighth pass. With the limit the leaves held at
+  most 25 loads, but the clustering left one leaf of 14 drain controller
+  flops spread over 42.9 by 33.5 um of the top region (see the trial below).
 - The ECO splits only the worst 300 nets over the slew target (4011493), and
   the signal nets that the flow's route report names lose their wires in the
   ECO, so that its route lays them afresh (f630424).
@@ -139,9 +138,29 @@ this run up to detailed route:
   prerequisites of its make targets, so a kept folder would have passed the
   changes above unseen.
 
-The trials ran against the tile's tree-step views (``SHINGLE_GEMM_TILE_VIEW=
-cts``) at 3 to 6 threads, so their figures compare with one another and not
-with this run's.
+The trials up to the tree step ran against the tile's tree-step views
+(``SHINGLE_GEMM_TILE_VIEW=cts``) at 3 to 6 threads, so their figures compare
+with one another and not with this run's. One more trial took commit 82817f7
+(the swap and the 24-sink leaves) from synthesis to global route on this
+run's tile views, at 4 threads against this run's 12:
+
+====================================  ==============  ==============
+at global route (flow's estimates)    this run        trial
+====================================  ==============  ==============
+HB repeaters swapped before the tree  none            238
+hold buffers                          1,749           1,812
+setup, worst                          −4.8 ps         +19.2 ps
+hold, worst (both corners loaded)     −27.2 ps        −37.3 ps
+pins over the data slew limit         98              91
+overflow iterations                   4               3
+clock slew at SS, broadcast stages    36.3 ps         34.6 ps
+clock slew at SS, worst register      52.9 ps         76.9 ps
+====================================  ==============  ==============
+
+The clock slews were read on global-route parasitics with the slow corner
+loaded (18 and 17 register clock pins over 40 ps at SS). The worst register
+of the trial is the drain controller's leaf above, which is why the leaf
+limit was taken back; the swap stays.
 
 Not run
 -------
