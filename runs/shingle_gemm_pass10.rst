@@ -108,6 +108,18 @@ own end of 64 iterations, the route would take about two more hours for
 those markers at that pace. The eighth pass's markers at sign-off lay at the same spot
 (M4.AUX.3 and M4.S.1 at x = 362.6 um).
 
+The supply shapes there, read on the global-route database: a VSS M5 strap
+at x = 362.58 to 362.70 um and a VDD strap at 362.77 to 362.89 um, 72 nm
+apart, each joined to every M2 rail of its net by a via stack, so that
+M3 and M4 pads of alternating nets stand every 0.27 um up the corridor's
+height along a 0.3 um column. The same pair repeats every 5.4 um along both
+corridors, and a horizontal M4 wire that crosses it must pass between its
+pads. Where the
+broadcast's wires converge on the second stage copy 1's west end, one such
+column is where the router gives up. A wider M5 pitch over the corridors, or
+via stacks on every second rail there, would halve those pads; neither has
+been tried.
+
 Changes that this run led to
 ----------------------------
 
