@@ -353,7 +353,7 @@ A dash means that the stage was not reached.
    * - shingle_gemm_pass10, top in the first make signoff run
      - top
      - 58a8262 (ninth pass's flow)
-     - detailed route, not ended (3 markers from iteration 22 to 45)
+     - detailed route, stopped in iteration 51 (3 or 4 markers from iteration 22)
      - −4.8 at global route (flow's estimate)
      - \-
      - 1,749 hold buffers

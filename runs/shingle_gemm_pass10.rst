@@ -8,9 +8,9 @@ clock tree ran on the flow of that commit; the ECO script was changed by
 (route-report nets) while the top's detailed route ran, and the top's
 sign-off configuration was pointed at the ECO's database by a50db4a. The
 top's flow up to detailed route is the ninth pass's, so this run is the ninth
-pass's configuration routed in detail. It did not end within the working
-session: the top's detailed route was still in its endgame when the session
-was closed, so the top has no routed database, ECO or sign-off from it.
+pass's configuration routed in detail. It was stopped at 22:30, 3 h 6 min into the top's route step, with the
+detailed route in its 51st iteration, so the top has no routed database, ECO
+or sign-off from it.
 
 Times by stage
 --------------
@@ -19,7 +19,7 @@ From ``build/signoff_all/times.log`` (wall clock, tile at 4 threads, top at
 12, tile sign-off at 4 jobs beside the top's stages):
 
 =========================  ==============  ===================================
-stage                      time            ninth pass's rebuild             
+stage                      time            ninth pass's rebuild
 =========================  ==============  ===================================
 tile synthesis             1 min 5 s       2 min 49 s
 tile floorplan             1 min 10 s      2 min 3 s
@@ -36,7 +36,7 @@ top floorplan              1 min 21 s      2 min 4 s
 top placement              9 min 40 s      8 min 22 s
 top clock tree             5 min 13 s      9 min 27 s
 top global route           3 min 36 s      6 min 56 s
-top detailed route         not ended       not run
+top detailed route         3 h 2 min, cut  not run
 =========================  ==============  ===================================
 
 The tile's part took 70 minutes from the start to its views, against 2 h 33
@@ -90,7 +90,7 @@ iteration     violations   eighth
 17            9            75
 19            6            48
 20            5            29
-22 to 45      3 or 4       capped at 20
+22 to 50      3 or 4       capped at 20
 ============  ===========  ===========
 
 The first 22 iterations took about 70 minutes. The router then held 3 or 4
@@ -103,9 +103,9 @@ on M2 and M4 between broadcast nets (``tile_bc_data[161]``, ``[164]``,
 ``[188]``) and one M4 short against VDD, all at x = 362.6 to 362.9 um. From
 iteration 22 the router turns to its guide and stubborn-tile iterations,
 some of which run on one thread for up to 22 minutes (iteration 43: 21 min
-37 s). Run to the flow's
-own end of 64 iterations, the route would take about two more hours for
-those markers at that pace. The eighth pass's markers at sign-off lay at the same spot
+37 s), and the 51st, a guide-tile iteration on one thread, had run for over
+30 minutes when the run was stopped. The route step had then taken 3 h 6 min
+of which about 2 h went to the last 3 or 4 markers. The eighth pass's markers at sign-off lay at the same spot
 (M4.AUX.3 and M4.S.1 at x = 362.6 um).
 
 The supply shapes there, read on the global-route database: a VSS M5 strap
