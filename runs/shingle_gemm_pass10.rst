@@ -2,15 +2,15 @@ First run of make signoff from an empty build folder
 ====================================================
 
 ``make signoff`` was started at commit 58a8262 on an empty build folder. The
-trial runs named below ran beside it at 3 to 6 threads. The tile's stages and the top up to its
-clock tree ran on the flow of that commit; the ECO script was changed by
-4011493 (slew splits bounded) before any top stage began, and by f630424
-(route-report nets) while the top's detailed route ran, and the top's
-sign-off configuration was pointed at the ECO's database by a50db4a. The
+trial runs named below ran beside it at 3 to 6 threads. The tile's stages and
+the top up to its clock tree ran on the flow of that commit; the ECO script
+was changed by 4011493 (slew splits bounded) before any top stage began, and
+by f630424 (route-report nets) while the top's detailed route ran, and the
+top's sign-off configuration was pointed at the ECO's database by a50db4a. The
 top's flow up to detailed route is the ninth pass's, so this run is the ninth
-pass's configuration routed in detail. It was stopped at 22:30, 3 h 6 min into the top's route step, with the
-detailed route in its 51st iteration, so the top has no routed database, ECO
-or sign-off from it.
+pass's configuration routed in detail. It was stopped at 22:30, 3 h 6 min into
+the top's route step, with the detailed route in its 51st iteration, so the
+top has no routed database, ECO or sign-off from it.
 
 Times by stage
 --------------
@@ -41,9 +41,8 @@ top detailed route         3 h 2 min, cut  not run
 
 The tile's part took 70 minutes from the start to its views, against 2 h 33
 min when the same stages were run by hand in the ninth pass; what made that
-run slower was not traced. The tile's
-detailed route needed six iterations (7,921, 950, 540, 16, 2, 2, 0) and the
-split ECO's route four (91, 49, 49, 0).
+run slower was not traced. The tile's detailed route needed six iterations
+(7,921, 950, 540, 16, 2, 2, 0) and the split ECO's route four (91, 49, 49, 0).
 
 Tile
 ----
@@ -67,8 +66,9 @@ both corners loaded in one session):
    hold -27.19                    (into u_act_distributor/load_buf, fast corner)
    max slew: 98 pins over 60 ps   (worst wire81759/A 103.6 ps; 892 in the eighth pass)
 
-The slew repair after the tree step's hold repair took the pins over the
-limit from 892 to 98 by the flow's estimate. The north corridor's busiest cut
+With the ninth pass's changes (the slew repair after the tree step's hold
+repair, the scan-enable repair's list) the pins over the limit fell from 892
+to 98 by the flow's estimate. The north corridor's busiest cut
 is at 78% (530 nets), as before.
 
 Detailed route
@@ -101,20 +101,19 @@ broadcast's wires. After iteration 22 they were three M4 shorts against VDD
 and VSS there and one M3 spacing at x = 162.9 um; after iteration 45, shorts
 on M2 and M4 between broadcast nets (``tile_bc_data[161]``, ``[164]``,
 ``[188]``) and one M4 short against VDD, all at x = 362.6 to 362.9 um. From
-iteration 22 the router turns to its guide and stubborn-tile iterations,
-some of which run on one thread for up to 22 minutes (iteration 43: 21 min
-37 s), and the 51st, a guide-tile iteration on one thread, had run for over
-30 minutes when the run was stopped. The route step had then taken 3 h 6 min
-of which about 2 h went to the last 3 or 4 markers. The eighth pass's markers at sign-off lay at the same spot
-(M4.AUX.3 and M4.S.1 at x = 362.6 um).
+iteration 22 the router turns to its guide and stubborn-tile iterations, some
+of which run on one thread for up to 22 minutes (iteration 43: 21 min 37 s),
+and the 51st, a guide-tile iteration on one thread, had run for over 30
+minutes when the run was stopped. The route step had then taken 3 h 6 min of
+which about 2 h went to the last 3 or 4 markers. The eighth pass's markers at
+sign-off lay at the same spot (M4.AUX.3 and M4.S.1 at x = 362.6 um).
 
-The supply shapes there, read on the global-route database: a VSS M5 strap
-at x = 362.58 to 362.70 um and a VDD strap at 362.77 to 362.89 um, 72 nm
-apart, each joined to every M2 rail of its net by a via stack, so that
-M3 and M4 pads of alternating nets stand every 0.27 um up the corridor's
-height along a 0.3 um column. The same pair repeats every 5.4 um along both
-corridors, and a horizontal M4 wire that crosses it must pass between its
-pads. Where the
+The supply shapes there, read on the global-route database: a VSS M5 strap at
+x = 362.58 to 362.70 um and a VDD strap at 362.77 to 362.89 um, 72 nm apart,
+each joined to every M2 rail of its net by a via stack, so that M3 and M4 pads
+of alternating nets stand every 0.27 um up the corridor's height along a 0.3
+um column. The same pair repeats every 5.4 um along both corridors, and a
+horizontal M4 wire that crosses it must pass between its pads. Where the
 broadcast's wires converge on the second stage copy 1's west end, one such
 column is where the router gives up. A wider M5 pitch over the corridors, or
 via stacks on every second rail there, would halve those pads; neither has
@@ -129,8 +128,7 @@ this run up to detailed route:
 - The scan-net repair that ``pre_cts.tcl`` runs ahead of the tree step's
   don't-use list placed the HB1xp67 repeaters (traced on the stage databases
   of a trial run: none in ``3_place.odb``, 244 HB1xp67 and one HB2xp67 in
-  ``4_1_cts_attached.odb``).
-  Naming the list there (SDF* left free) removed them but changed the later
+  ``4_1_cts_attached.odb``). Naming the list there (SDF* left free) removed them but changed the later
   hold repair to BUFx2 and HB4xp67 alone (2,587 hold buffers against 2,392 on
   the same trial placement), and taking the list off again after the repair
   gave the same 2,587. The repeaters are therefore swapped to BUFx2 after the
@@ -140,8 +138,9 @@ this run up to detailed route:
   taken back (ff3985c). Clustered by the buffer's capacitance, leaves take up
   to 39 sinks over 20 to 36 um of the corridor, where sign-off read 45.3 ps
   of clock slew at TT in the eighth pass. With the limit the leaves held at
-  most 25 loads, but the clustering left one leaf of 14 drain controller
-  flops spread over 42.9 by 33.5 um of the top region (see the trial below).
+  most 25 loads, but the clustering left one leaf of 14 sinks, the drain
+  controller's ``report_set[6]`` among them, spread over 42.9 by 33.5 um of
+  the top region (see the trial below).
 - The ECO splits only the worst 300 nets over the slew target (4011493), and
   the signal nets that the flow's route report names lose their wires in the
   ECO, so that its route lays them afresh (f630424).
