@@ -98,11 +98,20 @@ shingle_gemm-final: shingle_gemm-route
 
 # slew and timing ECO on the final database and its parasitics, as variant eco beside base
 # It starts from the final database as it stands, for the reason given at the route picture below.
+# The repair reads sign-off's own extraction of the routed database, which a run of its parasitics
+# check alone writes beside the sign-off folder (as the tile's views do); the flow's extraction is
+# then only the ECO's own after-route estimate.
+SHINGLE_GEMM_ECO_RC := $(SHINGLE_GEMM_ROOT)/build/signoff/shingle_gemm_rc
+
 shingle_gemm-eco:
 	test -f $(SHINGLE_GEMM_RESULTS)/6_final.odb
+	cd $(SHINGLE_GEMM_ROOT) && signoff run signoff/shingle_gemm.toml -j 4 \
+		-D results=build/flow/shingle_gemm/results/asap7/shingle_gemm/base \
+		--only parasitics --out $(SHINGLE_GEMM_ECO_RC)
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco ECO_SOURCE=../base run \
 		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-		SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+		SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+		ECO_SIGNOFF_PARASITICS=$(SHINGLE_GEMM_ECO_RC)/parasitics
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # one flow target on the databases as they stand, without the chain of stages above
