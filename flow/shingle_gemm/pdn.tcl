@@ -11,12 +11,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The VSS strap stands half a pitch from the VDD strap. With the pair 72 nm apart, each joined to every M2
-# rail of its net by a via stack, M3 and M4 pads of the two nets alternated every 0.27 um up one 0.3 um
-# column, and where the broadcast's wires cross the north corridor the detailed route held its last
-# markers against such a column for 30 iterations. Apart, each column has pads every 0.54 um only, with
-# a free M4 row between, and the rails are fed as often as before.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+# The M2 to M5 via stacks of every second pair are taken out in the corridors (corridor_vias.tcl).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 over the whole die, crossing the tiles' M6 supply pins

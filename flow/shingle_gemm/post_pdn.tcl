@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/via_enclosure.tcl
+source [file dirname [info script]]/corridor_vias.tcl
 
 # via names of the top
 # pdngen names a generated via by its size, so the top and the tile can each hold a via of the same
@@ -45,3 +46,11 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 482 "via names: [dict size $copies] vias renamed with $prefix, $replaced placements"
+
+# stream pins, placed again beside the grid
+# The floorplan step places the pins before the grid exists, so the strap keep-outs of pins.tcl found
+# no straps there: the north and south M5 pins stood within 36 nm of the M5 straps' ends, and with the
+# VSS and VDD straps 2.7 um apart (a trial of commit 7044e68) the detailed route kept 13 M5 spacing
+# markers at them from its fifth iteration on. With the grid built, the same spread keeps each pin two
+# tracks clear of every strap.
+source [file dirname [info script]]/pins.tcl
