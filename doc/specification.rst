@@ -990,6 +990,17 @@ The top takes the last row (``flow/shingle_gemm/pdn.tcl``). The M7 straps at
 tiles. The feed points are written by ``scripts/power_sources.py``, five on
 each pad's strap, 3 µm apart, under its 16 µm footprint.
 
+Below M6 the top grid has M1 and M2 rails and M5 strap pairs (a VSS and a VDD
+strap of 0.12 µm, 72 nm apart, every 5.4 µm), each strap joined to the rails
+of its net by M2 to M5 via stacks. In the two corridors only every second
+pair (counted from the first east of the top region) keeps its stacks, so
+the corridor rails are fed every 10.8 µm
+(``flow/shingle_gemm/corridor_vias.tcl``): the corridors draw little current,
+and there the stacks stood across the broadcast's wires, where the top's
+detailed route had stalled (``runs/shingle_gemm_pass11.rst``). The other
+pairs lose the stacks' cuts at the grid step and their M3 and M4 pads before
+the final report.
+
 References
 ==========
 

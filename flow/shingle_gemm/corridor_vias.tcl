@@ -2,12 +2,21 @@
 # Each M5 strap pair of the top grid (a VSS and a VDD strap 72 nm apart, every 5.4 um) is joined to
 # every M2 rail of its nets by a via stack, whose M3 and M4 pads stand every 0.27 um up a 0.3 um
 # column. In the corridors the broadcast's wires run across those columns, and the detailed route
-# held its last markers against them: on the tenth pass at the pair at x = 362.6 um (M2 and M4
-# shorts for 30 iterations), and with the pair's straps 2.7 um apart beside both straps of the
-# first broadcast stage's east end (x = 127 um). In the corridors only the even pairs, counted from
-# the west edge, keep their M2 to M5 stacks, so the rails there are fed every 10.8 um, and half the
-# columns are free of pads. Over the top region and the tiles the grid is unchanged.
-# Sourced in POST_PDN_TCL, before the vias are renamed.
+# held its last markers against them: on the tenth pass beside the pair at x = 362.6 um (M2 and M4
+# shorts for 30 iterations), and with the pair's straps 2.7 um apart beside the VDD strap at the
+# first broadcast stage's east end (x = 127.7 um). In the corridors only every second pair, counted
+# from the first pair east of the top region, keeps its M2 to M5 stack, so the corridor rails are fed
+# every 10.8 um. Over the top region and the tiles the grid is unchanged.
+#
+# corridor_vias_step names what is removed on the other pairs:
+#   vias  the stacks' cuts (V2 to V4), in POST_PDN_TCL before the vias are renamed
+#   pads  the M3 and M4 pads that those cuts leave unconnected, in PRE_FINAL_REPORT_TCL
+# The route of record (runs/shingle_gemm_pass11.rst) was made with the pads still standing as
+# obstructions; the final report's supply check stops on them as unconnected shapes (PSM-0069), so
+# they go before it.
+if {![info exists corridor_vias_step] || $corridor_vias_step ni {vias pads}} {
+  utl::error FLW 488 "corridor_vias: corridor_vias_step must be vias or pads"
+}
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -78,10 +87,18 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     set doomed {}
     foreach box [$swire getWires] {
-      if {![$box isVia] || [corridor_vias_bottom $box] ni {M2 M3 M4}} {
-        continue
+      if {$corridor_vias_step eq "vias"} {
+        if {![$box isVia] || [corridor_vias_bottom $box] ni {M2 M3 M4}} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+      } else {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni {M3 M4}} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
-      lassign [$box getViaXY] x y
       if {$x < $tile_west || ($y > $tile_low && $y < $tile_high)} {
         continue
       }
@@ -104,7 +121,12 @@ foreach name {VDD VSS} {
     }
   }
 }
-utl::info FLW 486 "corridor_vias: $removed M2 to M5 stack vias removed on [llength $odd_pairs] odd strap pairs in the corridors, $kept kept on the even pairs"
-if {!$removed || !$kept} {
-  utl::error FLW 487 "corridor_vias: $removed removed and $kept kept, the grid is not as expected"
+if {$corridor_vias_step eq "vias"} {
+  utl::info FLW 486 "corridor_vias: $removed M2 to M5 stack vias removed on [llength $odd_pairs] odd strap pairs in the corridors, $kept kept on the even pairs"
+  if {!$removed || !$kept} {
+    utl::error FLW 487 "corridor_vias: $removed removed and $kept kept, the grid is not as expected"
+  }
+} else {
+  # After an ECO on a database whose pads are already gone, none is left to remove.
+  utl::info FLW 489 "corridor_vias: $removed unconnected M3 and M4 pads removed on [llength $odd_pairs] odd strap pairs in the corridors"
 }

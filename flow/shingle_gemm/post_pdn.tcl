@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/via_enclosure.tcl
+set corridor_vias_step vias
 source [file dirname [info script]]/corridor_vias.tcl
 
 # via names of the top

@@ -1,0 +1,142 @@
+Eleventh pass: the supply via columns where the top's detailed route stalls
+===========================================================================
+
+The tenth pass's detailed route held 3 or 4 markers for 30 iterations beside
+one M5 strap pair in the north corridor (``runs/shingle_gemm_pass10.rst``).
+This pass tries two changes to the top's grid there, each through detailed
+route. The tile is not changed.
+
+Trial A: the straps of a pair 2.7 um apart (commit 7044e68)
+-----------------------------------------------------------
+
+Cause read on the tenth pass: the VSS and VDD M5 straps of a pair stand 72 nm
+apart and each is joined to every M2 rail of its net by a via stack, so that
+M3 and M4 pads of the two nets alternate every 0.27 um up one 0.3 um column.
+The change set the VDD strap half a pitch (2.7 um) from the VSS strap, so
+that each column carries pads every 0.54 um with a free M4 row between.
+
+``make signoff`` was started at commit 409dac9 (this change and the ECO's
+sign-off parasitics, below) on the tenth pass's tile build, whose inputs had
+not changed since it was made (its content fingerprint was written by hand
+for that reason, from the script's own function). Times (wall clock, tile at
+4 threads, top at 12, tile sign-off at 4 jobs beside the top):
+
+=========================  ==============
+stage                      time
+=========================  ==============
+tile flow to final         up to date
+tile split ECO             19 min 53 s
+tile parasitics alone      52 s
+tile views                 1 min 15 s
+tile sign-off (beside)     14 min 10 s
+top synthesis              46 s
+top floorplan              1 min 23 s
+top placement              4 min 57 s
+top clock tree             5 min 13 s
+top global route           about 4 min
+top detailed route         about 68 min to iteration 26, stopped
+=========================  ==============
+
+The tile's sign-off gave ``SIGNOFF PASS gemm_tile: 29 passed``, with the
+same figures as before (setup +62.9 ps, hold +11.5 ps at FF, clock slew
+26.4 ps, drop 0.40%). The top's global route had no overflow and 647,195 um
+of wire; the flow's estimate read setup −0.83 ps and 99 pins over the slew
+limit (−4.84 ps and 98 on the tenth pass).
+
+Detailed route, violations after each iteration:
+
+============  ===========  ===========
+iteration     trial A      tenth pass
+============  ===========  ===========
+0             23,611       23,176
+1             8,019        7,978
+3             1,704        2,280
+5             1,172        1,242
+10            329          437
+13            84           83
+15            78           65
+17            78           9
+19            41           6
+20            28           5
+22            15           3 or 4
+23 to 26      4            3 or 4
+============  ===========  ===========
+
+Where the markers stood, from the router's reports every fifth iteration:
+
+- 13 M5 spacing markers at the north and south edges (y = 0.47 and 151.2 um,
+  x = 6.3 to 38.6 um), between the stream pins and the VSS straps' ends, from
+  iteration 5 to 15; cleared by iteration 20. The pins stood 36 nm from the
+  VSS straps. The strap keep-outs of ``pins.tcl`` had never acted: the
+  floorplan step places the pins before the grid exists, so the keep-outs
+  found no straps, and with the tenth pass's pairs each such pin stood
+  between a VSS strap (36 nm) and a VDD strap (12 nm).
+- At x = 362.6 um, the tenth pass's spot, 2 markers at iteration 15 and 20
+  (M3 against the VSS strap), none from iteration 25.
+- At the first broadcast stage's east end, 62 at iteration 15, 25 at 20 and
+  all 4 from iteration 23 on: M2 shorts and an M4 spacing to VDD at x = 126.6
+  to 127.7 um, y = 140.4 to 143.4 um, beside the VDD strap that the change
+  had moved to x = 127.74 um (M3 spacing markers against that strap at
+  iteration 20 as well).
+
+So the route again stalls beside a strap column at the busiest spot of the
+north corridor; moving a strap moved the stall. The run was stopped in
+iteration 26, 68 minutes into detailed route, and gave no database.
+
+Trial B: every second pair without rail stacks in the corridors (commit ce43116)
+--------------------------------------------------------------------------------
+
+The pair is 72 nm apart again. ``flow/shingle_gemm/corridor_vias.tcl``, in
+the grid's hook, takes out the cuts of the M2 to M5 via stacks of every
+second pair in the two corridors (the odd pairs counted from the first pair
+east of the top region, at x = 49.38 um; 18,240 cuts on 80 pairs, 19,413
+kept), so that the corridor rails are fed every 10.8 um. The two spots where
+the route had stalled, the pairs at x = 125 and 362.6 um, are even pairs
+(the 14th and 58th) and keep their stacks; the pairs 5.4 um either side of
+them lost theirs. (The commit's message says the opposite, counting from the
+west edge; the script counts from x = 49.38 um.) Only the cuts went: the
+stacks' M3 and M4 pads stayed on the odd pairs through the route, and the
+final report's supply check then stopped on 6,080 of them as unconnected
+shapes (PSM-0069). They are removed in the final step's hook before that
+check (commit after ce43116), which keeps the route below; removing them
+with the cuts would change the route and has not been run. The stream pins
+are placed again once the
+grid exists, so that the keep-outs see the straps: ``res_data[16]`` moved
+from 6.336 to 6.912 um, 0.42 um from the nearest strap.
+
+The top was rebuilt from synthesis at 12 threads on the same tile views
+(``make shingle_gemm-route SHINGLE_GEMM_TILE_VIEW=tile TILE_VARIANT=split``).
+Times (wall clock, 12 threads): synthesis to the grid 1 min 54 s, placement
+4 min 30 s, clock tree 5 min 2 s (1,710 hold buffers; 1,747 in trial A),
+global route about 4 min (3 overflow iterations, no overflow left, 646,344
+um; the flow's estimate read setup −4.71 ps and 96 pins over the slew
+limit), detailed route 48 min 2 s.
+
+The corridor cuts are as before (north 1 at 78%, 533 nets). Detailed route,
+violations after each iteration:
+
+============  ===========  ===========  ===========
+iteration     trial B      trial A      tenth pass
+============  ===========  ===========  ===========
+0             21,408       23,611       23,176
+1             6,928        8,019        7,978
+3             1,582        1,704        2,280
+5             756          1,172        1,242
+10            216          329          437
+13            114          84           83
+14            40           77           \-
+15            28           78           65
+17            18           78           9
+19            3            41           6
+20            0            28           5
+============  ===========  ===========  ===========
+
+At iteration 10 the 216 markers stood in the two spots as before (130 near
+x = 360 um, 59 near x = 120 um, 17 near x = 340 um), and the router then
+cleared them: the top's detailed route ended with 0 violations after 21
+iterations, for the first time, with 589,704 um of wire and 481,668 vias.
+Why the spots cleared while their own pairs kept their stacks was not
+traced further; the cuts that went from the neighbouring pairs free the
+vias' spacing there (V2 to V4 cut spacing and the M3 and M4 end-of-line
+rules around each cut), and one run of each configuration does not separate
+that from the router's own variation.
