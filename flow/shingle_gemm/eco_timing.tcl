@@ -520,8 +520,24 @@ for {set attempt 0} {1} {incr attempt} {
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
+  # The error that catch returns holds only the message's code, so the pin is read from the line
+  # that the router wrote to this step's log. On the eleventh pass the code alone named no cell, and
+  # the fallback below freed the wires of 31,805 cells, most of the top.
+  set text $message
+  flush stdout
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco_timing"}]
+  if {[info exists ::env(LOG_DIR)] && [file exists [file join $::env(LOG_DIR) $stem.log]]} {
+    set log [file join $::env(LOG_DIR) $stem.log]
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+      if {[string match {*ERROR DRT-1231*} $line]} {
+        set text $line
+      }
+    }
+    close $channel
+  }
   set named {}
-  foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+  foreach word [regexp -all -inline {[^\s,;:()]+} $text] {
     foreach form [list $word [string map {\\ {}} $word]] {
       foreach candidate [list [regsub {/[^/]*$} $form {}] $form] {
         set inst [$block findInst $candidate]
