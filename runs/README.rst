@@ -360,3 +360,33 @@ A dash means that the stage was not reached.
      - 0 (4 overflow iterations)
      - 3 router violations
      - \-
+   * - shingle_gemm_pass11, tile in the second make signoff start
+     - tile
+     - 409dac9
+     - split ECO, views, sign-off, PASS
+     - +62.9 (sign-off)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 5,105.5
+   * - shingle_gemm_pass11, trial A (straps 2.7 um apart)
+     - top
+     - 409dac9
+     - detailed route, stopped in iteration 26 (4 markers from iteration 23)
+     - −0.8 at global route (flow's estimate)
+     - \-
+     - 1,747 hold buffers
+     - 0 (global route)
+     - 4 router violations
+     - \-
+   * - shingle_gemm_pass11, trial B (corridor stacks on every second pair)
+     - top
+     - ce43116, final step 879cec6
+     - detailed route, 0 violations after 21 iterations; final
+     - −31.5 on sign-off's extraction before the ECO
+     - \-
+     - −35.3 (FF, ECO session) before the ECO
+     - 0 (3 overflow iterations)
+     - 0 router violations
+     - \-

@@ -140,3 +140,32 @@ traced further; the cuts that went from the neighbouring pairs free the
 vias' spacing there (V2 to V4 cut spacing and the M3 and M4 end-of-line
 rules around each cut), and one run of each configuration does not separate
 that from the router's own variation.
+
+Pictures of the routed strip and its clock wiring (``runs/img/``) were made
+from this database by ``make shingle_gemm-images``.
+
+ECO stage on trial B
+--------------------
+
+``make shingle_gemm-eco SHINGLE_GEMM_TILE_VIEW=tile TILE_VARIANT=split`` at
+commit 879cec6. Sign-off's parasitics check alone on the base database took
+117 s, and the ECO read its extraction with no routed net left unannotated:
+
+.. code-block:: text
+
+   eco_timing before, build/signoff/shingle_gemm_rc/parasitics: setup -31.5 / 380.8 ps, hold -10.3 / -35.3 ps (slow / fast), 116 data nets over 60 ps at slow, worst 127.0 ps
+   eco_timing: 460 nets over the slew target, the worst 300 split
+   Inserted 1060 hold buffers.
+   Resized 8 instances: 0 up, 0 up match, 0 down, 8 VT
+   eco_timing: 275 slew splits, 0 hold buffers by pin, 1335 new and 8 moved or resized cells, 2661 nets lose their wires
+   eco_timing: detailed route stopped (DRT-1231), 33316 nets of 31805 cells lose their wires
+
+(25 of the 300 nets are scan links and scan-enable tree nets, which are
+dont_touch and were left alone.) The first detailed route fell from 4,853 to
+1,162 violations and then stopped on DRT-1231 (``Pin
+u_broadcast/gen_first\[1\].u_stage/data_out\[131\]$_DFF_P_/D does not have
+access point``). The error that the script caught held only the code, so it
+named no cell, and the script's fallback freed the wires of every cell
+within 5 um of a new cell: 31,805 cells, most of the top. The retry started
+from 24,509 violations. The script now reads the pin from the router's line
+in the step's log (not yet run).
