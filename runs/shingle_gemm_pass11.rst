@@ -167,5 +167,13 @@ u_broadcast/gen_first\[1\].u_stage/data_out\[131\]$_DFF_P_/D does not have
 access point``). The error that the script caught held only the code, so it
 named no cell, and the script's fallback freed the wires of every cell
 within 5 um of a new cell: 31,805 cells, most of the top. The retry started
-from 24,509 violations. The script now reads the pin from the router's line
-in the step's log (not yet run).
+from 24,509 violations. The retry's detailed route came down to 1,337
+violations by its eleventh iteration (1,408 at the ninth), against 216 at
+the tenth iteration of the base route, and was stopped there as not
+converging.
+
+The script then reads the pin from the router's line in the step's log
+(commit after 879cec6), and the stage was run again at that commit. The ECO
+came out the same up to the first route (same figures, 1,060 hold buffers,
+275 splits, 4,853 and 1,162 violations), and on DRT-1231 at the same pin the
+retry freed the wires of 5 nets of that one cell.
