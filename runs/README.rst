@@ -383,10 +383,11 @@ A dash means that the stage was not reached.
    * - shingle_gemm_pass11, trial B (corridor stacks on every second pair)
      - top
      - ce43116, final step 879cec6
-     - detailed route, 0 violations after 21 iterations; final
-     - −31.5 on sign-off's extraction before the ECO
-     - \-
-     - −35.3 (FF, ECO session) before the ECO
+     - detailed route, 0 violations after 21 iterations; final; sign-off
+       of the base database (ECO not adopted)
+     - −31.5 (sign-off, SS)
+     - −70.2
+     - −13.4 (FF, sign-off)
      - 0 (3 overflow iterations)
      - 0 router violations
      - \-

@@ -177,3 +177,47 @@ The script then reads the pin from the router's line in the step's log
 came out the same up to the first route (same figures, 1,060 hold buffers,
 275 splits, 4,853 and 1,162 violations), and on DRT-1231 at the same pin the
 retry freed the wires of 5 nets of that one cell.
+The retry's route started from 5,954 violations and stood at 1,269, 1,191,
+1,148 and 1,145 after its sixth, eighth, tenth and eleventh iterations, and
+was stopped there as not converging. The ECO's route writes its marker
+report only at its end, so where those markers stood was not read; the
+ECO's database of this pass is not adopted, and the top's sign-off
+configuration reads the base database again (below).
+
+Sign-off of the base database
+-----------------------------
+
+``signoff run signoff/shingle_gemm.toml -j 3 -D
+results=build/flow/shingle_gemm/results/asap7/shingle_gemm/base --out
+build/signoff/shingle_gemm_base``, started at commit ce43116 beside the ECO,
+on the database whose final step is that of 879cec6. Its checks as they
+reported (the pending rows were still the eighth pass's, so routing, LVS,
+clocks and ir failed only on rows that nothing fails under):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed      fail pending/*: nothing fails under the pending row shingle_gemm:routing: remove the row
+   FAIL  lvs          7 of 8 items passed      fail pending/*: nothing fails under the pending row shingle_gemm:lvs: remove the row
+   FAIL  clocks       16 of 17 items passed    fail pending/slew/*: nothing fails under the pending row shingle_gemm:clocks:slew/*: remove the row
+   FAIL  ir           2 of 3 items passed      fail pending/*: nothing fails under the pending row shingle_gemm:ir: remove the row
+   fail setup/func/SS: -0.031472 ns, gen_south_first[1].u_stage/control_out[2]$_SDFF_PP0_/QN to u_drain_controller/bank_flag[0][5]$_SDFF_PP0_/D; 6 of 13475 endpoints miss
+   fail hold/func/SS: -0.010297 ns, gen_chain[0].u_stage/chain_out[52]$_DFF_P_/QN to u_result_gearbox/held[52]$_DFF_P_/D; 8 of 13468 endpoints miss
+   fail hold/func/FF: -0.013402 ns, u_weight_fifo/gen_macro[1].u_sram/read_q$_SDFF_PP0_/QN to u_weight_fifo/gen_macro[1].u_sram/macro/ren_in; 182 of 13468 endpoints miss
+   fail hold/shift/TT: -0.003328 ns, scan_in[8] to u_reg_block/lane_en[9]$_SDFFE_PP1P_/SI; 1 of 13477 endpoints miss
+   fail slew/func/SS: 223 pins over; worst hold79502/A 0.127 ns (at most 0.06)
+   fail slew/func/TT: 29 pins over; worst hold79502/A 0.08005 ns
+   fail slew/func/FF: 18 pins over; worst clk_trunk_17/A 0.06868 ns
+
+Drop (ir logs): VDD 1.08% (worst in tile 6), VSS 1.26% (worst at FIFO
+macro 0, 5.18 by 132.72 um); the eighth pass's VSS worst, 1.58% at the
+north-west corner, is gone. That corner held the stream ports' input flops
+and hold cells; with the stream pins placed clear of the straps they moved,
+but which change lowered the drop was not traced. Bench, coverage, mutants,
+gate-level simulation, equivalence, crossings, grid, placement, power and
+the SDC checks passed.
+
+The pending rows were rewritten for this database and the configuration
+reads it (``[vars] results``); no ``--record`` run was made of it. The DRC
+of this run had reached 165 of the deck's 301 windows at 04:01, and a run
+of the DRC check alone at 8 jobs was started beside it (``--out
+build/signoff/shingle_gemm_drc``).
