@@ -216,8 +216,20 @@ but which change lowered the drop was not traced. Bench, coverage, mutants,
 gate-level simulation, equivalence, crossings, grid, placement, power and
 the SDC checks passed.
 
-The pending rows were rewritten for this database and the configuration
-reads it (``[vars] results``); no ``--record`` run was made of it. The DRC
-of this run had reached 165 of the deck's 301 windows at 04:01, and a run
-of the DRC check alone at 8 jobs was started beside it (``--out
-build/signoff/shingle_gemm_drc``).
+DRC ran on 301 of the die's 1,504 windows (4,746 s at 3 jobs) and failed
+only on the eighth pass's pending row: ``473665 markers lie in 17 rules that
+stock blocks break too, and are not judged``, and no other class. The
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL shingle_gemm (not signed off): 23 passed; failed: routing, ir, drc, lvs, slack, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt
+   fail setup_slack_ns: -0.031472, recorded as 9.5e-05 (within 0.025)
+
+Figures: 18,195 synthesized cells, cell area 5,786.5 um2, 589,700 um of
+wire, 538.8 mW, setup −31.5 ps, hold −13.4 ps. The pending rows were then
+rewritten for this database (routing, LVS, clock slew, ir and DRC removed;
+setup added; hold and slew updated) and the configuration reads it
+(``[vars] results``). No ``--record`` run was made of it, so the record
+check fails until one is. A run of the DRC check alone at 8 jobs, started
+beside it, was stopped once this run's DRC had reported.
