@@ -36,11 +36,36 @@ set total 0.0
 foreach pin $registers {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
 }
-set channel [open $::env(VIEW_DIR)/gemm_tile_$corner.latency w]
+# Each view is written beside its place and takes it only when its content differs, so that a view
+# rewritten unchanged keeps its date: the top's synthesis reads the Liberty view, the floorplan the
+# abstract, and a new date alone would start the top's flow again.
+proc view_keep {path} {
+    set fresh $path.new
+    if {[file exists $path]} {
+        set channel [open $path rb]
+        set old [read $channel]
+        close $channel
+        set channel [open $fresh rb]
+        set new [read $channel]
+        close $channel
+        if {$old eq $new} {
+            file delete $fresh
+            utl::info FLW 497 "views: [file tail $path] unchanged, kept with its date"
+            return
+        }
+    }
+    file rename -force $fresh $path
+    utl::info FLW 498 "views: [file tail $path] written"
+}
+
+set channel [open $::env(VIEW_DIR)/gemm_tile_$corner.latency.new w]
 puts $channel [format "%.1f" [expr {$total / [llength $registers]}]]
 close $channel
+view_keep $::env(VIEW_DIR)/gemm_tile_$corner.latency
 
-write_timing_model -library_name gemm_tile_$corner -cell_name gemm_tile $::env(VIEW_DIR)/gemm_tile_$corner.lib
+write_timing_model -library_name gemm_tile_$corner -cell_name gemm_tile $::env(VIEW_DIR)/gemm_tile_$corner.lib.new
+view_keep $::env(VIEW_DIR)/gemm_tile_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/gemm_tile.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/gemm_tile.lef.new
+    view_keep $::env(VIEW_DIR)/gemm_tile.lef
 }
