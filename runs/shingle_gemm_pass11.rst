@@ -233,3 +233,63 @@ setup added; hold and slew updated) and the configuration reads it
 (``[vars] results``). No ``--record`` run was made of it, so the record
 check fails until one is. A run of the DRC check alone at 8 jobs, started
 beside it, was stopped once this run's DRC had reported.
+
+ECO, second form: hold by corner role, fewer cells
+--------------------------------------------------
+
+Where the first form's markers stood. The ECO now writes its route's
+markers every second iteration (``5_eco_route_drc.rpt-<n>.rpt``). Rerun at
+the first form's settings, its retry's route after iteration 4 held 1,269
+markers, 387 of them in the 10 um square at (20, 140) by the west edge, 116
+at (20, 90) and 67 at (20, 110) beside the weight FIFO macros, and 118 at
+(120, 140) in the north corridor, where the base route had held its last
+markers too. The new cells stood in the same places: 1,211 of the 1,335
+went into fences, and the hold buffers crowded the FIFO macros' pins.
+
+Cause of the cell count. The flow's constraints load the grade's derates of
+the slow role (late clock 1.13), and a timing session holds one set of
+derates for all its corners, so the ECO judged the fast corner's hold with a
+1.13 late clock: it read -35.3 ps with 624 endpoints under its 10 ps margin,
+where sign-off read -13.4 ps at FF. It also ran the functional constraints
+only, which leave the scan ports out of timing, so the shift mode's miss at
+``scan_in[8]`` was never seen.
+
+Changes (``flow/shingle_gemm/eco_timing.tcl``):
+
+#. Hold is repaired in each mode under the fast role's derates (the fast
+   corner as sign-off judges it), and each endpoint still short at the slow
+   corner under the slow role's derates gets one buffer by pin. The shift
+   mode takes back the three exceptions that only the functional mode has
+   (scan ports and tile chain outputs), and the script fails if
+   ``scan_in[8]`` is then untimed. The figures before and after give each
+   corner under its own role; before the edits they equal sign-off's
+   (func -10.3 ps at SS, -13.4 ps at FF; shift -6.2 and -13.4 ps).
+#. Hold buffers are taken from the regular threshold voltage only, which
+   gives the most delay per cell; the margin is 4 ps, since the timing reads
+   sign-off's extraction of the routed database (the flow's 10 ps is for
+   estimates before routing).
+#. The slew target is 5% under the limit (57 ps), not 10%: a split net falls
+   far under it, and the margin is for the nets routed again beside it. Of
+   the eleven splits that the 10% target put at the north corridor's
+   crowded square (x = 105 to 145 um), five were on nets under the limit.
+
+Run (``make shingle_gemm-eco``'s commands, 12 threads, from 05:30): 278
+hold buffers in func and 1 in shift by the repair, 1 by pin at the slow
+corner (``u_result_gearbox/held[52]``), 8 Vt changes for setup, 204 slew
+splits; 484 new cells (420 in fences), 984 nets lost their wires. Detailed
+route, no DRT-1231 this time: 2,296 violations after iteration 0, then 633,
+462, 138, 106, 77, 57, 64, 64, 25, 25, 10, 10, 8, 8, 8, 2, 2, 2, 1, 1 and 0
+after iteration 21 (46 min 40 s). The last markers stood at x = 126.4 to
+126.7 um, y = 141 to 143 um, in the crowded square of the base route.
+
+Figures after the route, on the flow's own extraction: setup +4.2 ps at the
+slow corner, hold -0.1 ps (func, slow role) and +4.3 ps (func, fast role),
+shift +2.6 and +4.7 ps; 102 data nets over 60 ps at SS, worst 145.4 ps.
+
+Weakness found in the slew splits. The worst nets after the ECO are the
+inputs of its own split buffers: ``slew_split_0/A`` at 145.4 ps, driven by
+``hold81180`` (HB4xp67, the tree step's hold delay cell), where the net had
+127 ps before. A delay cell drives as weakly as an x1 buffer, so a split at
+the middle of its net leaves it the wire to the split and a larger input
+pin. For a net driven by a delay cell the buffer belongs beside the driver,
+as the tree step's own repair places it; the ECO does not do that yet.

@@ -88,8 +88,31 @@ join_stage() {
   order+=("$name")
 }
 
+# verdict LEVEL JOBS: the tile's run goes beside the top's flow at 4 jobs; the top's comes last, with
+# nothing beside it but the tile's run, at 8 (its DRC windows run one a job)
 verdict() {
-  signoff run "signoff/$1.toml" -j 4
+  signoff run "signoff/$1.toml" -j "$2"
+}
+
+# stamped STAGE OUTPUT COMMAND...: an ECO stage whose output exists and whose inputs' content stamp
+# (scripts/stage_stamp.sh) equals the one written when that output was made is not run again.
+# Otherwise the stamp goes, the command runs, and the stamp is written if it passes.
+stamped() {
+  local name=$1 output=$2
+  shift 2
+  local file=build/flow/$name.stamp print
+  print=$(scripts/stage_stamp.sh "$name") || return 1
+  if [ -f "$output" ] && [ "$(cat "$file" 2>/dev/null)" = "$print" ]; then
+    echo "signoff_all: $name is up to date: $output exists and the stamp of its inputs, $print, is unchanged"
+    return 0
+  fi
+  rm -f "$file"
+  "$@" || return 1
+  if [ "$(scripts/stage_stamp.sh "$name")" != "$print" ]; then
+    echo "signoff_all: the inputs of $name changed while it ran"
+    return 1
+  fi
+  echo "$print" > "$file"
 }
 
 # database that a sign-off configuration reads, with its [vars] filled in
@@ -111,12 +134,13 @@ stage tile-place "tile-floorplan" make tile-place
 stage tile-cts "tile-place" make tile-cts
 stage tile-route "tile-cts" make tile-route
 stage tile-final "tile-route" make tile-final
-stage tile-eco-split "tile-final" make tile-eco-split
+stage tile-eco-split "tile-final" stamped tile-eco-split build/flow/gemm_tile/results/asap7/gemm_tile/split/6_final.gds \
+  make tile-eco-split
 # The views read sign-off's own extraction of the tile, which a run of its parasitics check alone
 # writes in minutes; the whole sign-off run of the tile then goes on beside the top's flow, at 4 jobs
 # beside the top's 12 threads, and the top's sign-off, whose levels check reads its report, waits for it.
 stage tile-rc "tile-eco-split" signoff run signoff/gemm_tile.toml --only parasitics --out build/signoff/gemm_tile_rc
-bg_stage tile-signoff "tile-eco-split" verdict gemm_tile
+bg_stage tile-signoff "tile-eco-split" verdict gemm_tile 4
 stage tile-views "tile-rc" make tile-views TILE_VARIANT=split VIEW_SPEF_DIR=$PWD/build/signoff/gemm_tile_rc/parasitics
 
 # top
@@ -127,9 +151,10 @@ stage top-place "top-floorplan" make shingle_gemm-place "${top_views[@]}"
 stage top-cts "top-place" make shingle_gemm-cts "${top_views[@]}"
 stage top-route "top-cts" make shingle_gemm-route "${top_views[@]}"
 stage top-final "top-route" make shingle_gemm-final "${top_views[@]}"
-stage top-eco "top-final" make shingle_gemm-eco "${top_views[@]}"
+stage top-eco "top-final" stamped top-eco build/flow/shingle_gemm/results/asap7/shingle_gemm/eco/6_final.gds \
+  make shingle_gemm-eco "${top_views[@]}"
 join_stage tile-signoff
-stage top-signoff "top-eco tile-signoff" verdict shingle_gemm
+stage top-signoff "top-eco tile-signoff" verdict shingle_gemm 8
 
 # own checks on the signed-off databases
 tile_odb=$(signed_off_odb gemm_tile)

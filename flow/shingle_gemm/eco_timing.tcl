@@ -48,6 +48,8 @@ proc slew_violations {limit} {
   return $nets
 }
 
+# Each corner's hold is read under its own role's derates and in both modes; the session is left
+# with the functional constraints of the slow role, as the setup repair reads them.
 proc eco_figures {label} {
   global grade_data_slew
   set nets [slew_violations $grade_data_slew]
@@ -55,9 +57,16 @@ proc eco_figures {label} {
   foreach slew [dict values $nets] {
     set worst_slew [expr {max($worst_slew, $slew)}]
   }
-  utl::info FLW 463 [format "eco_timing %s: setup %.1f / %.1f ps, hold %.1f / %.1f ps (slow / fast), %d data nets over %.0f ps at slow, worst %.1f ps" \
-    $label [worst_slack -corner slow -max] [worst_slack -corner fast -max] \
-    [worst_slack -corner slow -min] [worst_slack -corner fast -min] \
+  set setup_slow [worst_slack -corner slow -max]
+  set setup_fast [worst_slack -corner fast -max]
+  set hold {}
+  foreach {mode role} {func slow shift slow func fast shift fast} {
+    eco_constraints $mode $role
+    lappend hold [worst_slack -corner $role -min]
+  }
+  eco_constraints func slow
+  utl::info FLW 463 [format "eco_timing %s: setup %.1f / %.1f ps, hold func %.1f / %.1f ps, hold shift %.1f / %.1f ps (slow / fast, each at its role's derates), %d data nets over %.0f ps at slow, worst %.1f ps" \
+    $label $setup_slow $setup_fast [lindex $hold 0] [lindex $hold 2] [lindex $hold 1] [lindex $hold 3] \
     [dict size $nets] $grade_data_slew $worst_slew]
 }
 
@@ -115,8 +124,36 @@ read_parasitics $parasitics
 
 # port budgets against the routed tree, shift paths too
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
+set constraint_files [list func $::env(FLOW_SDC) shift [regsub {\.func\.sdc$} $::env(FLOW_SDC) .shift.sdc]]
+if {[dict get $constraint_files shift] eq $::env(FLOW_SDC) || ![file exists [dict get $constraint_files shift]]} {
+  error "eco_timing: no shift-mode constraints beside $::env(FLOW_SDC)"
+}
+foreach name {SIGNOFF_ROLE SIGNOFF_CORNER} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    error "eco_timing: $name is set, and it would override the corner role that each repair names"
+  }
+}
+# Sourcing a mode's constraints on top of another's keeps the other's exceptions, so the shift mode
+# takes back the three exceptions that only the functional mode has (the scan ports and the tiles'
+# chain outputs), and the path from scan_in[8] must then be timed.
+proc eco_constraints {mode role} {
+  global constraint_files
+  set ::env(GRADE_CORNER) $role
+  uplevel #0 [list source [dict get $constraint_files $mode]]
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
+  } else {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+    unset_path_exceptions -through [get_pins {gen_tile*/scan_out*}]
+    set probe [find_timing_paths -path_delay min -from [get_ports {scan_in[8]}]]
+    if {![llength $probe] || [sta::time_sta_ui [[lindex $probe 0] slack]] > 1e6} {
+      error "eco_timing: the shift mode leaves scan_in\[8\] untimed"
+    }
+  }
+}
+
+eco_constraints func slow
 eco_figures "before, [file dirname [lindex $parasitics 1]]"
 
 # places, masters and pins before the edits
@@ -146,14 +183,17 @@ remove_fillers
 global_route -start_incremental
 
 # slew splits
-# The target is 10% under the data limit, since the new wires are only known after routing. Each
+# The target is 5% under the data limit, for the nets that the ECO routes again beside the splits; a
+# split net itself falls far under it, since the slew of a wire goes with the square of its length.
+# (With 10%, on the eleventh pass, 460 nets were over the target against 116 over the limit, and
+# the worst 300 were split, most in the crowded region by the weight FIFO.) Each
 # net over it gets a buffer for the far half of its loads, placed at their centre, or on the far
 # load nearest that centre where the centre falls on a macro. A net with one load gets its buffer
 # halfway along.
 # ECO_SLEW_SPLITS=0 leaves the splits out and runs the hold and setup part alone. On the eighth
 # pass the 1,792 splits left 4,791 nets without wires, and the incremental global route stalled on
 # them as on the fourth and sixth passes.
-set slew_target [expr {0.9 * $grade_data_slew}]
+set slew_target [expr {0.95 * $grade_data_slew}]
 if {[info exists ::env(ECO_SLEW_SPLITS)] && !$::env(ECO_SLEW_SPLITS)} {
   set split_nets {}
   utl::warn FLW 475 "eco_timing: slew splits left out (ECO_SLEW_SPLITS=0)"
@@ -257,8 +297,32 @@ dict for {net slew} $split_nets {
 global_connect
 
 # hold, then setup
+# The grade's derates differ by corner role (late clock 1.13 at the slow corner, 1.05 at the fast
+# one), and a timing session holds one set of derates for all its corners. With the slow role's set,
+# as the flow's constraints load it, the fast corner's hold is judged against a 1.13 late clock: on
+# the eleventh pass the ECO read -35.3 ps and 624 endpoints under its margin at the fast corner,
+# where sign-off read -13.4 ps, and the repair placed 1,060 buffers. So hold is repaired with the
+# fast role's derates for the fast corner, and the endpoints left short at the slow corner under the
+# slow role's derates each get one buffer by pin. Both modes are repaired, since the functional
+# constraints leave the scan ports out of timing (the shift mode's hold miss on the eleventh pass was
+# scan_in[8] into the register block).
+# The margin covers the new buffers' own wires only, since the timing reads sign-off's extraction of
+# the routed database; the flow's 10 ps margin is for estimates before routing.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4}]
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+# The hold buffers are taken from the regular threshold voltage, which gives the most delay per cell
+# and so the fewest new cells.
+set hold_fast_masters [get_lib_cells -quiet {*/*_75t_L */*_75t_SL}]
+set_dont_use $hold_fast_masters
+set hold_count 0
+foreach mode {func shift} {
+  eco_constraints $mode fast
+  utl::info FLW 480 [format "eco_timing: %s mode, fast role: hold %.1f ps at the fast corner before its repair" \
+    $mode [worst_slack -corner fast -min]]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
+unset_dont_use $hold_fast_masters
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Cells that the repair resized get their old masters back, so that every old cell keeps its size
 # and place. The endpoints that this leaves short, like those that the repair could not reach
@@ -272,14 +336,18 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 472 "eco_timing: $restored cells resized by the hold repair set back"
-set hold_count 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  set pin [$path pin]
-  insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) \
-    -buffer_name eco_hold_$hold_count -net_name eco_hold_${hold_count}_net
-  utl::info FLW 469 [format "hold: %s at %.1f ps gets eco_hold_%d" [get_full_name $pin] [sta::time_sta_ui [$path slack]] $hold_count]
-  incr hold_count
+foreach {mode role corner} {func fast fast shift fast fast func slow slow shift slow slow} {
+  eco_constraints $mode $role
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set pin [$path pin]
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_${hold_count}_net
+    utl::info FLW 469 [format "hold: %s at %.1f ps (%s mode, %s corner) gets eco_hold_%d" \
+      [get_full_name $pin] [sta::time_sta_ui [$path slack]] $mode $corner $hold_count]
+    incr hold_count
+  }
 }
+eco_constraints func slow
 if {[worst_slack -max] < 0} {
   repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
@@ -490,6 +558,22 @@ foreach net $touched {
 }
 utl::info FLW 461 "eco_timing: $split_count slew splits, $hold_count hold buffers by pin, $new_cells new and $changed_cells moved or resized cells, [llength $touched] nets lose their wires"
 
+# new cells by 10 um square, densest first, to judge the edit against the route's crowded spots
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![string match *FILL* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict incr bins "[expr {int($x / $micron / 10) * 10}],[expr {int($y / $micron / 10) * 10}]"
+  }
+}
+set ranked [lsort -integer -decreasing -stride 2 -index 1 $bins]
+utl::info FLW 481 "eco_timing: new cells by 10 um square (x,y count): [lrange $ranked 0 39]"
+eco_figures "after the edits, new nets without wires"
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  utl::warn FLW 482 "eco_timing: stopped before the route (ECO_STOP_BEFORE_ROUTE), nothing written"
+  exit 1
+}
+
 # In the runs on the fourth and sixth passes the incremental route spent over 37 minutes on one
 # thread in its overflow loop (mazeRouteMSMD under updateDirtyRoutes) with about 10,000 dirty nets
 # and never ended. Its overflow iterations are bounded here, and what overflow is left goes to the
@@ -507,6 +591,8 @@ foreach inst [$block getInsts] {
   }
 }
 # The route runs to the flow's own end of 64 iterations unless DETAILED_ROUTE_END_ITERATION names one.
+# Its markers are written every second iteration too (5_eco_route_drc.rpt-<n>), since on the eleventh
+# pass the route stalled at about 1,145 markers and the final report alone is written only at its end.
 set eco_end_iter 64
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   set eco_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -514,7 +600,7 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_E
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
                  -output_maze $::env(RESULTS_DIR)/maze.log \
-                 -droute_end_iter $eco_end_iter -verbose 1} message]} {
+                 -droute_end_iter $eco_end_iter -drc_report_iter_step 2 -verbose 1} message]} {
     break
   }
   if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
