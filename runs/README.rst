@@ -391,3 +391,35 @@ A dash means that the stage was not reached.
      - 0 (3 overflow iterations)
      - 0 router violations
      - \-
+   * - shingle_gemm_pass11, ECO second form (hold by corner role)
+     - top
+     - c75424d (script), run before it
+     - ECO on the base database, route 0 violations after 21 iterations;
+       sign-off in ``make signoff``, OPEN
+     - +4.2 (sign-off)
+     - 0
+     - +4.3 (FF); −0.087 at SS
+     - \-
+     - 0 router violations, DRC passed
+     - 5,830.7
+   * - shingle_gemm_pass11, ECO trial (buffer beside delay cells, margin at SS)
+     - top
+     - c75424d with the trial's two changes (not committed)
+     - ECO on the base database, route 0 violations after 16 iterations;
+       parasitics, slack and electrical checks only
+     - +4.5 (sign-off)
+     - \-
+     - −0.33 at SS
+     - \-
+     - 0 router violations
+     - \-
+   * - shingle_gemm_pass11, make signoff
+     - both
+     - 80e15b9
+     - sign-off and own checks of the databases above (no database rebuilt)
+     - +62.9 tile, +4.2 top
+     - 0
+     - +11.5 tile, +4.3 top (FF)
+     - \-
+     - passed at both levels
+     - 5,105.5 tile, 5,830.7 top

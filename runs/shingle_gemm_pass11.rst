@@ -293,3 +293,115 @@ inputs of its own split buffers: ``slew_split_0/A`` at 145.4 ps, driven by
 the middle of its net leaves it the wire to the split and a larger input
 pin. For a net driven by a delay cell the buffer belongs beside the driver,
 as the tree step's own repair places it; the ECO does not do that yet.
+
+Sign-off of the ECO database, and make signoff
+----------------------------------------------
+
+Before the run, sign-off's parasitics, slack, electrical and clocks checks
+alone were run on the ECO database (``--out
+build/signoff/shingle_gemm_eco_probe``) to set the pending rows: setup +4.2
+ps at SS (its row went), hold −0.087 ps at SS on one endpoint in each mode
+(``gen_chain[0].u_stage/chain_out[46]`` into ``u_result_gearbox/held[46]``),
+met at FF (+4.3 ps) and TT; 242 slew pins at SS, 35 at TT, 24 at FF; clocks
+passed. At SS the slew pins are 30 clock buffer inputs (the trunk's
+``clk_trunk_17``, ``_41``, ``_46``, ``_33`` and ``_28``, the top region's
+leaves behind its second tree level, the tile pin buffers and the FIFO
+macros' clock buffers), 13 tile chain inputs on the tile-to-tile scan links
+(dont_touch, driven by the tile's port buffer over about 70 um), 4
+scan-enable tree nets, 69 inputs of the ECO's own splits, 57 hold cells and
+69 others. A ``--record`` run of the design, bench, placement, routing,
+slack, constraint and parasitics checks wrote the top's figures to
+``runs/signoff.csv`` (commit 2282e5c); its power check could not read the
+tile's report, which the tile's sign-off of the run below was rewriting, so
+the power figure stayed the eighth pass's (538.5 mW against 539.0 mW now,
+within the record's 2%).
+
+``make signoff`` was started at commit 80e15b9. The tile's build folder had
+the fingerprint of its inputs; the top's build folder was that of the base
+database above, whose flow inputs are unchanged since commit 879cec6 (only
+ECO, view and picture scripts changed, which the fingerprint leaves out), so
+its fingerprint was written by hand from the script's own function. The
+content stamps of both ECO stages (``scripts/stage_stamp.sh``) were written
+for the split tile, unchanged since it was made at commit 409dac9, and for the
+top's ECO database above, made by the commands of ``make shingle_gemm-eco``
+with the script of commit c75424d. The run therefore rebuilt no database: it
+is the sign-off and the own checks of the databases named above, not a
+rebuild from an empty folder, which remains to be timed.
+
+=========================  ===========  =======
+stage                      time         result
+=========================  ===========  =======
+tile flow to final         9 s          up to date
+tile split ECO             0 s          stamp unchanged
+tile parasitics alone      1 min 9 s    passed
+tile views                 1 min 31 s   unchanged (kept with their dates)
+top flow to final          29 s         up to date
+top ECO                    0 s          stamp unchanged
+tile sign-off (beside)     15 min 48 s  SIGNOFF PASS, 29 checks
+top sign-off, 8 jobs       35 min 46 s  SIGNOFF OPEN, 29 passed, open: slack, electrical
+scan shift, tile           1 min 5 s    passed, 8 of 8 chains
+clock layers, tile         0 s          FAILED, 9 of 54 trunks beyond the allowance
+scan shift, top            5 min 45 s   passed, 9 of 9 chains (167 to 5,308 stages)
+clock layers, top          1 s          FAILED, 36 of 313 trunks (91.3% of trunk wire on M6/M7)
+flat timing                2 min 53 s   FAILED (below)
+SLVT share                 3 s          passed, 19.4%
+grade presence, reset X    2 s          passed
+floorplan rules            0 s          passed
+grade tables               1 s          passed
+hand-off views             20 s         FAILED (below)
+total                      1 h 3 min    4 stages failed
+=========================  ===========  =======
+
+The top's sign-off at 8 jobs: DRC 2,071 s (3 of 3 items, 476,809 markers in
+stock classes), mutants 824 s, LVS 562 s, ir 455 s (VDD 1.08% in tile 6, VSS
+1.26% at FIFO macro 0), routing 384 s (0 violations); 592,463 um of wire,
+487,205 vias, 41,913 placed cells, cell area 5,830.7 um2, 539.0 mW; clock
+slew 36.1 ps at TT; record passed.
+
+Flat timing (both levels flat, sign-off's netlists and parasitics):
+
+.. code-block:: text
+
+   flat_timing: func FF passed, setup 409.1 ps, hold 4.3 ps, boundary skew 51.2 ps over 4256 checks, arrival spread 99.3 ps over 42620 pins
+   flat_timing: func SS FAILED, setup 4.2 ps, hold -2.4 ps, boundary skew -68.8 ps over 4256 checks, arrival spread 133.5 ps over 42620 pins
+   flat_timing: shift FF FAILED, setup 702.8 ps, hold 4.7 ps, boundary skew -107.8 ps over 4314 checks, arrival spread 98.0 ps over 42620 pins
+   flat_timing: shift SS FAILED, setup 384.6 ps, hold -5.7 ps, boundary skew -179.9 ps over 4314 checks, arrival spread 104.1 ps over 42620 pins
+
+The flat hold misses are port paths (``act_valid`` into
+``u_act_distributor/word_address[2]`` at −5.7 ps in shift): their budgets
+count from the mean clock arrival, which the flat session takes over the
+tiles' own registers, while sign-off takes the tiles' views. The spread at
+SS runs from tile 7's registers (658.5 ps) to the result buffer's entries
+(787 ps in func); the base database gave the same figures (128.4 ps), since
+the ECO does not touch the clock tree.
+
+Hand-off: the tile's view check stopped the stage: ``worst setup 68.79 ps
+derated, 69.99 ps folded`` at the slow corner, against its 1 ps bound. The
+SDF written with six digits instead of four gave the same figures, so the
+cause is not the rounding of each arc; it was not traced further, and the
+top's views were not written.
+
+ECO trial: buffer beside the delay cells, margin at the slow corner
+-------------------------------------------------------------------
+
+Two changes to the ECO of commit c75424d, not committed to the flow
+(``runs/shingle_gemm_pass11_eco_trial.patch``), run as variant ``eco3`` at 6
+threads beside the sign-off above: a net driven by a delay cell (HB*) gets
+its split buffer beside the driver for all its loads, and the buffers by pin
+go to every endpoint within the 4 ps margin at each corner. 43 nets were
+split beside their delay cell; 2 endpoints got buffers by pin
+(``u_result_gearbox/held[52]`` at −10.3 ps and
+``u_act_distributor/word_address[2]`` at +3.0 ps in shift). Route: 2,292
+violations after iteration 0, 0 after iteration 16 (38 min 47 s at 6
+threads).
+
+Sign-off's parasitics, slack and electrical checks on it (``--out
+build/signoff/shingle_gemm_eco3_probe``): setup +4.5 ps; hold −0.33 ps at SS
+on ``u_result_gearbox/held[46]`` in both modes, an endpoint that stood above
+the margin before the route; 234 slew pins at SS (242 in the second form),
+37 at TT, 22 at FF, worst 137.6 ps on ``slew_split_1/A``. The HB4xp67's
+output transition at SS is 49.5 ps at 1.44 fF and 78.5 ps at 2.88 fF, so a
+net behind it stays under 60 ps only with its load within about 2 fF. The
+placement of the new cells set ``slew_split_1`` at (21.6, 148.5) um, 22 um
+from its driver ``hold81153`` at (43.6, 150.9) um, in the crowded region by
+the west edge, and that wire took the rest. Not adopted.
