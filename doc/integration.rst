@@ -9,12 +9,15 @@ unit on its south long edge. It contains eight placements of the hardened tile
 outline is 939.816 × 151.74 µm, and the tile is 107.352 × 128.52 µm. The block
 uses every metal layer up to M9, so no chip routing may cross it.
 
-Figures marked as from the fourth pass were read from the fourth-pass
-sign-off runs of both levels, the tile's recorded at commit f37d454 and the
-top's at commit 46e16d5, and must be refreshed from the release run. The pin
-and supply-pin positions were read from the routed top database of that pass
-(``build/flow/shingle_gemm/results/asap7/shingle_gemm/base/6_final.odb``) and
-agree with ``flow/shingle_gemm/pins.tcl``.
+Figures marked as from the ``make signoff`` run come from the sign-off runs
+and own checks of that run, started at commit 80e15b9, on the tile's fifth
+pass (split ECO) and the top's eleventh pass (its ECO database). Figures
+marked as from the fourth pass were read from the fourth-pass sign-off runs of
+both levels, the tile's recorded at commit f37d454 and the top's at commit
+46e16d5. The pin positions were read from the routed top database of the
+fourth pass and agree with ``flow/shingle_gemm/pins.tcl``; the supply feed
+points are those of ``[power]`` in ``signoff/shingle_gemm.toml``, which
+``scripts/power_sources.py`` writes from the grid.
 
 Views
 =====
@@ -44,6 +47,12 @@ tree, and no driving cell is assumed on the clock port. The views that
 their corner, so the chip must not derate these cells again. The tile's views
 that feed the project's own top flow (``build/flow/gemm_tile/views/``) are
 written without derates, because the top derates them like any other cell.
+
+In the ``make signoff`` run at commit 80e15b9 ``make handoff`` stopped at the
+tile's slow view: its check that the folded delays time as the derated
+session does read 68.79 ps of setup derated against 69.99 ps folded, beyond
+its 1 ps bound, so no view of that run is delivered (the README, section
+Open items).
 
 Pins
 ====
@@ -113,7 +122,7 @@ register range is the earliest and latest arrival over every register and
 SRAM clock pin of both levels, from flat timing in the functional mode without
 derates.
 
-.. list-table:: Clock insertion of shingle_gemm, fourth pass
+.. list-table:: Clock insertion of shingle_gemm, make signoff run
    :header-rows: 1
 
    * - Corner
@@ -122,27 +131,28 @@ derates.
      - clk_core register range
      - clk_reg insertion
    * - SS
-     - 743.0 ps
-     - 27.0 ps
-     - 636.8 to 830.7 ps
-     - 87.6 ps
+     - 759.2 ps
+     - 32.5 ps
+     - 655.5 to 789.0 ps
+     - 96.1 ps
    * - TT
-     - 558.8 ps
-     - 22.5 ps
+     - 572.7 ps
+     - not read
      - not measured
-     - 63.6 ps
+     - 69.1 ps
    * - FF
-     - 467.4 ps
-     - 20.1 ps
-     - 408.0 to 560.6 ps
-     - 52.1 ps
+     - 479.6 ps
+     - not read
+     - 431.8 to 531.2 ps
+     - 56.3 ps
 
-The tile's own insertion, from its ``clk_core`` pin to its port registers, is
-248.7 ps at SS, 180.3 ps at TT and 147.1 ps at FF in its fourth-pass sign-off.
-The spread of clk_core arrival over both levels exceeds the 100 ps of the
-specification at both corners, mainly between the south corridor's drain chain
-stages and the flops inside the tiles. This is an open item of the fourth
-pass.
+The insertions and the SS offset are sign-off's figures of the top; the
+register ranges are from the flat timing of that run. The tile's own
+insertion, from its ``clk_core`` pin to its port registers, is 181.3 ps at SS,
+137.0 ps at TT and 117.4 ps at FF in its sign-off of that run. The spread of
+clk_core arrival over both levels exceeds the 100 ps of the specification at
+SS (133.5 ps, from tile 7's registers to the result buffer's entries) and is
+99.3 ps at FF. This is an open item.
 
 Timing views and the grade
 ==========================
@@ -196,15 +206,15 @@ Supply
 The supply pins are M9 straps over the full height of the block, 1.6 µm wide,
 and the chip connects them through pads on M9.
 
-.. table:: Supply pins and feed points, fourth pass
+.. table:: Supply pins and feed points, make signoff run
 
    ====  ======  =====================  =================  ==========================
    Rail  Straps  Strap centres (µm)     Pad rows (µm)      Feed points
    ====  ======  =====================  =================  ==========================
-   VDD   31      x = 23.04 + 30 i,      y = 15.87 + 30 j,  775, five at 3 µm steps
-                 i = 0 to 30            j = 0 to 4         along each pad
-   VSS   32      x = 8.04 + 30 i,       y = 0.87 + 30 j,   768, five at 3 µm steps
-                 i = 0 to 31            j = 0 to 5         along each pad, fewer where
+   VDD   32      x = 5.04 + 30 i,       y = 15.87 + 30 j,  800, five at 3 µm steps
+                 i = 0 to 31            j = 0 to 4         along each pad
+   VSS   31      x = 20.04 + 30 i,      y = 0.87 + 30 j,   744, five at 3 µm steps
+                 i = 0 to 30            j = 0 to 5         along each pad, fewer where
                                                            a pad runs off the die
    ====  ======  =====================  =================  ==========================
 
@@ -219,22 +229,23 @@ The specification gives 2% per rail in all, 0.5% to the tile and 1.5% to the
 top grid, because the drops of the levels add. The share left to the chip top
 is 2% less the block's measured drop.
 
-.. table:: Static IR drop, fourth pass
+.. table:: Static IR drop, make signoff run
 
    ====  ===========  ==========  ===========  ===================
    Rail  Tile         Top grid    Block        Left to the chip
    ====  ===========  ==========  ===========  ===================
-   VDD   0.40%        2.78%       3.18%        none (1.18% over)
-   VSS   0.36%        2.06%       2.42%        none (0.42% over)
+   VDD   0.40%        1.08%       1.48%        0.52%
+   VSS   0.36%        1.26%       1.62%        0.38%
    ====  ===========  ==========  ===========  ===================
 
-The top's worst VDD drop is at weight FIFO macro 0 and its worst VSS drop at
-the north-west corner, against 1.5%. Until the top grid meets its share, the
-block alone exceeds the 2% and leaves the chip nothing. Even at the budgets of
-the specification the block takes the whole 2%, so the drop of the chip's grid
-and package above the pads must be budgeted apart from it. The specification
-estimates 290 mW at TT. The fourth-pass sign-off reads 531 mW
-on the workload run at TT, with each tile counted at the 60.2 mW of its own
+The top's worst VDD drop is in tile 6's footprint and its worst VSS drop at
+weight FIFO macro 0, both within its 1.5% share; the tile's are at its
+accumulator SRAMs, within 0.5%. The block's sum is each level's worst, which
+need not lie at the same place, so the chip's share is at least the figure
+shown. The drop of the chip's grid and package above the pads must stay
+within it.The specification
+estimates 290 mW at TT. The sign-off of the ``make signoff`` run reads 539.0
+mW on the workload run at TT, with each tile counted at the 61.0 mW of its own
 run. Its SRAM power is only what the typical-only views state, so both the
 power and the IR drop are estimates.
 
@@ -295,21 +306,24 @@ Inside the tile, chain c runs from ``scan_in[c]`` on the west edge to
 hop to the next tile half a shift period of hold margin. No chain ends on the
 first flop of a synchronizer.
 
-.. table:: Scan chains, fourth pass
+.. table:: Scan chains, make signoff run
 
    =====  ========  =========================  ==========  ========  ==========
    Chain  Clock     Stages per tile, × 8        Top flops   Length    Overall
    =====  ========  =========================  ==========  ========  ==========
-   0      clk_core  576                         702         5,310     straight
-   1      clk_core  575                         699         5,299     inverted
-   2      clk_core  575                         700         5,300     straight
-   3      clk_core  575                         703         5,303     inverted
-   4      clk_core  575                         701         5,301     inverted
-   5      clk_core  575                         701         5,301     inverted
-   6      clk_core  575                         701         5,301     inverted
-   7      clk_core  575                         701         5,301     inverted
-   8      clk_reg   none                        167         167       inverted
+   0      clk_core  576                        700         5,308     straight
+   1      clk_core  575                        702         5,302     straight
+   2      clk_core  575                        700         5,300     straight
+   3      clk_core  575                        702         5,302     straight
+   4      clk_core  575                        701         5,301     inverted
+   5      clk_core  575                        701         5,301     inverted
+   6      clk_core  575                        702         5,302     straight
+   7      clk_core  575                        700         5,300     straight
+   8      clk_reg   none                       167         167       inverted
    =====  ========  =========================  ==========  ========  ==========
+
+The lengths and inversions are those that ``make scan-shift`` shifted through
+the signed-off netlists of both levels in that run.
 
 The stitched order of every chain is listed flop by flop in
 ``build/flow/shingle_gemm/scan_chains.txt`` and, for the tile, in

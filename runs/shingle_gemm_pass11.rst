@@ -378,8 +378,14 @@ the ECO does not touch the clock tree.
 Hand-off: the tile's view check stopped the stage: ``worst setup 68.79 ps
 derated, 69.99 ps folded`` at the slow corner, against its 1 ps bound. The
 SDF written with six digits instead of four gave the same figures, so the
-cause is not the rounding of each arc; it was not traced further, and the
-top's views were not written.
+cause is not the rounding of each arc. The worst path of the two sessions
+(``control/add_set`` into ``bank[0].accumulators/adder[0].fp32_add/s1_small[0]``,
+the same in both) differs only on three cells, each shorter folded:
+``_2070_`` (OA211x2, 45.068 against 44.656 ps), ``_2187_`` (AOI211x1, 16.508
+against 16.071 ps) and ``_3010_`` (OA211x2, 43.293 against 42.941 ps). The
+SDF gives such cells an unconditional IOPATH and COND entries for the same
+pin pair; how the reader annotates those conditional arcs was not traced
+further, and the top's views were not written.
 
 ECO trial: buffer beside the delay cells, margin at the slow corner
 -------------------------------------------------------------------
@@ -405,3 +411,22 @@ net behind it stays under 60 ps only with its load within about 2 fF. The
 placement of the new cells set ``slew_split_1`` at (21.6, 148.5) um, 22 um
 from its driver ``hold81153`` at (43.6, 150.9) um, in the crowded region by
 the west edge, and that wire took the rest. Not adopted.
+
+What the next pass has to change
+--------------------------------
+
+Read from the runs above, not yet tried:
+
+* Hold at SS: a hold pass on the routed ECO database (buffers by pin at the
+  endpoints that the route left short), since the route moves slacks by a
+  few ps after the ECO's repair.
+* Slew behind the hold delay cells: either no HB cells where the top region
+  has no free sites near them, or the ECO's buffer set on the nearest free
+  site to the driver (the trial's legalisation put it 22 um away).
+* Clock buffer inputs: five trunk segments (``clk_trunk_17``, ``_41``,
+  ``_46``, ``_33``, ``_28``) and the top region's second tree level, which
+  drives 12 to 17 leaves each, are over 60 ps at SS; both are set in the
+  tree step, before the ECO.
+* Tile-to-tile scan links: the tile's chain pins stand about 70 um apart in
+  height across the 4 um gap, and the tile's port buffer drives the link;
+  the tile's pin plan or its port buffer has to change.
