@@ -10,7 +10,7 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/gemm_tile/config.mk \
 	WORK_HOME=$(TILE_WORK) \
-	NUM_CORES=4 \
+	NUM_CORES=12 \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-gate tile-place tile-place-report tile-cts tile-route tile-final \
