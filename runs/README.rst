@@ -423,3 +423,14 @@ A dash means that the stage was not reached.
      - \-
      - passed at both levels
      - 5,105.5 tile, 5,830.7 top
+   * - handoff_views
+     - tile
+     - 02f48cf (database), fold rewritten after it
+     - hand-off views at SS aged, TT and FF on the split database, fold
+       checked endpoint by endpoint (4,000 endpoints a corner)
+     - +68.79 (SS aged view)
+     - \-
+     - +11.49 (FF view)
+     - \-
+     - \-
+     - \-

@@ -39,8 +39,13 @@ puts "handoff: $name $corner read [expr {[clock seconds] - $start}] s"
 # top must not derate this cell again. The tile views that feed our own top flow (flow/gemm_tile/views.tcl)
 # are written without derates, because the top derates them like any other cell.
 # write_timing_model ignores set_timing_derate (a late derate of 2.0 left the view unchanged), so the
-# derates are folded into the delays: the session's delays go out as SDF, are scaled by the grade's
-# factors, and are read back as annotations. The load slope of an output's last driver stays underated.
+# derates are folded into the delays: each arc's early and late delay is scaled by the grade's factor
+# of its class and set as an annotation, once the derates are taken off. The load slope of an output's
+# last driver stays underated.
+# An SDF round trip did not serve: its plain entries carry one delay for each output edge, so a
+# non-unate arc (XOR2x2, B rising or falling to Y rising: 29.38 and 27.71 ps at FF) lost its
+# slower input edge, and the reader matched none of the kit's conditions as the writer spells them;
+# at FF an endpoint of the tile timed 11 ps apart in the two sessions while the worst slacks agreed.
 set factors [dict create \
     data [dict create early 1.0 late 1.0] clock [dict create early 1.0 late 1.0] \
     net [dict create early 1.0 late 1.0] master {}]
@@ -75,43 +80,119 @@ dict for {master sides} [dict get $factors master] {
     }
 }
 
-set file [open $scratch/derates.txt w]
-foreach class {data clock net} {
-    dict for {side value} [dict get $factors $class] {
-        puts $file "$class $side $value"
-    }
-}
-dict for {master sides} [dict get $factors master] {
-    dict for {side value} $sides {
-        puts $file "master $side $value $master"
-    }
-}
-close $file
 puts "handoff: derates $factors"
 
 # clock-tree cells are those that drive the clock network
-set file [open $scratch/clock_cells.txt w]
+set clock_cells [dict create]
 foreach pin [get_pins -hierarchical -filter "direction==output" *] {
     if {[sta::is_clock $pin]} {
-        puts $file [get_full_name [get_cells -of_objects $pin]]
+        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
     }
 }
-close $file
 
+# endpoint slacks of the worst paths, to compare the two sessions endpoint by endpoint
+proc endpoint_slacks {delay} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1] {
+        dict set slacks [get_full_name [$path pin]] [list [sta::time_sta_ui [$path slack]] [$path pin]]
+    }
+    return $slacks
+}
 set setup_derated [sta::worst_slack_cmd max]
 set hold_derated [sta::worst_slack_cmd min]
-write_sdf -no_timestamp -no_version -digits 4 $scratch/$name.sdf
-exec python3 [file join [file dirname [info script]] handoff_derate.py] --derates $scratch/derates.txt \
-    --clock-cells $scratch/clock_cells.txt $scratch/$name.sdf $scratch/${name}_derated.sdf >@ stdout
-# The reader finds no pin of an instance whose flat name holds a slash (417 clock nets at the top), so
-# those wires keep their underated delays. The slack comparison below bounds the error.
+set endpoints_derated [dict create max [endpoint_slacks max] min [endpoint_slacks min]]
+# The arcs' own delays carry no derate, which the path search applies; each is read and set again
+# scaled, arc by arc, for the edges of every cell and every wire. Checks stay with the Liberty, since
+# the grade derates no check.
 unset_timing_derate
-read_sdf $scratch/${name}_derated.sdf
-file delete $scratch/$name.sdf $scratch/${name}_derated.sdf
+set scene [sta::cmd_scene]
+set check_roles {setup hold recovery removal width period skew nochange "non-seq setup" "non-seq hold"}
+set counts [dict create net 0 data 0 clock 0 master 0]
+foreach inst [get_cells -hierarchical *] {
+    set master [get_property $inst ref_name]
+    if {[dict exists $factors master $master]} {
+        set kind master
+        set sides [dict get $factors master $master]
+    } elseif {[dict exists $clock_cells [get_full_name $inst]]} {
+        set kind clock
+        set sides [dict get $factors clock]
+    } else {
+        set kind data
+        set sides [dict get $factors data]
+    }
+    foreach edge [sta::instance_edges $inst] {
+        if {[$edge role] in $check_roles} {
+            continue
+        }
+        foreach arc [$edge timing_arcs] {
+            foreach {min_max side} {min early max late} {
+                sta::set_arc_delay $edge $arc $scene $min_max \
+                    [expr {[$edge arc_delay $arc $scene $min_max] * [dict get $sides $side]}]
+            }
+            dict incr counts $kind
+        }
+    }
+}
+set net_sides [dict get $factors net]
+set port_pins {}
+set iterator [[sta::top_instance] pin_iterator]
+while {[$iterator has_next]} {
+    lappend port_pins [$iterator next]
+}
+$iterator finish
+foreach pin [concat [get_pins -hierarchical *] $port_pins] {
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] ne "wire"} {
+                continue
+            }
+            foreach arc [$edge timing_arcs] {
+                foreach {min_max side} {min early max late} {
+                    sta::set_arc_delay $edge $arc $scene $min_max \
+                        [expr {[$edge arc_delay $arc $scene $min_max] * [dict get $net_sides $side]}]
+                }
+                dict incr counts net
+            }
+        }
+        $edges finish
+    }
+}
+puts "handoff: arcs scaled: $counts"
+foreach kind {net data clock} {
+    if {![dict get $counts $kind]} {
+        error "handoff: no $kind arc was found to scale"
+    }
+}
 
 # the annotated session must time as the derated one did
 set setup_folded [sta::worst_slack_cmd max]
 set hold_folded [sta::worst_slack_cmd min]
+# The same endpoints must time within the bound in both sessions; an endpoint that the folded
+# session leaves out of its worst paths is compared with its own slack there.
+set compared 0
+set worst_gap 0.0
+set worst_endpoint ""
+foreach delay {max min} {
+    dict for {endpoint item} [dict get $endpoints_derated $delay] {
+        lassign $item slack pin
+        set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
+        if {![llength $paths]} {
+            error "handoff: $endpoint has no $delay path in the folded session"
+        }
+        set gap [expr {abs([sta::time_sta_ui [[lindex $paths 0] slack]] - $slack)}]
+        if {$gap > $worst_gap} {
+            set worst_gap $gap
+            set worst_endpoint "$endpoint ($delay)"
+        }
+        incr compared
+    }
+}
+puts [format "handoff: %d endpoints compared, greatest difference %.2f ps at %s" $compared $worst_gap $worst_endpoint]
+if {$compared < 2 || $worst_gap > 1.0} {
+    error "handoff: the folded delays do not time as the derated ones endpoint by endpoint"
+}
 puts [format "handoff: worst setup %.2f ps derated, %.2f ps folded; worst hold %.2f ps derated, %.2f ps folded" \
     [sta::time_sta_ui $setup_derated] [sta::time_sta_ui $setup_folded] \
     [sta::time_sta_ui $hold_derated] [sta::time_sta_ui $hold_folded]]
