@@ -90,11 +90,28 @@ foreach pin [get_pins -hierarchical -filter "direction==output" *] {
     }
 }
 
-# endpoint slacks of the worst paths, to compare the two sessions endpoint by endpoint
+# endpoints of the worst paths, to compare the two sessions endpoint by endpoint
+# An endpoint can stand in several path groups (a register of the register block is reached from both
+# clocks), so each is compared by its worst slack over the paths of all its groups.
+proc endpoint_slack {pin delay} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "handoff: [get_full_name $pin] has no $delay path"
+    }
+    return $worst
+}
 proc endpoint_slacks {delay} {
+    # the pins first: each later search frees the paths of the one before
+    set pins [lmap path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1] {$path pin}]
     set slacks [dict create]
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1] {
-        dict set slacks [get_full_name [$path pin]] [list [sta::time_sta_ui [$path slack]] [$path pin]]
+    foreach pin $pins {
+        dict set slacks [get_full_name $pin] [list [endpoint_slack $pin $delay] $pin]
     }
     return $slacks
 }
@@ -169,19 +186,14 @@ foreach kind {net data clock} {
 # the annotated session must time as the derated one did
 set setup_folded [sta::worst_slack_cmd max]
 set hold_folded [sta::worst_slack_cmd min]
-# The same endpoints must time within the bound in both sessions; an endpoint that the folded
-# session leaves out of its worst paths is compared with its own slack there.
+# The same endpoints must time within the bound in both sessions.
 set compared 0
 set worst_gap 0.0
 set worst_endpoint ""
 foreach delay {max min} {
     dict for {endpoint item} [dict get $endpoints_derated $delay] {
         lassign $item slack pin
-        set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
-        if {![llength $paths]} {
-            error "handoff: $endpoint has no $delay path in the folded session"
-        }
-        set gap [expr {abs([sta::time_sta_ui [[lindex $paths 0] slack]] - $slack)}]
+        set gap [expr {abs([endpoint_slack $pin $delay] - $slack)}]
         if {$gap > $worst_gap} {
             set worst_gap $gap
             set worst_endpoint "$endpoint ($delay)"
