@@ -10,8 +10,10 @@ outline is 939.816 × 151.74 µm, and the tile is 107.352 × 128.52 µm. The blo
 uses every metal layer up to M9, so no chip routing may cross it.
 
 Figures marked as from the ``make signoff`` run come from the sign-off runs
-and own checks of that run, started at commit 80e15b9, on the tile's fifth
-pass (split ECO) and the top's eleventh pass (its ECO database). Figures
+and own checks of the run started at commit 02f48cf from an empty build
+folder, on the tile's fifth pass (split ECO) and the top's eleventh pass (its
+ECO database), both rebuilt by it; its figures equal those of the run at
+80e15b9. Figures
 marked as from the fourth pass were read from the fourth-pass sign-off runs of
 both levels, the tile's recorded at commit f37d454 and the top's at commit
 46e16d5. The pin positions were read from the routed top database of the
@@ -48,11 +50,16 @@ their corner, so the chip must not derate these cells again. The tile's views
 that feed the project's own top flow (``build/flow/gemm_tile/views/``) are
 written without derates, because the top derates them like any other cell.
 
-In the ``make signoff`` run at commit 80e15b9 ``make handoff`` stopped at the
-tile's slow view: its check that the folded delays time as the derated
-session does read 68.79 ps of setup derated against 69.99 ps folded, beyond
-its 1 ps bound, so no view of that run is delivered (the README, section
-Open items).
+The derates are folded arc by arc: each cell and wire arc's early and late
+delay is set, scaled by its class's factor, as an annotation of the session
+that writes the view (``scripts/handoff_views.tcl``). Each session then checks
+that the 2,000 worst setup and 2,000 worst hold endpoints time the same as in
+the derated session, within 1 ps. After the ``make signoff`` run started at
+02f48cf, ``make handoff`` (view script of commit cf15fb7) wrote all
+27 files and its check passed: the greatest difference was 0.00 ps at every
+corner of both levels (4,000 endpoints a corner in the tile, 4,773 at the
+top; ``runs/handoff_views.rst``). The top's SS view carries its open hold
+miss: its worst hold reads −0.08 ps in both sessions.
 
 Pins
 ====

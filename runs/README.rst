@@ -434,3 +434,14 @@ A dash means that the stage was not reached.
      - \-
      - \-
      - \-
+   * - signoff_from_empty
+     - both
+     - 02f48cf
+     - ``make signoff`` from an empty build folder, 3 h 17 min: both levels
+       rebuilt to their ECO databases, sign-off and own checks
+     - +62.9 tile, +4.2 top
+     - 0
+     - +11.5 tile, +4.3 top (FF); −0.087 top at SS
+     - \-
+     - passed at both levels
+     - 5,105.5 tile, 5,830.7 top

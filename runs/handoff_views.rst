@@ -86,5 +86,46 @@ Results (same database, one session a corner)
      - 11.49 / 11.49 ps
      - 31 s
 
-The top's views were not written in these runs; ``make handoff`` writes
-them from the top's final database with the same script.
+The top's views were not written in these runs; they follow below.
+
+``make handoff`` after the make signoff run
+-------------------------------------------
+
+Run after the ``make signoff`` run started at 02f48cf, on its databases.
+That run's own hand-off stage (view script of 2bc3a16) passed the tile and
+stopped at the top's slow view: 8,601 ps at ``u_reg_block/word[3]``. The
+comparison, not the fold, was wrong there: the endpoint stands in the path
+groups of both clocks, and the derated session had kept one group's path
+while the folded session was asked for another's. From commit cf15fb7 each
+endpoint is compared by its worst slack over all its groups, and the pins are
+taken from the path list before the next search frees it. ``make handoff``
+then passed (3 min 10 s, ``handoff-check: passed, 27 views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Endpoints compared
+     - Greatest difference
+     - Worst setup, derated / folded
+     - Worst hold, derated / folded
+   * - tile, SS aged / TT / FF
+     - 4,000 each
+     - 0.00 ps
+     - 68.79 / 290.04 / 335.58 ps, the same folded
+     - 37.33 / 20.16 / 11.49 ps, the same folded
+   * - top, SS aged
+     - 4,773
+     - 0.00 ps
+     - 4.30 / 4.30 ps
+     - −0.08 / −0.08 ps (the open hold miss)
+   * - top, TT
+     - 4,773
+     - 0.00 ps
+     - 327.30 / 327.30 ps
+     - 12.11 / 12.11 ps
+   * - top, FF
+     - 4,773
+     - 0.00 ps
+     - 421.71 / 421.71 ps
+     - 4.30 / 4.30 ps
