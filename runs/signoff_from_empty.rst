@@ -106,3 +106,24 @@ endpoint's setup slack at SS is at least 30 ps. Its lines::
    eco_hold: u_result_gearbox/held[21]$_DFF_P_/D at 1.740 ps hold (func mode, slow corner), 859.5 ps setup, gets eco_post_hold_2
    eco_hold: u_result_gearbox/held[53]$_DFF_P_/D at 1.761 ps hold (func mode, slow corner), 860.2 ps setup, gets eco_post_hold_3
    eco_hold: 4 hold buffers, 0 endpoints left for want of setup room, 4 new and 0 moved or resized cells, 8 nets lose their wires
+
+The incremental route of the 8 nets started from 42 violations and ended
+with 0 after iteration 2 (10 min of detailed route at 4 threads; the script
+took 20 min, with the report and GDS steps 23 min). Its own figures on the
+flow's extraction afterwards: hold func 5.463 ps at SS, shift 2.577 ps, FF
+4.297 and 4.728 ps, setup 4.2 ps.
+
+Sign-off's parasitics, slack and electrical checks on the trial database
+(``signoff run signoff/shingle_gemm.toml -D results=.../eco_hold --only
+parasitics,slack,electrical -j 3``): every timing item passed, hold +5.46 ps
+at SS in both modes, +12.1 ps at TT, +4.30 ps at FF; setup +4.24 ps at SS.
+The check failed only on the pending hold row, with nothing left under it
+("remove the row"). Electrical is unchanged: 242 slew pins at SS, worst
+145.4 ps, since the pass touches only hold. The whole trial, sign-off
+included, took 25 min.
+
+Not adopted yet: ``make signoff`` and the top's sign-off configuration still
+read the ECO database, and the pending hold row stays for it. Adopting the
+pass means a stage after the top's ECO (its make target changes the top's
+fingerprint, so the next ``make signoff`` rebuilds the top) and the
+configuration reading the variant ``eco_hold``.
