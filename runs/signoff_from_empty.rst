@@ -87,7 +87,9 @@ Both levels came out as before, figure for figure:
 
 ``signoff run --release`` on this run's databases: the tile gave SIGNOFF PASS
 with release true (``--out build/signoff/gemm_tile_release``, -j 3). The
-top's is in the README with its verdict.
+top's gave SIGNOFF FAIL (29 passed; slack and electrical fail, since a
+release run counts no pending row), ``--out build/signoff/shingle_gemm_release``,
+-j 8.
 
 Hold pass on the routed ECO database (trial)
 --------------------------------------------
