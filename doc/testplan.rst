@@ -107,9 +107,9 @@ Pass rate
 ---------
 
 The pass rate is checked in every run except the ``stalls`` runs and the
-parts ``third_start``, ``start_abort``, ``start_race`` and ``reg_race``. Every
-job of two or more passes with N ≥ 8 is then timed by the first result beat
-of each pass. The bounds follow from the
+parts ``third_start``, ``job_end``, ``start_abort``, ``start_race`` and
+``reg_race``. Every job of two or more passes with N ≥ 8 is then timed by the
+first result beat of each pass. The bounds follow from the
 conditions in the specification, with La = 25 and Ld = 23.
 
 .. list-table::
@@ -184,10 +184,12 @@ Runs
        tile off.
      - bit-exact
    * - ``+test=queued``
-     - Three parts in turn (see below): the case ``queued``, the case
-       ``queued_config``, and a third START into a full core.
+     - Five parts in turn (see below): the case ``queued``, the case
+       ``queued_config``, a third START into a full core, one batch per pass
+       into buffers released just before, and result beats held at the port.
      - Queued jobs of another shape, formats and lane enables, the refused
-       START and REJECTED.
+       START and REJECTED, the batch that each pass uses, and the end of a
+       pass and a job at the accepted beat.
      - as in the parts
    * - ``+test=core_reset``
      - Four parts in turn: core resets in mid-traffic and inside the start
@@ -220,7 +222,9 @@ Three runs hold more than one part. A part ends only once every result it
 expects has left and STATUS reads idle, and the next part then starts from an
 idle core. Every part runs whatever happened in the one before, and the run
 fails if any part had an error. Each part prints its own error count, and
-``BENCH FAIL`` names the parts that failed.
+``BENCH FAIL`` names the parts that failed. The parts ``buffer_reuse`` and
+``job_end`` also run alone with ``+test=buffer_reuse`` and ``+test=job_end``,
+which read only their own case.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +258,38 @@ fails if any part had an error. Each part prints its own error count, and
        BUSY and REJECTED, only the two jobs' results and activation words
        pass, REJECTED survives a write of 1 to bit 2 and clears with a write
        of 1 to bit 3, and the repeated START runs.
+   * - ``queued``
+     - ``buffer_reuse``
+     - Case ``buffer_reuse``, with R = 1 in every job and every stream at
+       full rate. Job 0 (N = 16, KC = 1, P = 3) is started into an idle core.
+       Jobs 1 to 3 (N = 8, 7 and 9) are then each queued behind the one
+       before.
+     - Pass p computes from batch p, although its buffer was released by the
+       pass before last only a few cycles earlier, so its prefetch must wait
+       until the new batch is complete in every tile (specification, Streams
+       and Activation buffers and prefetch; interface document, Requests that
+       meet). The results are compared with the model, so the check does not
+       rest on the SRAM wrapper assertion and also holds on a netlist. Each
+       queued job must find the core busy.
+   * - ``queued``
+     - ``job_end``
+     - Case ``job_end``. Job 0 (N = 16, KC = 2, P = 2) runs alone with
+       ``res_ready`` held low from the cycle in which its last beat is the
+       only one not accepted. It then runs twice more, held one and then two
+       beats short of its end, and each time a core reset of 16 and then 40
+       cycles follows 720 cycles later. Last, job 1 is queued behind job 0,
+       the last beat of job 0 is held and job 0 is started a third time.
+       Every STATUS read waits 18 clk_reg periods once the beats are held.
+       ``res_ready`` is then released, and the refused START is repeated
+       once job 0 has ended.
+     - With the beat held STATUS reads exactly 00010001 (BUSY and
+       PASSES_DONE = 1), and 00020000 once the beat has been taken. After
+       the core reset STATUS reads exactly ABORTED and no held beat leaves.
+       With a job queued STATUS reads 00010001, the START is refused and
+       STATUS then reads 00010009, ``act_ready`` stays low and no word of the
+       refused job is taken for 64 cycles, and STATUS reads 00020000 once
+       the three jobs have ended (interface document, START, STATUS and
+       STATUS fields).
    * - ``core_reset``
      - ``core_reset``
      - Job of ``resets_a`` with ``res_ready`` low until the weight FIFO is
@@ -369,6 +405,14 @@ jobs.
    * - ``queued_config``
      - three jobs with N = 64 and settings of their own
      - ``queued``
+   * - ``buffer_reuse``
+     - four jobs with one batch per pass, N = 16 and KC = 1 first, then
+       N = 8, 7 and 9
+     - ``queued``, ``buffer_reuse``
+   * - ``job_end``
+     - a two-pass job with N = 16 and KC = 2, and a one-pass job to queue
+       behind it
+     - ``queued``, ``job_end``
    * - ``largest``
      - one job, N = 128, KC = 85
      - ``largest``

@@ -247,6 +247,23 @@ def build_cases():
          random_job(rng, 64, 3, passes=2, per_batch=2, wfmt=E5M2, lane_en=ROW_12_OFF),
          random_job(rng, 64, 2, afmt=E5M2, lane_en=TILE_7_OFF)])
 
+    # With R = 1 a pass can reuse the buffer of the pass before last while that buffer's release
+    # is still pending, so every pass here must wait for a batch of its own.
+    rng = random.Random(1111)
+    cases["buffer_reuse"] = (
+        "One batch per pass, so each batch reuses a buffer released only a few cycles before: KC = 1 "
+        "from an idle core, then short jobs queued one behind the other.",
+        [random_job(rng, 16, 1, passes=3),
+         random_job(rng, 8, 3, passes=2, afmt=E5M2),
+         random_job(rng, 7, 2, passes=4, wfmt=E5M2),
+         random_job(rng, 9, 2, passes=3)])
+
+    rng = random.Random(1212)
+    cases["job_end"] = (
+        "A job whose last beats are held at the result port, and a short job queued behind it.",
+        [random_job(rng, 16, 2, passes=2),
+         random_job(rng, 8, 1, wfmt=E5M2)])
+
     rng = random.Random(808)
     cases["largest"] = (
         f"Largest shape, N = 128 and K = {8 * MAX_CHUNKS}.",

@@ -414,6 +414,8 @@ module tb_shingle_gemm;
   int act_burst = 0;
   int res_burst = 0;
   bit res_block = 1'b0;
+  int res_hold_entry = -1;
+  int res_hold_beat = 0;
   bit res_ready_always = 1'b1;
   bit wt_take = 1'b0;
   bit act_take = 1'b0;
@@ -648,6 +650,11 @@ module tb_shingle_gemm;
     return chance(percent);
   endfunction
 
+  // res_ready stays low for one job from a given beat on
+  function automatic bit result_held();
+    return expect_head == res_hold_entry && expect_beat >= res_hold_beat;
+  endfunction
+
   // stream driver
   always @(core_drive) begin
     if (stream_restart || !wt_valid || wt_take) begin
@@ -670,7 +677,7 @@ module tb_shingle_gemm;
       end
     end
 
-    res_ready = core_reset_seen && !res_block && !stalled(res_stall, res_burst);
+    res_ready = core_reset_seen && !res_block && !result_held() && !stalled(res_stall, res_burst);
     if (!res_ready)
       res_ready_always = 1'b0;
     stream_restart = 1'b0;
@@ -1654,6 +1661,152 @@ module tb_shingle_gemm;
     wait_results();
   endtask
 
+  // one batch per pass, so the batch of pass p + 2 loads into the buffer that pass p has just left
+  task automatic test_buffer_reuse(input int first);
+    int results_before;
+    if (job_r[first] != 1 || job_p[first] < 3)
+      fail($sformatf("%s needs one batch per pass and three passes or more", job_label[first]));
+
+    // from an idle core
+    results_before = res_count;
+    plan_clear();
+    plan_add(first);
+    idle(200);
+    start_job(first);
+    wait_results();
+    if (res_count - results_before != job_res_len[first])
+      fail($sformatf("%0d result beats accepted, %s gives %0d", res_count - results_before, job_label[first], job_res_len[first]));
+
+    // short jobs, each queued behind the one before
+    test_queued(first + 1, 3);
+  endtask
+
+  // the port holds the last beats of a job until the status word has caught up with them
+  task automatic hold_last_beats(input int entry, input int beats);
+    res_hold_entry = entry;
+    res_hold_beat = job_res_len[expect_job[entry]] - beats;
+    while (expect_head == entry && (expect_beat < res_hold_beat || res_valid !== 1'b1))
+      @(core_drive);
+    if (expect_head != entry)
+      fail($sformatf("%s ended before its last %0d result beats were held", job_label[expect_job[entry]], beats));
+    repeat (STATUS_WORD_EDGES + 2) @(reg_sample);
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register(ADDR_STATUS, value);
+    if (value !== expected)
+      fail($sformatf("STATUS reads %08h %s, expected %08h", value, what, expected));
+  endtask
+
+  // a pass and a job end with the transfer of their last beat, not with its arrival at the port
+  task automatic test_job_end(input int first);
+    logic [31:0] value;
+    logic [31:0] running_word;
+    logic [31:0] done_word;
+    int running;
+    int acts_before;
+    int ready_cycles;
+    int results_before;
+    int reset_cycles;
+
+    timing_checks = 1'b0;
+    running_word = ((job_p[first] - 1) << 16) | 32'h1;
+    done_word = job_p[first] << 16;
+    if (job_p[first] < 2)
+      fail($sformatf("%s needs two passes or more", job_label[first]));
+
+    // last beat of a lone job held
+    plan_clear();
+    plan_add(first);
+    idle(QUIET_CYCLES);
+    start_job(first);
+    hold_last_beats(status_entry, 1);
+    expect_status(running_word, $sformatf("with the last beat of %s waiting at the port", job_label[first]));
+    res_hold_entry = -1;
+    wait_results();
+    repeat (STATUS_WORD_EDGES + 2) @(reg_sample);
+    expect_status(done_word, $sformatf("once %s has ended", job_label[first]));
+
+    // core reset with one and then two beats held, long after they reached the port
+    for (int beats = 1; beats <= 2; beats++) begin
+      reset_cycles = (beats == 1) ? SHORT_RESET_CYCLES : 40;
+      plan_clear();
+      plan_add(first);
+      idle(QUIET_CYCLES);
+      start_job(first);
+      hold_last_beats(status_entry, beats);
+
+      // A core reset within 16 clk_reg periods of a job's end sets ABORTED as well. The reset is
+      // held off for 90 clk_reg periods, so that only a job still held can set it.
+      idle(720);
+      results_before = res_count;
+      rst_core_n = 1'b0;
+      repeat (reset_cycles) @(core_drive);
+      plan_clear();
+      rst_core_n = 1'b1;
+      res_hold_entry = -1;
+      expect_abort($sformatf("core reset of %0d cycles with %0d of the result beats of %s held", reset_cycles, beats,
+                             job_label[first]));
+      idle(QUIET_CYCLES);
+      if (res_count != results_before)
+        fail($sformatf("%0d result beats after a core reset that dropped %s", res_count - results_before, job_label[first]));
+    end
+
+    // a job queued behind one whose last beat is held, then a START into the full core
+    plan_clear();
+    plan_add(first);
+    plan_add(first + 1);
+    plan_add(first);
+    idle(200);
+    start_job(first);
+    running = status_entry;
+    res_hold_entry = running;
+    res_hold_beat = job_res_len[first] - 1;
+    start_job(first + 1);
+    hold_last_beats(running, 1);
+    expect_status(running_word, $sformatf("with the last beat of %s waiting at the port and %s queued", job_label[first],
+                                          job_label[first + 1]));
+
+    // the queued job's batch is in before the START
+    while (act_count < act_allowed && expect_head == running)
+      @(core_drive);
+    acts_before = act_count;
+    write_job(first);
+    rejected_expected = 1'b1;
+    write_register(ADDR_START, 32'h1);
+    read_register(ADDR_STATUS, value);
+    if (value !== (running_word | STATUS_REJECTED))
+      fail($sformatf("STATUS reads %08h after a START with %s still running and %s queued, expected %08h", value,
+                     job_label[first], job_label[first + 1], running_word | STATUS_REJECTED));
+
+    // a job taken here runs, so its results are checked as well
+    if (!value[3])
+      void'(push_expectation(first));
+    ready_cycles = 0;
+    repeat (QUIET_CYCLES) begin
+      @(core_drive);
+      if (act_ready)
+        ready_cycles++;
+    end
+    if (act_count != acts_before || ready_cycles != 0)
+      fail($sformatf("act_ready high for %0d cycles and %0d activation words taken after the refused START", ready_cycles,
+                     act_count - acts_before));
+
+    // software repeats the START once the running job has ended
+    res_hold_entry = -1;
+    while (expect_head <= running)
+      @(core_drive);
+    if (value[3]) begin
+      write_register(ADDR_STATUS, STATUS_REJECTED);
+      start_job(first);
+    end
+    rejected_expected = 1'b0;
+    wait_results();
+    repeat (STATUS_WORD_EDGES + 2) @(reg_sample);
+    expect_status(done_word, "once the three jobs have ended");
+  endtask
+
   // clk_reg reset swept across a START in clk_reg steps
   task automatic test_reg_race(input int job);
     logic [31:0] value;
@@ -1779,6 +1932,8 @@ module tb_shingle_gemm;
     string case_name;
     int seed;
     int second_case;
+    int reuse_case;
+    int end_case;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
@@ -1791,6 +1946,8 @@ module tb_shingle_gemm;
 
     // a merged run reads a second case for its later parts
     second_case = 0;
+    reuse_case = 0;
+    end_case = 0;
     case (test_name)
       "core_reset": begin
         load_case("resets_a");
@@ -1808,6 +1965,10 @@ module tb_shingle_gemm;
         load_case("queued");
         second_case = job_count;
         load_case("queued_config");
+        reuse_case = job_count;
+        load_case("buffer_reuse");
+        end_case = job_count;
+        load_case("job_end");
       end
       default: begin
         case (test_name)
@@ -1843,10 +2004,16 @@ module tb_shingle_gemm;
       "queued": begin
         test_queued(0, second_case);
         next_part("queued_config", 1'b1);
-        test_queued(second_case, job_count - second_case);
+        test_queued(second_case, reuse_case - second_case);
         next_part("third_start", 1'b0);
         test_third_start(0, 1);
+        next_part("buffer_reuse", 1'b1);
+        test_buffer_reuse(reuse_case);
+        next_part("job_end", 1'b0);
+        test_job_end(end_case);
       end
+      "buffer_reuse": test_buffer_reuse(0);
+      "job_end": test_job_end(0);
       "core_reset": begin
         test_core_reset(0, second_case - 1);
         next_part("start_abort", 1'b0);
@@ -1881,7 +2048,7 @@ module tb_shingle_gemm;
         if (job_n[0] != 128 || job_kc[0] != MAX_KC)
           fail("the case does not hold the largest shape");
       "queued":
-        if (second_case != 2 || job_count - second_case < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS)
+        if (second_case != 2 || reuse_case - second_case < 2 || (job_shape[0] & SHAPE_FIELDS) == (job_shape[1] & SHAPE_FIELDS)
             || (job_shape[second_case] & SHAPE_FIELDS) == (job_shape[second_case + 1] & SHAPE_FIELDS))
           fail("each case needs a queued job of another shape, and the first case exactly two jobs to fill the core");
       default: ;
