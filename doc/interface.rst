@@ -60,16 +60,17 @@ P × 6 × N result beats. Each source must send exactly what its jobs take,
 in job order, because every beat is counted into the job that is due.
 
 ``wt_ready`` is high while the weight FIFO has room. The FIFO does not depend on
-any job, so weights can arrive before their job is started.
+any job, so weights can arrive before their job is started. With no job held,
+the port takes exactly 512 beats before ``wt_ready`` falls.
 
 ``act_ready`` is high only while a job held in the core (running or queued)
 still expects batches and an activation buffer is free. Activation words of a
 job therefore wait at the port until that job has been started.
 
-``res_valid`` is high while the port stage of the result skid buffer holds a beat. The vector unit
-may hold ``res_ready`` low for any time. The drain then stops, and the passes,
-the weight FIFO and the activation port stall behind it in turn. No result is
-lost.
+``res_valid`` is high while the port stage of the result skid buffer holds a
+beat. The vector unit may hold ``res_ready`` low for any time. The drain then
+stops, and the passes, the weight FIFO and the activation port stall behind it
+in turn. No result is lost.
 
 Register port
 =============
@@ -82,12 +83,12 @@ cycle per access and never for two cycles in a row. The requester may keep
 ``reg_req`` high to present the next access in the following cycle.
 
 An access is acknowledged no later than the second clk_reg edge after
-``reg_req`` is first sampled high, except for a write to START, which waits for
-the core's answer (see `START`_), and a START or STATUS read before the first
-status word after a clk_reg reset. A START is acknowledged no later than the
-16th clk_reg edge after ``reg_req`` is first sampled high, once the status word
-has been refreshed after a clk_reg reset. The port carries one access at a
-time, so no other access can be made while a START waits.
+``reg_req`` is first sampled high. A write to START with bit 0 set waits for
+the core's answer instead, and is acknowledged no later than the 16th clk_reg
+edge after ``reg_req`` is first sampled high (see `START`_). After a clk_reg
+reset, a START and a STATUS read also wait for the second status word (see
+`Register reset`_). The port carries one access at a time, so no other access
+can be made while a START waits.
 
 Register map
 ============
@@ -101,9 +102,9 @@ Register map
    0x01     PASSES    read/write       0x00000000    passes in the job and passes per batch
    0x02     LANE_EN   read/write       0x00FFFFFF    bit r enables row r
    0x03     START     write only                     bit 0 = 1 starts a job, reads return 0
-   0x04     STATUS    read only, bit   see fields    job state
-                      2 write 1 to
-                      clear
+   0x04     STATUS    read only, bits  see fields    job state
+                      2 and 3 write 1
+                      to clear
    other    none                                     reads return 0, writes are ignored, and
                                                      the access is acknowledged
    =======  ========  ===============  ============  ===========================================
@@ -146,15 +147,18 @@ clear runs normally and returns +0.0 in all results.
    ========  ============  ================================================================
    [0]       BUSY          1 while a job is running or queued in the core, and from the
                            acknowledge of a START until the status word shows that job
-   [1]       CORE_RESET    1 while the core is in reset and for at least three clk_reg
-                           periods after
-   [2]       ABORTED       sticky, set when a core reset drops a running or queued job or a
-                           START, cleared by writing 1 to bit 2 and by a clk_reg reset
-   [3]       REJECTED      sticky, set when a START finds both job places taken and starts
-                           nothing, cleared by writing 1 to bit 3 and by a clk_reg reset
+   [1]       CORE_RESET    1 from no later than 4 clk_core and 6 clk_reg periods after
+                           ``rst_core_n`` falls until at least three clk_reg periods, and
+                           at most 32 clk_core and 6 clk_reg periods, after it rises
+   [2]       ABORTED       sticky. Set when a core reset drops a running or queued job or
+                           a START, and also by a core reset less than 16 clk_reg periods
+                           after the last held job has ended. Cleared by writing 1 to
+                           bit 2 and by a clk_reg reset.
+   [3]       REJECTED      sticky. Set when a START finds both job places taken and starts
+                           nothing. Cleared by writing 1 to bit 3 and by a clk_reg reset.
    [31:16]   PASSES_DONE   passes of the running job, or of the last job when none runs,
                            whose last result beat has been accepted on the result port
-                           (0 to 256)
+                           (0 to 256), cleared by a core reset
    others                  read 0, writes ignored
    ========  ============  ================================================================
 
@@ -168,7 +172,7 @@ every start at once. If one of the two places is free the job takes it. If both
 are taken the job is refused: the write is acknowledged, nothing starts and
 REJECTED is set, so software that keeps two jobs in flight must read STATUS
 (BUSY and PASSES_DONE) or REJECTED before it repeats the start. A write with
-bit 0 clear is acknowledged and does nothing.
+bit 0 clear is acknowledged like any other access and does nothing.
 
 The start crosses to clk_core as a four-phase handshake. The register block
 copies SHAPE, PASSES and LANE_EN into the held data only in the cycle in which
@@ -178,10 +182,10 @@ request until its held in-reset status has ended and it has then seen the
 request low. A request that the register block raised before it saw the reset
 is dropped there, so a start that is reported as dropped never runs.
 
-A queued job becomes the running job once the running job's last result beat
-has been accepted on the result port. PASSES_DONE is cleared at that point and
-counts the new job's passes as their last beats are accepted. A job ends with
-its last result beat.
+A pass ends when its last result beat has been accepted on the result port
+(``res_valid`` and ``res_ready`` both high), and a job ends with its last pass.
+A queued job becomes the running job as the running job ends. PASSES_DONE is
+cleared at that point and counts the new job's passes as they end.
 
 STATUS
 ------
@@ -189,11 +193,12 @@ STATUS
 STATUS crosses from the core as one word behind its own handshake and is
 refreshed continuously. A read returns one complete word, never a mix of two.
 The word was captured by the core no more than 16 clk_reg periods before the
-read is acknowledged, so the order between a read and a change in the core
-less than that apart is free. A later read never returns an older word. While
-one job runs PASSES_DONE never decreases, and BUSY does not fall before the
-last held job has ended. When a read returns BUSY = 0 after a job that was
-not dropped, PASSES_DONE holds that job's P.
+read is acknowledged, and its BUSY and PASSES_DONE lag the transfers on the
+result port by at most 4 clk_core cycles. The order between a read and a
+change that falls within that time is free. A later read never returns an
+older word. While one job runs PASSES_DONE never decreases, and BUSY does not
+fall before the last held job has ended. When a read returns BUSY = 0 after a
+job that was not dropped, PASSES_DONE holds that job's P.
 
 Resets
 ======
@@ -214,9 +219,9 @@ no beat is transferred.
 
 Jobs held in the core are dropped. A START that waits for its acknowledge is
 acknowledged with its job dropped, and a START written while CORE_RESET reads 1
-is acknowledged at once and dropped. In each case ABORTED is set, and no
-dropped job runs after the reset. While CORE_RESET reads 1, STATUS shows
-BUSY = 0 and PASSES_DONE = 0.
+is dropped and acknowledged no later than the second clk_reg edge after it is
+first sampled. In each case ABORTED is set, and no dropped job runs after the
+reset. While CORE_RESET reads 1, STATUS shows BUSY = 0 and PASSES_DONE = 0.
 
 ``wt_ready`` rises no later than the eighth clk_core edge after
 ``rst_core_n`` rises. Software must wait until CORE_RESET reads 0 before it
@@ -226,19 +231,24 @@ Register reset
 --------------
 
 A reset of clk_reg alone returns every register to its reset value, clears
-ABORTED and drops a START that waits for its acknowledge. ``reg_ack`` is low
-during the reset. Jobs already held in the core run on, and the streams are
-not affected. A START dropped in this way may or may not have reached the core,
-and the order is free. A STATUS read after the reset shows which.
+ABORTED and drops a START that waits for its acknowledge. It takes effect on
+the third clk_reg edge after ``rst_reg_n`` falls, and ``reg_ack`` is low from
+then until the reset ends. The requester is reset with ``rst_reg_n`` and must
+hold ``reg_req`` low until the reset ends. Jobs already held in the core run
+on, and the streams are not affected.
 
-The first STATUS read and the first START after a clk_reg reset are
-acknowledged once the status word has been refreshed. The word that is in
-flight when the reset ends is discarded, because it may have been captured
-before a START that the reset cut off reached the core, so the second word
-after the reset is the first one used. If the core is in reset
-at that time, a STATUS read is acknowledged at once with BUSY = 0,
-CORE_RESET = 1 and PASSES_DONE = 0, and a START is acknowledged at once,
-dropped and sets ABORTED.
+A START dropped in this way may or may not have reached the core, and the
+order is free. With no other job held, BUSY in a STATUS read after the reset
+shows which. With another job held, STATUS shows it once that job has ended.
+
+After a clk_reg reset, every STATUS read and every START waits for the second
+status word, which arrives no later than the 32nd clk_reg edge after
+``rst_reg_n`` rises. The word that is in flight when the reset ends is
+discarded, because it may have been captured before a START that the reset
+cut off reached the core. A START that waits for the second word is
+acknowledged no later than the 16th clk_reg edge after that word arrives.
+A core reset ends the wait, and while CORE_RESET reads 1 both are answered as
+described under `Core reset`_.
 
 First access after a reset
 --------------------------
@@ -249,7 +259,8 @@ next job's weights. An activation word offered then waits until its job is
 started. An access offered in the first clk_reg cycle after ``rst_reg_n``
 rises is acknowledged no later than the fifth clk_reg edge after that rise,
 and a read of SHAPE, PASSES or LANE_EN returns the reset value. A START or a
-STATUS read at that time waits for the second status word after the reset.
+STATUS read at that time waits for the second status word, as described under
+`Register reset`_.
 
 Requests that meet
 ==================
@@ -267,7 +278,8 @@ Requests that meet
      - the job is queued and the write is acknowledged once the core has
        taken it
    * - START while a job runs and another is queued
-     - acknowledged at once, nothing starts, REJECTED set
+     - refused and acknowledged once the core has answered, nothing starts,
+       REJECTED set
    * - START during a core reset, or while CORE_RESET still reads 1
      - acknowledged without a job, ABORTED set
    * - core reset while a START waits for its acknowledge
@@ -297,7 +309,8 @@ Requests that meet
      - reads show CORE_RESET = 1, BUSY = 0 and PASSES_DONE = 0 until the
        crossing has restarted after the reset
    * - clk_reg reset while the status word crosses
-     - the first STATUS read after the reset waits for a new word
+     - the word in flight is discarded, and STATUS reads wait for the second
+       word after the reset
    * - write of 1 to STATUS bit 2 in the cycle in which a core reset drops a
        job or a START
      - ABORTED stays 1

@@ -96,12 +96,12 @@ and adds it to acc[r][n]. The beats of chunk 0 write the rounded dot product
 without reading the accumulator. A disabled lane is clock-gated, and its row
 returns +0.0 (0x00000000) for every column, whatever its arithmetic did.
 
-The core holds the running job and one queued job. The queued job's weights
-and batches can arrive while the running job computes. It becomes the running
-job once the running job's last result beat has left on the result port, and
-its configuration then goes to the tiles. Passes of one job run back to back,
-and jobs never overlap. A job's lane enables and formats therefore reach the
-tiles only after every beat and every drain of the job before it has ended,
+The core holds the running job and one queued job. The queued job's weights and
+batches can arrive while the running job computes. It becomes the running job
+once the running job's last result beat has been accepted on the result port,
+and its configuration then goes to the tiles. Passes of one job run back to
+back, and jobs never overlap. A job's lane enables and formats therefore reach
+the tiles only after every beat and every drain of the job before it has ended,
 and a queued job that differs from the running one in both computes and drains
 with its own settings. A START that finds both places taken is refused at once
 and sets REJECTED.
@@ -184,8 +184,9 @@ Throughput
 ----------
 
 With N of 8 or more a pass takes N × KC cycles plus the pipeline fill, and
-with N below 8 it takes 8 × KC cycles. Passes of one job run with no stall when the three conditions
-below hold. The last two are derived in `Derived sizes and margins`_.
+with N below 8 it takes 8 × KC cycles. Passes of one job run with no stall
+when the three conditions below hold. The last two are derived in
+`Derived sizes and margins`_.
 
 .. list-table:: Conditions for back-to-back passes
    :header-rows: 1
@@ -198,6 +199,9 @@ below hold. The last two are derived in `Derived sizes and margins`_.
      - the next batch loads during the R passes of the current one
    * - N × KC ≥ 8 × N + Ld
      - the previous set drains during a pass
+
+With N below 8, passes run 8 × KC cycles apart when the last two conditions
+hold with 8 × KC in place of N × KC.
 
 Throughput is measured as FIGURE ``mac_per_lane_cycle``, which is 8 × N × KC
 divided by the number of cycles between the first result beats of consecutive
@@ -353,8 +357,8 @@ Units
    * - result buffer
      - gemm_result_buffer
      - 16-entry skid buffer, output register and a two-entry port stage
-       at the result port, ``res_valid`` from a flop, ``res_ready`` into
-       the port stage's pointer and count only
+       at the result port, ``res_valid`` from a flop, ``res_ready`` only
+       into the port stage's pointer and count and a transfer flop
    * - register block
      - gemm_reg_block, gemm_start_bridge, gemm_status_bridge
      - clk_reg registers, register port, start and status crossings
@@ -515,17 +519,18 @@ Clocks
    clk_reg    10 ns              10 ns               west       register block, top
    =========  =================  ==================  =========  ====================
 
-The two clocks are asynchronous. Three things cross between them: a start
-request as a four-phase handshake with the job's configuration held as
-qualified data, the status word as one held word behind its own four-phase
-handshake, and the core's in-reset status. Each crossing lands on a
-``gemm_sync`` of two flops. The register block copies the configuration into
-the held data only in the cycle in which it raises the request, and the core
-answers every request at once with its acknowledge and a held bit that says
-whether the job was taken or refused, so no request waits for a free place.
-That bit has no reset, because the register block can still see the
-acknowledge for two clk_reg edges after a core reset has cleared it, and must
-then read the job as taken (the reset then reports it as aborted).
+The two clocks are asynchronous. With clk_reg at 10 ns, clk_core may run at any
+period from 1.25 ns to 10 ns, at any phase to clk_reg. Three things cross
+between them: a start request as a four-phase handshake with the job's
+configuration held as qualified data, the status word as one held word behind
+its own four-phase handshake, and the core's in-reset status. Each crossing
+lands on a ``gemm_sync`` of two flops. The register block copies the
+configuration into the held data only in the cycle in which it raises the
+request, and the core answers every request at once with its acknowledge and a
+held bit that says whether the job was taken or refused, so no request waits
+for a free place. That bit has no reset, because the register block can still
+see the acknowledge for two clk_reg edges after a core reset has cleared it,
+and must then read the job as taken (the reset then reports it as aborted).
 
 A core reset drops the status request without the handshake, so the core
 holds the status word, and offers no new word, from the first reset cycle until
@@ -926,11 +931,13 @@ controller starts with 17 credits, the 16 entries of the skid buffer and one
 for its output register, and a returned credit can be reserved in the cycle in
 which its beat moves on. The port stage holds two beats, read in turn, and
 passes one beat a cycle while ``res_ready`` is high. ``res_ready`` reaches only
-its read pointer, its count and ``res_valid``; the buffer, the credits and the
-data registers see only whether the port stage has room, which comes from its
-count. With ``res_ready`` read straight into the buffer, the second routed
-pass of the top missed setup on paths from ``res_ready`` into about 170 flops
-of the job queue, result buffer, sequencer and drain controller.
+the port stage's read pointer, its count, ``res_valid`` and one flop that marks
+each transfer for the pass count and the end of the job. The buffer, the
+credits and the data registers see only whether the port stage has room, which
+comes from its count. With ``res_ready`` read straight into the buffer, the
+second routed pass of the top missed setup on paths from ``res_ready`` into
+about 170 flops of the job queue, result buffer, sequencer and drain
+controller.
 The round trip RT from a request to the reuse of the credit of its last beat,
 which T7's return completes, is
 

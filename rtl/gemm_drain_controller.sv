@@ -11,6 +11,7 @@ module gemm_drain_controller
   input  logic [7:0]       run_passes_minus1,
   input  logic             promote,
   input  logic             pop,
+  input  logic             sent,
   output logic             drain_req,
   output logic             drain_set,
   output logic [6:0]       drain_col,
@@ -51,8 +52,9 @@ module gemm_drain_controller
 
   logic [RETURN_DELAY-2:0] return_pipe;
   logic [TILE_BITS-1:0]    return_count;
-  logic [BEAT_BITS-1:0]    pop_beat;
-  logic [6:0]              pop_column;
+  logic [BEAT_BITS-1:0]    sent_beat;
+  logic [6:0]              sent_column;
+  logic                    pass_sent;
 
   // bank_ready flags; every tile reports its passes in order, so each tile
   // keeps its own view of the set its next report belongs to
@@ -167,31 +169,32 @@ module gemm_drain_controller
     end
   end
 
-  // passes whose last beat has left the result port
-  assign job_done = pop && pop_beat == BEAT_BITS'(COLUMN_BEATS - 1) && pop_column == run_n_minus1
-                    && passes_done == {1'b0, run_passes_minus1};
+  // Passes whose last beat has been accepted on the result port. pop moves a beat into the port
+  // stage and returns its credit; the job's end and its pass count wait for the transfer itself.
+  assign pass_sent = sent && sent_beat == BEAT_BITS'(COLUMN_BEATS - 1) && sent_column == run_n_minus1;
+  assign job_done = pass_sent && passes_done == {1'b0, run_passes_minus1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pop_beat <= '0;
-      pop_column <= '0;
+      sent_beat <= '0;
+      sent_column <= '0;
       passes_done <= '0;
     end else begin
-      if (pop) begin
-        if (pop_beat == BEAT_BITS'(COLUMN_BEATS - 1)) begin
-          pop_beat <= '0;
-          if (pop_column == run_n_minus1) begin
-            pop_column <= '0;
+      if (sent) begin
+        if (sent_beat == BEAT_BITS'(COLUMN_BEATS - 1)) begin
+          sent_beat <= '0;
+          if (sent_column == run_n_minus1) begin
+            sent_column <= '0;
           end else begin
-            pop_column <= pop_column + 1'b1;
+            sent_column <= sent_column + 1'b1;
           end
         end else begin
-          pop_beat <= pop_beat + 1'b1;
+          sent_beat <= sent_beat + 1'b1;
         end
       end
       if (promote) begin
         passes_done <= '0;
-      end else if (pop && pop_beat == BEAT_BITS'(COLUMN_BEATS - 1) && pop_column == run_n_minus1) begin
+      end else if (pass_sent) begin
         passes_done <= passes_done + 1'b1;
       end
     end

@@ -10,7 +10,8 @@ module gemm_result_buffer #(
   output logic             res_valid,
   output logic [WIDTH-1:0] res_data,
   input  logic             res_ready,
-  output logic             pop
+  output logic             pop,
+  output logic             sent
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -163,6 +164,16 @@ module gemm_result_buffer #(
       end
       port_count <= port_count_next;
       res_valid <= port_count_next != 2'd0;
+    end
+  end
+
+  // A transfer on the result port, one cycle late, so that res_ready drives one flop more and
+  // no counter: the job's end and its pass count follow it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= port_read;
     end
   end
 

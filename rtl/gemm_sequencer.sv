@@ -80,7 +80,11 @@ module gemm_sequencer
   assign spacing_ok = {4'b0, recent_count} <= run_n_minus1;
 
   // issue decision
+  // A buffer's complete flag stands for the batch that was loaded into it until its release, which
+  // comes RELEASE_DELAY cycles after the final beat of the batch's last pass; while that release
+  // is pending, the flag belongs to a batch that is used up, and the next batch is not yet there.
   assign prefetch_go = next_exists && !prefetched && buffer_complete[next_buf]
+                       && release_count[next_buf] == '0
                        && (!pass_running || last_start_sent);
   assign continue_go = pass_running && fifo_available && spacing_ok;
   assign first_go = !pass_running && next_exists && prefetched && lead == 4'(TILE_PREFETCH_LEAD)

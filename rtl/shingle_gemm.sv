@@ -93,6 +93,7 @@ module shingle_gemm
   logic                    result_valid;
   logic [127:0]            result_data;
   logic                    pop;
+  logic                    sent;
   logic [TILES-1:0]        bank_ready_returned;
   logic [RETURN_WIDTH-1:0] chain [TILES+1];
 
@@ -293,6 +294,7 @@ module shingle_gemm
     .run_passes_minus1 (run_passes_minus1),
     .promote           (promote),
     .pop               (pop),
+    .sent              (sent),
     .drain_req         (drain_req),
     .drain_set         (drain_set),
     .drain_col         (drain_col),
@@ -385,7 +387,8 @@ module shingle_gemm
     .res_valid  (res_valid),
     .res_data   (res_data),
     .res_ready  (res_ready),
-    .pop        (pop)
+    .pop        (pop),
+    .sent       (sent)
   );
 
   // tiles, with scan chain c through tile 0 to tile 7
