@@ -5,9 +5,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is high while the chains shift, so the clock gates are forced open and the scan flops capture SI
-set_case_analysis 1 [get_ports scan_en]
-
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
@@ -33,6 +30,9 @@ set_output_delay {*}$outside -max $pin_budget $drain_outputs
 set_output_delay {*}$outside -min 0 $drain_outputs
 
 # scan
+# scan_en is timed like the other pins, so its tree meets setup and hold at every SE pin.
+set_input_delay {*}$outside -max $pin_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $pin_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 # The lock-up latch moves scan_out at the falling edge and the next tile captures at the rising edge,

@@ -6,9 +6,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan_en is high while the chains shift, so the clock gates are forced open and the scan flops capture SI
-set_case_analysis 1 [get_ports scan_en]
-
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
@@ -64,6 +61,16 @@ set_output_delay {*}$reg_outside -max 5000 $register_outputs
 set_output_delay {*}$reg_outside -min 0 $register_outputs
 
 # scan
+# scan_en reaches the flops and clock gates of both clocks, so it has a budget against each.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$reg_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+# scan_en counts from clk_core at the clk_core registers and from clk_reg at the clk_reg ones, and
+# the crossing bound of one core period does not apply to a port of the test controller
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# see above, for the clk_reg budget at the clk_core registers
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max 5000 $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains

@@ -282,8 +282,8 @@ CORE_RESET reads 0 before it writes START.
 A reset of clk_reg alone returns the registers to their reset values, clears
 ABORTED and drops a start waiting for its acknowledge. ``reg_ack`` is low
 during the reset. Jobs already held in the core run on, and the three streams
-are not affected. The first STATUS read and the first START after the reset
-wait for the second status word after the reset. The full
+are not affected. Every STATUS read and every START after the reset waits
+for the second status word after the reset, until a core reset ends the wait. The full
 outcomes, including requests that meet a reset, are given in the interface
 document (section Resets).
 

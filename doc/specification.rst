@@ -761,7 +761,10 @@ In the functional mode the scan chain ports of both levels, and the paths
 through the tiles' ``scan_out`` pins, are false paths. They reach only the SI
 pins of scan flops and the lock-up latches, and with ``scan_en`` held at 0
 (case analysis, and the testbench in every run) each scan flop captures D, so
-no functional capture depends on them. The shift mode times them in full.
+no functional capture depends on them. The shift mode times them in full,
+and times ``scan_en`` as a port with its 5 ns budget (against each clock at
+the top), with no case analysis, so its tree is checked at every SE pin. The
+tile's views leave ``scan_en`` free and carry its setup and hold to the top.
 
 Clock skew is measured flat over both levels at each corner, in two ways, and
 each must stay within 100 ps:

@@ -11,6 +11,10 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # The SDC has no set_driving_cell, since write_timing_model would add the clock port's driver to every arc.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_DIR)/gemm_tile.views.sdc
+# The SDC is the functional one, which holds scan_en low. The view leaves it free, so that it carries
+# the setup and hold of scan_en to the top's shift mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk_core [get_ports scan_en]
 
 # The top derates the tile's arcs like any other cell, so the view is written without derates.
 unset_timing_derate
