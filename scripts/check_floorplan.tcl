@@ -44,7 +44,8 @@ set lower [$tech findRoutingLayer [expr {[$upper getRoutingLevel] - 1}]]
 set pre_cts ""
 if {[dict exists $settings PRE_CTS_TCL]} {
     set pre_cts [dict get $settings PRE_CTS_TCL]
-    foreach {make_name path} [list {$(TILE_FLOW)} [file dirname $::env(CONFIG)] {$(COMMON_FLOW)} flow/common] {
+    foreach {make_name path} [list {$(TILE_FLOW)} [file dirname $::env(CONFIG)] {$(SHINGLE_FLOW)} [file dirname $::env(CONFIG)] \
+                                  {$(COMMON_FLOW)} flow/common] {
         set pre_cts [string map [list $make_name $path] $pre_cts]
     }
 }
@@ -181,12 +182,54 @@ proc has_keepout {inst side} {
     return 0
 }
 
+# At the top, a band of the row halo in front of the pins holds no row and no cell. Placement
+# blockages are not used there, because the global placer counts each of them against every fence
+# and diverges (GPL-0304), so the room comes from the rows cut around each macro.
+proc band_in_front {inst side width} {
+    set box [$inst getBBox]
+    if {$side eq "west"} {
+        return [list [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    return [list [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+proc band_clear {inst side width} {
+    lassign [band_in_front $inst $side $width] x0 y0 x1 y1
+    set block [ord::get_db_block]
+    set found {}
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $x0 $y0 $x1 $y1]} {
+            lappend found "row [$row getName]"
+        }
+    }
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
+            continue
+        }
+        if {[overlaps [$other getBBox] $x0 $y0 $x1 $y1]} {
+            lappend found [$other getName]
+        }
+    }
+    return $found
+}
+
+set halo_x [expr {[dict exists $settings MACRO_ROWS_HALO_X] ? [dict get $settings MACRO_ROWS_HALO_X] : 0}]
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq "gemm_tile"} {
         continue
     }
     set side [pin_edge $inst]
-    expect {[has_keepout $inst $side]} "keep-out in front of the $side pins of [$inst getName]"
+    if {$level eq "gemm_tile"} {
+        expect {[has_keepout $inst $side]} "keep-out in front of the $side pins of [$inst getName]"
+    } else {
+        set found [band_clear $inst $side [expr {round($halo_x * $dbu)}]]
+        expect {$halo_x >= 2.0 && ![llength $found]} \
+            "no row or cell within $halo_x um of the $side pins of [$inst getName], 2 um at least [lrange $found 0 2]"
+    }
 }
 
 if {$level eq "gemm_tile"} {

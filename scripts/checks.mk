@@ -4,7 +4,8 @@ TOP_RTL = rtl/gemm_pkg.sv $(filter-out rtl/gemm_pkg.sv,$(shell python3 -c "impor
 SRAM_MODELS = rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
 XCHECK = tests/reset_xcheck/icg_model.v tests/reset_xcheck/tb_reset_xcheck.sv
 
-.PHONY: model-test docs-check reset-xcheck reset-xcheck-fault check-floorplan check-floorplan-fault cases
+.PHONY: model-test docs-check reset-xcheck reset-xcheck-fault check-floorplan check-floorplan-fault check-floorplan-top \
+	check-floorplan-top-fault cases
 
 model-test:
 	python3 -m unittest model.test_model
@@ -45,6 +46,23 @@ check-floorplan-fault:
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/floorplan_fault_check.log 2>&1; \
 	then echo "check_floorplan passed a turned macro"; exit 1; \
 	else grep FAILED build/floorplan_fault_check.log | head -3; echo "check-floorplan-fault: the turned macro was caught"; fi
+
+# the same rules on the placed top
+TOP_PLACED = build/flow/shingle_gemm/results/asap7/shingle_gemm/base/3_place.odb
+check-floorplan-top:
+	LEVEL=shingle_gemm ODB=$(TOP_PLACED) CONFIG=flow/shingle_gemm/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | grep -E '^(ok|FAILED|info|check_floorplan|Error)' | tee build/check_floorplan_top.log
+	grep -q 'shingle_gemm, [0-9]* passed, 0 failed' build/check_floorplan_top.log
+
+# the top's rules must fail on a copy with a buffer against the pins of a weight fifo macro
+check-floorplan-top-fault:
+	openroad -exit -no_splash -python scripts/floorplan_fault_top.py $(TOP_PLACED) build/floorplan_fault_top.odb > build/floorplan_fault_top.log 2>&1
+	if LEVEL=shingle_gemm ODB=build/floorplan_fault_top.odb CONFIG=flow/shingle_gemm/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/floorplan_fault_top_check.log 2>&1; \
+	then echo "check_floorplan passed a cell in front of the fifo pins"; exit 1; \
+	else grep FAILED build/floorplan_fault_top_check.log | head -3; \
+	  grep -q 'FAILED  no row or cell within' build/floorplan_fault_top_check.log; \
+	  echo "check-floorplan-top-fault: the cell in front of the pins was caught"; fi
 
 # own checks of the hardened levels
 # Each reads the level's final database or netlist and fails when that does not exist yet. A -fault

@@ -153,25 +153,29 @@ stage top-route "top-cts" make shingle_gemm-route "${top_views[@]}"
 stage top-final "top-route" make shingle_gemm-final "${top_views[@]}"
 stage top-eco "top-final" stamped top-eco build/flow/shingle_gemm/results/asap7/shingle_gemm/eco/6_final.gds \
   make shingle_gemm-eco "${top_views[@]}"
+stage top-eco-hold "top-eco" stamped top-eco-hold build/flow/shingle_gemm/results/asap7/shingle_gemm/eco_hold/6_final.gds \
+  make shingle_gemm-eco-hold "${top_views[@]}"
 join_stage tile-signoff
-stage top-signoff "top-eco tile-signoff" verdict shingle_gemm 8
+stage top-signoff "top-eco-hold tile-signoff" verdict shingle_gemm 8
 
 # own checks on the signed-off databases
 tile_odb=$(signed_off_odb gemm_tile)
 top_odb=$(signed_off_odb shingle_gemm)
 stage scan-shift-gemm_tile "tile-eco-split" make scan-shift LEVEL=gemm_tile
 stage clock-layers-gemm_tile "tile-eco-split" make clock-layers LEVEL=gemm_tile CLOCK_ODB="$tile_odb"
-stage scan-shift-shingle_gemm "top-eco" make scan-shift LEVEL=shingle_gemm
-stage clock-layers-shingle_gemm "top-eco" make clock-layers LEVEL=shingle_gemm CLOCK_ODB="$top_odb"
-stage flat-timing "tile-eco-split top-eco" make flat-timing
-stage slvt-share "tile-eco-split top-eco" make slvt-share SLVT_TILE_ODB="$tile_odb" SLVT_TOP_ODB="$top_odb"
+stage scan-shift-shingle_gemm "top-eco-hold" make scan-shift LEVEL=shingle_gemm
+stage clock-layers-shingle_gemm "top-eco-hold" make clock-layers LEVEL=shingle_gemm CLOCK_ODB="$top_odb"
+stage flat-timing "tile-eco-split top-eco-hold" make flat-timing
+stage slvt-share "tile-eco-split top-eco-hold" make slvt-share SLVT_TILE_ODB="$tile_odb" SLVT_TOP_ODB="$top_odb"
 stage grade-present "" make grade-present
 stage reset-xcheck "" make reset-xcheck
 stage check-floorplan "tile-place" make check-floorplan
+stage check-floorplan-top "top-place" make check-floorplan-top
+stage check-floorplan-top-fault "top-place" make check-floorplan-top-fault
 # The tables go beside the run's logs; doc/grade_tables.rst is updated from them by hand.
-stage grade-report "tile-eco-split top-eco" make grade-report GRADE_OUT="$out/grade_tables.rst" \
+stage grade-report "tile-eco-split top-eco-hold" make grade-report GRADE_OUT="$out/grade_tables.rst" \
   GRADE_RUN="make signoff" GRADE_COMMIT="$(git describe --always --dirty)"
-stage handoff "tile-views top-eco" make handoff
+stage handoff "tile-views top-eco-hold" make handoff
 
 # summary
 failed=0

@@ -26,6 +26,13 @@ case "${1:-}" in
             build/flow/gemm_tile/views/gemm_tile.lef build/flow/gemm_tile/views/gemm_tile_slow.lib
             build/flow/gemm_tile/views/gemm_tile_fast.lib build/flow/gemm_tile/views/gemm_tile_typical.lib
             "$tile/split/6_final.gds") ;;
+  top-eco-hold)
+    inputs=("$top/eco/6_final.odb" "$top/eco/6_1_fill.sdc"
+            Makefile flow/shingle_gemm/shingle_gemm.mk flow/shingle_gemm/config.mk flow/shingle_gemm/eco_hold.tcl
+            constraints/shingle_gemm.func.sdc constraints/shingle_gemm.shift.sdc constraints/grade.tcl
+            build/flow/gemm_tile/views/gemm_tile.lef build/flow/gemm_tile/views/gemm_tile_slow.lib
+            build/flow/gemm_tile/views/gemm_tile_fast.lib build/flow/gemm_tile/views/gemm_tile_typical.lib
+            "$tile/split/6_final.gds") ;;
   *) echo "stage_stamp: unknown stage '${1:-}'" >&2; exit 2 ;;
 esac
 for file in "${inputs[@]}"; do

@@ -51,7 +51,8 @@ SHINGLE_GEMM_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/base
 .PHONY: shingle_gemm-views shingle_gemm-synth shingle_gemm-floorplan \
 	shingle_gemm-place shingle_gemm-grt shingle_gemm-report shingle_gemm-image shingle_gemm-clean \
 	shingle_gemm-cts shingle_gemm-route shingle_gemm-final shingle_gemm-signoff \
-	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-step shingle_gemm-images
+	shingle_gemm-route-image shingle_gemm-clock-report shingle_gemm-eco shingle_gemm-eco-hold shingle_gemm-step \
+	shingle_gemm-images
 
 # own run of the tile flow up to its pins
 # It is not remade when the tile RTL changes, since the views only stand in until the tile flow has
@@ -113,6 +114,23 @@ shingle_gemm-eco:
 		SIGNAL_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 		ECO_SIGNOFF_PARASITICS=$(SHINGLE_GEMM_ECO_RC)/parasitics
 	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco do-6_report do-gds
+
+# hold pass on the routed ECO database, as variant eco_hold beside eco
+# The ECO's route makes a few short paths faster after its repair, so this pass reads sign-off's
+# extraction of the routed ECO database and buffers the endpoints left within its margin.
+SHINGLE_GEMM_ECO_RESULTS := $(SHINGLE_GEMM_BUILD)/results/asap7/shingle_gemm/eco
+SHINGLE_GEMM_HOLD_RC := $(SHINGLE_GEMM_ROOT)/build/signoff/shingle_gemm_eco_rc
+
+shingle_gemm-eco-hold:
+	test -f $(SHINGLE_GEMM_ECO_RESULTS)/6_final.odb
+	cd $(SHINGLE_GEMM_ROOT) && signoff run signoff/shingle_gemm.toml -j 4 \
+		-D results=build/flow/shingle_gemm/results/asap7/shingle_gemm/eco \
+		--only parasitics --out $(SHINGLE_GEMM_HOLD_RC)
+	mkdir -p $(foreach folder,results logs reports objects,$(SHINGLE_GEMM_BUILD)/$(folder)/asap7/shingle_gemm/eco_hold)
+	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco_hold ECO_SOURCE=../eco run \
+		RUN_SCRIPT=$(SHINGLE_GEMM_ROOT)/flow/shingle_gemm/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
+		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_SIGNOFF_PARASITICS=$(SHINGLE_GEMM_HOLD_RC)/parasitics
+	$(SHINGLE_GEMM_TOP) FLOW_VARIANT=eco_hold do-6_report do-gds
 
 # one flow target on the databases as they stand, without the chain of stages above
 # The views can change under a run that is under way (placed, then cts, then the tile's own), and
