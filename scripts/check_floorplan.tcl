@@ -265,7 +265,10 @@ if {$level eq "gemm_tile"} {
     set tiles {}
     foreach inst $macros {
         if {[[$inst getMaster] getName] eq "gemm_tile"} {
-            regexp {\[([0-9]+)\]} [$inst getName] -> index
+            # odb keeps the bus brackets escaped (gen_tile\[0\].u_tile)
+            if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+                error "check_floorplan: no tile index in [$inst getName]"
+            }
             lappend tiles [list $index $inst]
         }
     }
@@ -285,7 +288,7 @@ if {$level eq "gemm_tile"} {
         }
         set previous $box
     }
-    set west [um [expr {[[lindex $tiles 0 1] getBBox] xMin] - [$die xMin]}]]
+    set west [um [expr {[[[lindex $tiles 0 1] getBBox] xMin] - [$die xMin]}]]
     expect {$west <= 50.0} [format "top region %.1f um wide at the west end" $west]
 
     # weight fifo macros in the north of the top region
