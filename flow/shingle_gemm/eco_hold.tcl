@@ -142,6 +142,21 @@ set vias_before [lmap via [$block getVias] {$via getName}]
 remove_fillers
 global_route -start_incremental
 
+# The scan-enable tree's nets are dont_touch, so that no repair rebuilds the tree. A hold buffer in
+# front of one of its SE pins lifts that for its own insertion, and both nets keep it afterwards.
+proc hold_buffer_at {pin name} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+  if {$held} {
+    $net setDoNotTouch 0
+  }
+  insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) -buffer_name $name -net_name ${name}_net
+  if {$held} {
+    $net setDoNotTouch 1
+    [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 1
+  }
+}
+
 set hold_count 0
 set skipped 0
 dict for {name item} $short {
@@ -154,8 +169,7 @@ dict for {name item} $short {
     incr skipped
     continue
   }
-  insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) \
-    -buffer_name eco_post_hold_$hold_count -net_name eco_post_hold_${hold_count}_net
+  hold_buffer_at $pin eco_post_hold_$hold_count
   utl::info FLW 496 [format "eco_hold: %s at %.3f ps hold (%s mode, %s corner), %.1f ps setup, gets eco_post_hold_%d" \
     $name $slack $mode $role $setup $hold_count]
   incr hold_count

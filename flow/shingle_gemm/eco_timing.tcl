@@ -308,6 +308,21 @@ global_connect
 # scan_in[8] into the register block).
 # The margin covers the new buffers' own wires only, since the timing reads sign-off's extraction of
 # the routed database; the flow's 10 ps margin is for estimates before routing.
+# The scan-enable tree's nets are dont_touch, so that no repair rebuilds the tree. A hold buffer in
+# front of one of its SE pins lifts that for its own insertion, and both nets keep it afterwards.
+proc hold_buffer_at {pin name} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+  if {$held} {
+    $net setDoNotTouch 0
+  }
+  insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) -buffer_name $name -net_name ${name}_net
+  if {$held} {
+    $net setDoNotTouch 1
+    [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 1
+  }
+}
+
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4}]
 set_dont_use $::env(DONT_USE_CELLS)
 # The hold buffers are taken from the regular threshold voltage, which gives the most delay per cell
@@ -340,8 +355,7 @@ foreach {mode role corner} {func fast fast shift fast fast func slow slow shift 
   eco_constraints $mode $role
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     set pin [$path pin]
-    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_BUFFER) \
-      -buffer_name eco_hold_$hold_count -net_name eco_hold_${hold_count}_net
+    hold_buffer_at $pin eco_hold_$hold_count
     utl::info FLW 469 [format "hold: %s at %.1f ps (%s mode, %s corner) gets eco_hold_%d" \
       [get_full_name $pin] [sta::time_sta_ui [$path slack]] $mode $corner $hold_count]
     incr hold_count
