@@ -426,7 +426,7 @@ jobs.
 Results
 =======
 
-All twelve runs pass on the RTL of commit 46e16d5 with Verilator 5.046. The
+All twelve runs pass on the RTL of commit 5945c7f with Verilator 5.046. The
 sweep offsets are counted from the clk_reg edge that first samples the START,
 in clk_core cycles for the core reset and in clk_reg cycles for the clk_reg
 reset. In the part ``reset_status`` STATUS first reads CORE_RESET 5 clk_reg
@@ -462,7 +462,7 @@ edges after ``rst_core_n`` falls, and reads without it 9 edges after
      - 2 µs
      -
    * - ``queued``
-     - 13 µs
+     - 23 µs
      -
    * - ``core_reset``
      - 95 µs
@@ -484,14 +484,11 @@ Sign-off
 
 ``signoff run`` with ``--only lock,design,bench,coverage,mutants`` passes at
 both levels. Each level counts the RTL of its own design file, so the tile's
-figures cover ``gemm_tile`` alone. The bench and coverage figures below come
-from such runs on the RTL of commit b0fa462 (``--out build/signoff/rtl_check``
-and ``tile_sources``). The mutant figures come from ``--only mutants`` runs on
-the RTL of commit 46e16d5 (``--out build/signoff/h_mutants_top`` and
-``h_mutants_tile``), and with the bench of that commit before the part
-``reset_status`` the figures and survivors were the same. The bench check
-passes on the top with the part (``--out build/signoff/h_bench_top``, 16 of 16
-items).
+figures cover ``gemm_tile`` alone. The top's figures below come from such a
+run on the RTL and bench of commit 5945c7f (``--out
+build/signoff/early_top_sources``), and the tile's from its sign-off in the
+``make signoff`` run started at commit 71e16c5, on the same RTL and bench.
+The survivors are those of the earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -504,10 +501,10 @@ items).
      - 12 runs passed
      - 12 runs passed, every tile placement tested
    * - coverage, lines
-     - 846 of 846
+     - 851 of 851
      - 292 of 292
    * - coverage, branches
-     - 371 of 371
+     - 373 of 373
      - 127 of 127
    * - mutants, all
      - 28 of 30 caught
