@@ -72,9 +72,10 @@ proc eco_constraints {mode role} {
   global constraint_files
   set ::env(GRADE_CORNER) $role
   uplevel #0 [list source [dict get $constraint_files $mode]]
-  if {$mode eq "func"} {
+  # The functional mode keeps scan_en at 0. The shift mode, sourced over it, frees scan_en again,
+  # and its budget stays behind in the functional mode, where it would time scan_en at 1.25 ns.
+  if {$mode eq "shift"} {
     unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
-  } else {
     unset_path_exceptions -from [get_ports {scan_in[*]}]
     unset_path_exceptions -to [get_ports {scan_out[*]}]
     unset_path_exceptions -through [get_pins {gen_tile*/scan_out*}]
@@ -82,6 +83,8 @@ proc eco_constraints {mode role} {
     if {![llength $probe] || [sta::time_sta_ui [[lindex $probe 0] slack]] > 1e6} {
       error "eco_hold: the shift mode leaves scan_in\[8\] untimed"
     }
+  } elseif {[llength [find_timing_paths -path_delay max -from [get_ports scan_en]]]} {
+    error "eco_hold: the functional mode times scan_en"
   }
 }
 
