@@ -445,3 +445,14 @@ A dash means that the stage was not reached.
      - \-
      - passed at both levels
      - 5,105.5 tile, 5,830.7 top
+   * - signoff_scan_en
+     - both
+     - 71e16c5 (flows), 47d627e (top ECO and hold pass)
+     - ``make signoff`` with ``scan_en`` timed in shift and the hold pass as a
+       stage: tile OPEN (hold in shift), top FAIL with hold met
+     - +62.9 tile, +12.5 top
+     - 0
+     - +11.5 tile in func (−18.1 tile in shift at SS), +4.06 top (FF)
+     - \-
+     - passed at both levels
+     - 5,105.5 tile, 5,837.7 top

@@ -18,13 +18,13 @@ shingle_gemm,bench_mac_per_lane_cycle,8
 shingle_gemm,cell_area_um2,5830.72
 shingle_gemm,core_area_um2,141430
 shingle_gemm,die_area_um2,142608
-shingle_gemm,excepted_endpoints,366
-shingle_gemm,exceptions,21
-shingle_gemm,hold_slack_ns,-8.7e-05
+shingle_gemm,excepted_endpoints,11978
+shingle_gemm,exceptions,22
+shingle_gemm,hold_slack_ns,0.000791
 shingle_gemm,max_delays_ns,1.25
 shingle_gemm,period_ns,1.25
 shingle_gemm,power_mw,538.512
-shingle_gemm,setup_slack_ns,0.004237
+shingle_gemm,setup_slack_ns,0.012487
 shingle_gemm,synth_cells,18195
-shingle_gemm,timed_endpoints,27282
+shingle_gemm,timed_endpoints,33092
 shingle_gemm,wire_length_um,592463
