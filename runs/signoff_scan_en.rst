@@ -131,3 +131,13 @@ none, was not read from its reports. The other misses are new with this
 layout and not yet traced: the clock leaf in the north corridor, and the
 drop in the north-west corner, where the ECO and the hold pass placed about
 200 cells.
+
+Own checks
+----------
+
+Scan shift: 8 of 8 tile chains (575 to 576 stages) and 9 of 9 top chains
+(167 to 5,309 stages). Clock layers fail as before: 9 of 54 tile trunks off
+M5 and M6 (89.7% of trunk wire on them) and 40 of 314 top trunks off M6 and
+M7 (91.6%). The floorplan rules pass at both levels (tile 24, top 37), and
+the top's fault target fails them with a buffer moved against the pins of
+FIFO macro 0. The four-state reset check and the grade's presence pass.

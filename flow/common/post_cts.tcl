@@ -8,6 +8,14 @@ if {[info exists ::env(REPAIR_FREE_PORTS)] && $::env(REPAIR_FREE_PORTS) ne ""} {
     unset_case_analysis [get_ports $::env(REPAIR_FREE_PORTS)]
 }
 
+# A freed scan_en takes the hold side of its shift budget (0 from the registers' mean arrival), so
+# that the repair also delays the scan-enable tree where a flop's clock comes late. Its setup side
+# belongs to the 10 ns shift clock and stays out of the functional repair.
+if {[info exists ::env(REPAIR_FREE_PORTS)] && "scan_en" in $::env(REPAIR_FREE_PORTS)} {
+    source /opt/signoff/sdc.tcl
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+}
+
 # Inputs named in REPAIR_TIMED_INPUTS lose the functional SDC's false paths the same way. The tile's
 # scan_in hops to the first flops are timed only in shift; left false here, four of them missed hold by
 # up to 44 ps at sign-off in the second pass.
