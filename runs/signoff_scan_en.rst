@@ -141,3 +141,13 @@ M5 and M6 (89.7% of trunk wire on them) and 40 of 314 top trunks off M6 and
 M7 (91.6%). The floorplan rules pass at both levels (tile 24, top 37), and
 the top's fault target fails them with a buffer moved against the pins of
 FIFO macro 0. The four-state reset check and the grade's presence pass.
+
+Flat timing fails, 1 of 4 sessions passed::
+
+   flat_timing: func FF passed, setup 417.9 ps, hold 4.1 ps, boundary skew 51.0 ps over 4256 checks, arrival spread 94.1 ps over 42621 pins
+   flat_timing: func SS FAILED, setup 12.5 ps, hold 2.6 ps, boundary skew 78.6 ps over 4256 checks, arrival spread 127.2 ps over 42621 pins
+   flat_timing: shift FF FAILED, setup 704.7 ps, hold 4.1 ps, boundary skew -106.8 ps over 4384 checks, arrival spread 94.1 ps over 42621 pins
+   flat_timing: shift SS FAILED, setup 388.1 ps, hold -21.2 ps, boundary skew -177.9 ps over 4384 checks, arrival spread 127.2 ps over 42621 pins
+
+The SLVT share passes. The hand-off stage had not ended when this record
+was written.
