@@ -149,5 +149,8 @@ Flat timing fails, 1 of 4 sessions passed::
    flat_timing: shift FF FAILED, setup 704.7 ps, hold 4.1 ps, boundary skew -106.8 ps over 4384 checks, arrival spread 94.1 ps over 42621 pins
    flat_timing: shift SS FAILED, setup 388.1 ps, hold -21.2 ps, boundary skew -177.9 ps over 4384 checks, arrival spread 127.2 ps over 42621 pins
 
-The SLVT share passes. The hand-off stage had not ended when this record
+The worst hold in shift at SS is ``scan_en`` to SE pins of the result buffer
+(``u_result_buffer/gen_entry[7].entry_data[105]``, −21.19 ps), which the
+top's sign-off passes: flat timing counts the budget from the mean clock
+arrival of all registers, most of them in the tiles. The SLVT share passes. The hand-off stage had not ended when this record
 was written.
