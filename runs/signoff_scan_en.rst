@@ -152,5 +152,12 @@ Flat timing fails, 1 of 4 sessions passed::
 The worst hold in shift at SS is ``scan_en`` to SE pins of the result buffer
 (``u_result_buffer/gen_entry[7].entry_data[105]``, −21.19 ps), which the
 top's sign-off passes: flat timing counts the budget from the mean clock
-arrival of all registers, most of them in the tiles. The SLVT share passes. The hand-off stage had not ended when this record
-was written.
+arrival of all registers, most of them in the tiles. The SLVT share passes. The hand-off stage wrote all 27 views and its
+check passed (``make handoff``; the tile's views there are written from the
+functional SDC, which holds ``scan_en`` at 0).
+
+The last start's stage times (the flows were up to date from the first)::
+
+   tile-signoff   0:13:55   top-eco        0:29:45   top-eco-hold   0:19:09
+   top-signoff    0:33:27   flat-timing    0:06:19   handoff        0:04:02
+   total 1 h 46 min, 4 stages failed (top-signoff, both clock-layer checks, flat-timing)
