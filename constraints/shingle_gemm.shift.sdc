@@ -67,10 +67,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$reg_outside -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 # scan_en counts from clk_core at the clk_core registers and from clk_reg at the clk_reg ones, and
-# the crossing bound of one core period does not apply to a port of the test controller
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+# the crossing bound of one core period does not apply to a port of the test controller. A path's
+# start point is never one of its -through points, so the exceptions name the pins that the port's
+# net drives.
+set scan_en_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+set_false_path -from [get_clocks clk_core] -through $scan_en_loads -to [get_clocks clk_reg]
 # see above, for the clk_reg budget at the clk_core registers
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_reg] -through $scan_en_loads -to [get_clocks clk_core]
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max 5000 $core_chains
 set_input_delay {*}$core_outside -min 0 $core_chains

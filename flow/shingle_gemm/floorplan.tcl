@@ -172,11 +172,59 @@ foreach inst $fifo slot {0 1 2 3} {
   }
 }
 
+# no rows over the weight FIFO
+# The row between the top edge of FIFO macros 0 and 2 and the core's top edge lies inside the FIFO
+# grid's halo, so its only supply is the clipped ends of the M5 and M6 straps and the rails from
+# beside the macro. A BUFx24 clock leaf placed there over macro 0 read the top's worst static drop
+# (1.63% on VDD, 1.86% on VSS, against a share of 1.5%), and hold cells placed there over macro 2
+# drove their loads 20 um away (the three worst data slews, up to 163 ps at SS). Each row piece over
+# macros 0 and 2 and their row halo is taken out, up to the core's top edge; the rows beside them
+# stay. The rows inside the halo would be cut later with the rest.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set core_top [[$block getCoreArea] yMax]
+set removed_rows 0
+foreach inst [list [lindex $fifo 0] [lindex $fifo 2]] {
+  set box [$inst getBBox]
+  set cut 0
+  set x0 [expr {[$box xMin] - [dbu $halo_x]}]
+  set x1 [expr {[$box xMax] + [dbu $halo_x]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMax] || [$row_box yMax] > $core_top \
+        || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set origin_x [$row_box xMin]
+    set origin_y [$row_box yMin]
+    set sites [$row getSiteCount]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set name [$row getName]
+    set left [expr {max(0, ($x0 - $origin_x) / $pitch)}]
+    set right_start [expr {min($sites, ($x1 - $origin_x + $pitch - 1) / $pitch)}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $direction $left $pitch
+    }
+    if {$right_start < $sites} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $right_start * $pitch}] $origin_y \
+        $orient $direction [expr {$sites - $right_start}] $pitch
+    }
+    incr cut
+  }
+  if {!$cut} {
+    utl::error FLW 314 "No row over [$inst getName] was found to take out."
+  }
+  incr removed_rows $cut
+}
+utl::info FLW 315 "No rows over the weight FIFO: $removed_rows row pieces taken out over macros 0 and 2."
+
 # no cells in the gaps
 # The row halo on each side of a tile takes the whole gap, so the gaps get no rows. Placement
 # blockages are not used, because the global placer counts each of them against every fence
 # and then diverges (GPL-0304).
-set halo_x $::env(MACRO_ROWS_HALO_X)
 if {2 * $halo_x < $gap} {
   utl::error FLW 312 "A row halo of $halo_x um leaves rows in the $gap um gaps between tiles."
 }

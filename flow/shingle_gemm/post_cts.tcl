@@ -52,25 +52,47 @@ utl::info FLW 461 "post_cts: hold repair, [rsz::hold_buffer_count] hold buffers;
 # The HB cells drive as weakly as an x1 buffer (78 ps at 2.9 fF at SS). On the eighth pass 246 of
 # the 418 nets over the slew limit at global route were driven by them, and the ECO stage's slew
 # splits, which were to mend them, stall its incremental global route. With the HB cells barred
-# again, a repair of slew and capacitance now gives such a net a buffer of the allowed cells behind
-# its delay cell; a buffer there only adds delay to a path that needed hold delay.
-set hb_nets_before 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match HB* [[$inst getMaster] getName]]} {
-    incr hb_nets_before
+# again, a repair of slew and capacitance gives such a net a buffer of the allowed cells behind its
+# delay cell; a buffer there only adds delay to a path that needed hold delay. The delay cells are
+# held (dont_touch) through the repair, since it otherwise swaps them for buffers: in the layout
+# of the scan_en repairs it took 434 of the 1,593 delay cells out, and their hold delay with them.
+proc post_cts_slew_repair {label} {
+  set delay_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend delay_cells $inst
+      $inst setDoNotTouch 1
+    }
   }
-}
-set masters_before_slew [post_cts_masters]
-repair_design_helper
-set added {}
-dict for {master count} [post_cts_masters] {
-  set old [expr {[dict exists $masters_before_slew $master] ? [dict get $masters_before_slew $master] : 0}]
-  if {$count != $old && [string match {BUF*} $master]} {
-    lappend added "$master [expr {$count - $old}]"
+  set masters_before [post_cts_masters]
+  repair_design_helper
+  foreach inst $delay_cells {
+    $inst setDoNotTouch 0
   }
+  set added {}
+  set delay_after 0
+  dict for {master count} [post_cts_masters] {
+    set old [expr {[dict exists $masters_before $master] ? [dict get $masters_before $master] : 0}]
+    if {$count != $old && [string match {BUF*} $master]} {
+      lappend added "$master [expr {$count - $old}]"
+    }
+    if {[string match HB* $master]} {
+      incr delay_after $count
+    }
+  }
+  utl::info FLW 476 "post_cts: slew repair $label ([llength $delay_cells] HB cells held, $delay_after after it); buffer counts changed by [join $added {, }]"
 }
-utl::info FLW 476 "post_cts: slew repair after hold repair ($hb_nets_before HB cells in the block); buffer counts changed by [join $added {, }]"
+post_cts_slew_repair "after hold repair"
 
 # The hold buffers and resized flops crowd the result buffer, which the default displacement of
 # 500 sites could not legalise (DPL-0034 on 53 of its flops).
+detailed_placement -max_displacement {2000 200}
+
+# Legalising the two repairs above moved cells by up to 25.6 um in the crowded north of the top
+# region, so that some of the delay cells came to drive their loads from far off: of the 128 nets
+# over the data slew limit at SS at sign-off of the layout of the scan_en repairs, 57 were driven by
+# them. A second repair of slew and capacitance on the legal placement buffers those nets, and the
+# placer then legalises the few cells that it adds.
+estimate_parasitics -placement
+post_cts_slew_repair "after legalisation"
 detailed_placement -max_displacement {2000 200}
