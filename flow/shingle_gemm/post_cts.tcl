@@ -56,10 +56,10 @@ utl::info FLW 461 "post_cts: hold repair, [rsz::hold_buffer_count] hold buffers;
 # delay cell; a buffer there only adds delay to a path that needed hold delay. The delay cells are
 # held (dont_touch) through the repair, since it otherwise swaps them for buffers: in the layout
 # of the scan_en repairs it took 434 of the 1,593 delay cells out, and their hold delay with them.
-proc post_cts_slew_repair {label} {
+proc post_cts_slew_repair {label hold} {
   set delay_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    if {$hold && [string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       lappend delay_cells $inst
       $inst setDoNotTouch 1
     }
@@ -80,9 +80,9 @@ proc post_cts_slew_repair {label} {
       incr delay_after $count
     }
   }
-  utl::info FLW 476 "post_cts: slew repair $label ([llength $delay_cells] HB cells held, $delay_after after it); buffer counts changed by [join $added {, }]"
+  utl::info FLW 476 "post_cts: slew repair $label ([llength $delay_cells] HB cells held, $delay_after in the block after it); buffer counts changed by [join $added {, }]"
 }
-post_cts_slew_repair "after hold repair"
+post_cts_slew_repair "after hold repair" 1
 
 # The hold buffers and resized flops crowd the result buffer, which the default displacement of
 # 500 sites could not legalise (DPL-0034 on 53 of its flops).
@@ -92,7 +92,9 @@ detailed_placement -max_displacement {2000 200}
 # region, so that some of the delay cells came to drive their loads from far off: of the 128 nets
 # over the data slew limit at SS at sign-off of the layout of the scan_en repairs, 57 were driven by
 # them. A second repair of slew and capacitance on the legal placement buffers those nets, and the
-# placer then legalises the few cells that it adds.
+# placer then legalises the few cells that it adds. It leaves the delay cells free: with them held
+# it stopped on RSZ-3006, a net whose loads include a held delay cell (ODB-1211), so that it may
+# swap the delay cells of the few nets that it repairs, whose hold the ECO stage then reads again.
 estimate_parasitics -placement
-post_cts_slew_repair "after legalisation"
+post_cts_slew_repair "after legalisation" 0
 detailed_placement -max_displacement {2000 200}
