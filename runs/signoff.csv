@@ -1,18 +1,18 @@
 name,figure,value
 gemm_tile,bench_cycles,10585
 gemm_tile,bench_mac_per_lane_cycle,8
-gemm_tile,cell_area_um2,5105.48
+gemm_tile,cell_area_um2,5105.65
 gemm_tile,core_area_um2,13543.3
 gemm_tile,die_area_um2,13796.9
 gemm_tile,excepted_endpoints,16
 gemm_tile,exceptions,3
-gemm_tile,hold_slack_ns,-0.018086
+gemm_tile,hold_slack_ns,0.011489
 gemm_tile,period_ns,1.25
-gemm_tile,power_mw,60.9977
-gemm_tile,setup_slack_ns,0.062912
+gemm_tile,power_mw,60.9978
+gemm_tile,setup_slack_ns,0.067437
 gemm_tile,synth_cells,28101
 gemm_tile,timed_endpoints,24541
-gemm_tile,wire_length_um,140179
+gemm_tile,wire_length_um,140167
 shingle_gemm,bench_cycles,10585
 shingle_gemm,bench_mac_per_lane_cycle,8
 shingle_gemm,cell_area_um2,5830.72
