@@ -28,6 +28,7 @@ case "${1:-}" in
             "$tile/split/6_final.gds") ;;
   top-eco-hold)
     inputs=("$top/eco/6_final.odb" "$top/eco/6_1_fill.sdc"
+            build/flow/shingle_gemm/reports/asap7/shingle_gemm/eco/5_eco_route_drc.rpt
             Makefile flow/shingle_gemm/shingle_gemm.mk flow/shingle_gemm/config.mk flow/shingle_gemm/eco_hold.tcl
             constraints/shingle_gemm.func.sdc constraints/shingle_gemm.shift.sdc constraints/grade.tcl
             build/flow/gemm_tile/views/gemm_tile.lef build/flow/gemm_tile/views/gemm_tile_slow.lib

@@ -347,6 +347,34 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+# The ECO's own route can end with markers that it could not clear in its last iterations (in the
+# layout of the corner row and leaf repairs, five shorts on M2 and M4 in the north corridor at
+# x = 125 to 127 um stayed from its 31st iteration on). The signal nets that its report names lose
+# their wires too, so that the route below lays them afresh, as the ECO does with the flow's report.
+set route_report [file normalize $::env(REPORTS_DIR)/$::env(ECO_SOURCE)/5_eco_route_drc.rpt]
+if {![file exists $route_report]} {
+  error "eco_hold: $route_report does not exist"
+}
+set channel [open $route_report]
+set marked 0
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+      incr marked
+    }
+  }
+}
+close $channel
+utl::info FLW 504 "eco_hold: $marked signal nets named in the ECO's route report lose their wires"
+
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
