@@ -385,7 +385,10 @@ utl::info FLW 499 "eco_hold: $hold_count hold buffers, $skipped endpoints left f
 
 global_route -end_incremental -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
-set end_iter 64
+# The route ends at its 32nd iteration unless DETAILED_ROUTE_END_ITERATION names another: the ECO's
+# route past its 30th took up to 20 minutes an iteration and cleared nothing more. What it leaves,
+# sign-off's DRC and LVS judge.
+set end_iter 32
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   set end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
