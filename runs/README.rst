@@ -456,3 +456,15 @@ A dash means that the stage was not reached.
      - \-
      - passed at both levels
      - 5,105.5 tile, 5,837.7 top
+   * - signoff_layout_repairs
+     - both
+     - dbaf01d (tile), 3c91ddb (top flow), 0724fbc (top ECO)
+     - tile rebuilt with the hold repair against ``scan_en``; tile SIGNOFF
+       PASS; top routed with 0 violations, first ECO stopped with five shorts
+       held in its route
+     - +67.4 tile; top −46.2 before its ECO
+     - 0
+     - +11.5 tile (FF, func and shift)
+     - 0 (top global route)
+     - passed (tile)
+     - 5,105.7 tile

@@ -1,0 +1,146 @@
+=================================================================
+make signoff of the tile's scan_en hold and the top's regressions
+=================================================================
+
+The layout of both levels that the hold repair against ``scan_en``'s shift
+budget in the flow after the tree (d527ae3) needed, with the top's flow mended
+for the three targets that the layout before it (``signoff_scan_en.rst``,
+started at 71e16c5) missed against the one before that (02f48cf): the static
+drop, the clock pin slew at TT and the count of data slew misses. The causes
+were traced on the databases of the run at 71e16c5 before this run started.
+
+Causes traced on the layout at 71e16c5
+--------------------------------------
+
+Static drop (1.63% on VDD, 1.86% on VSS, share 1.5%). The worst ten voltages
+all lie in the one row between the top edge of FIFO macro 0 and the core's top
+edge (y = 150.93 um, x = 0.5 to 11 um); the next worst, at the tiles' pins,
+read about 1.1%. That row lies inside the FIFO grid's halo: its only supply is
+the clipped ends of the M5 and M6 straps (an M6 piece 32 nm tall) and the M1
+and M2 rails from the region east of the macro. The cells there were four
+flops, three hold cells and a BUFx24 clock leaf,
+``clkbuf_leaf_12_clk_trunk_13_y_regs``, which sign-off's power analysis gave
+16.4 uW, about 23 uA on that row end. The row over FIFO macro 2 is built the
+same way.
+
+Data slew at SS (261 pins over 60 ps, worst 163.3 ps). The three worst nets
+(163, 152 and 141 ps) are driven by tree-step hold cells (``hold82373``,
+``hold82385``, ``hold82330``, HB4xp67) that stood in that row over FIFO
+macro 2, at x = 44 um, 20 um east of their loads. Of the 128 nets over the
+limit, 57 are driven by HB4xp67 and 3 by HB3xp67, 21 by flops of the region,
+11 by tile scan outputs (the tile-to-tile scan links run 70 um down the gap)
+and 7 by clock trunk buffers; every driver was already in the routed base
+database, none came from the ECO. The tree step's log shows the cause of the
+delay cells far from their loads: legalisation after the slew repair moved
+cells by up to 25.6 um, and that slew repair had swapped 434 of the 1,593
+delay cells that the hold repair placed for buffers (1,159 remained in the
+tree step's database).
+
+Clock pin slew at TT (48.3 ps on 8 pins, limit 40 ps). All 8 are loads of
+``clkbuf_leaf_5_clk_trunk_26_y``, a BUFx24 of the north corridor at
+x = 164 um that drove 33 broadcast flops and one dummy load spread from
+x = 141 to 177 um. The leaf split of the flow cut only leaves wider than
+40 um, and left the leaf buffer where the tree builder had put it, 23 um from
+the far end of its sinks.
+
+Exceptions (2 of 22 match no path). The two false paths across the clocks in
+shift used ``-through [get_ports scan_en]``; the port starts these paths and
+is never one of their through points. An STA session on the database at
+71e16c5, with the shift SDC rewritten to take ``-through`` on the input pins
+of the port's net, found no clk_reg to clk_core path through them.
+
+Mends
+-----
+
+- Floorplan of the top (69a0ee6): the row pieces over FIFO macros 0 and 2 and
+  their row halo are taken out up to the core's top edge (10 pieces, the log's
+  FLW-0315).
+- Clock leaf split (69a0ee6): leaves over 24 um are cut into as few equal
+  stretches as keep each within 24 um, and every leaf buffer, split or not,
+  stands at the centre of its sinks (34 leaves split, 42 buffers added, 103
+  leaf buffers moved, FLW-0460 of this run).
+- Slew repair after the tree's hold repair (69a0ee6, 3c91ddb): the delay
+  cells are dont_touch through the first repair, which then kept all 1,584
+  and inserted 990 buffers in 578 nets; a second repair on the legal
+  placement leaves them free (with them held it stopped on RSZ-3006 at a net
+  with a held delay cell among its loads), and took 152 of them out, most
+  swapped for buffers, while the buffers grew by 313.
+- Shift SDC (69a0ee6): the two false paths take ``-through`` on the loads of
+  the net ``scan_en``.
+
+Starts
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Commit
+     - What happened
+   * - dbaf01d
+     - The tile's stages, in the order of ``make signoff`` and by its make
+       targets, with the tile's content fingerprint written first, so that
+       ``make signoff`` would find them up to date: synthesis to the split
+       ECO database in 44 min (05:32 to 06:16 UTC).
+   * - 69a0ee6
+     - ``make signoff``: the tile's stages up to date; its sign-off ran beside
+       the top's flow and found nothing under the pending row of hold in
+       shift. The top's tree step stopped on RSZ-3006 in the second slew
+       repair. Stopped.
+   * - 3c91ddb
+     - The second slew repair leaves the delay cells free. Synthesis,
+       floorplan and placement of the top were up to date from the start
+       before, whose inputs they share (only ``post_cts.tcl``, which the tree
+       step reads, changed), so the top's content fingerprint was written by
+       hand and ``make signoff`` ran from the tree step on. The tile's
+       sign-off in it failed only on its record, since hold had moved from
+       −18.1 to +11.5 ps; a sign-off of the tile with ``--record`` beside the
+       top's route then gave SIGNOFF PASS.
+   * - 3c91ddb, ECO
+     - The top's flow ran to its routed database: global route with no
+       overflow, detailed route to 0 violations in 1 h 42 min. The ECO read
+       setup −46.2 ps at SS and hold −35.3 ps (slow role) and −24.1 ps (fast
+       role) before its edits, 47 data nets over 60 ps at SS, worst 83.1 ps
+       (on the layout before: +42.1 ps, −18.4 and −12.9 ps, 114 nets, worst
+       119.6 ps). It made 63 slew splits and 54 hold buffers (50 in func, 4
+       in shift) and resized 8 cells for setup (117 new cells, against about
+       500 before). Its detailed route reached 7 markers by its 22nd
+       iteration and held five shorts on M2 and M4 at x = 125 to 127 um,
+       y = 142 um in the north corridor (scan-enable tree, broadcast and
+       split nets) from its 31st iteration; its stubborn-tile passes took up
+       to 20 minutes an iteration, and it was stopped in its 46th, 1 h 58 min
+       into the ECO.
+   * - cae9f69, 0724fbc
+     - The hold pass lays afresh the nets that the ECO's route report names,
+       and the ECO's and the hold pass's routes end at their 24th and 32nd
+       iterations. ``make signoff`` again, from the ECO on (the tile's and
+       the top's flows up to date).
+
+Tile sign-off
+-------------
+
+``signoff run signoff/gemm_tile.toml -j 3 --record`` on the split ECO
+database, beside the top's detailed route: SIGNOFF PASS, 28 passed; not
+applicable frozen, antenna, rebuilt, levels, faults and record::
+
+   figures: ... cell_area_um2=5105.7 power_mw=60.998 period_ns=1.25 setup_slack_ns=0.067437 hold_slack_ns=0.011489 timed_endpoints=24541 exceptions=3 excepted_endpoints=16
+   setup/func/SS 0.067437 ns (at least 0), control/add_set$_DFF_P_/QN to bank[0].accumulators/adder[0].fp32_add/s1_small[0]$_DFF_P_/D
+   hold/func/FF 0.011489 ns (at least 0), lane[2].datapath/s2_product[42]$_DFF_P_/QN to lane[2].datapath/s3_product[43]$_DFF_P_/SI
+   setup/shift/SS 1.1149 ns (at least 0), scan_en to bank[1].accumulators/set_macro[1].sram/write_data_q[9]$_DFF_P_/SE
+   hold/shift/SS 0.037329 ns (at least 0), lane[2].datapath/s2_product[42]$_DFF_P_/QN to lane[2].datapath/s3_product[43]$_DFF_P_/SI
+   hold/shift/FF 0.011489 ns (at least 0), lane[2].datapath/s2_product[42]$_DFF_P_/QN to lane[2].datapath/s3_product[43]$_DFF_P_/SI
+   SIGNOFF PASS gemm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst hold in shift is now a functional path, the same as in func; the
+tree step's hold repair, which saw ``scan_en``'s hold budget, placed 5,521
+hold buffers against 5,518 in the layout before.
+
+The tile-signoff stage of ``make signoff`` started at 0724fbc, on the same
+database, then compared the figures with that record: SIGNOFF PASS, 29
+passed. Its electrical, clock and drop figures::
+
+   slew/func/SS 0 pins over; worst bank[0].accumulators/adder[0].fp32_add/magnitude_zeros/_112_/B 0.05836 ns (at most 0.06)
+   slew/func/TT 26.685 ps (at most 40), lane[2].datapath/s3_product[19]$_DFF_P_/CLK; 0 of 4609 pins over
+   drop/VDD 0.39886 % (at most 0.5), 2.79 mV at bank[1].accumulators/set_macro[1].sram/macro (102.632, 17.52)
+   drop/VSS 0.35543 % (at most 0.5), 2.49 mV at bank[1].accumulators/set_macro[0].sram/macro (57.856, 17.136)
+   mutants all 96.667 % (at least 85), 29 of 30 caught; control 95 % (at least 70), 19 of 20 caught
