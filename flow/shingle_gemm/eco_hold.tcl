@@ -385,12 +385,13 @@ utl::info FLW 499 "eco_hold: $hold_count hold buffers, $skipped endpoints left f
 
 global_route -end_incremental -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
-# The route ends at its 32nd iteration unless DETAILED_ROUTE_END_ITERATION names another: the ECO's
+# The route ends at its 32nd iteration unless ECO_ROUTE_END_ITERATION names another (not the flow's
+# DETAILED_ROUTE_END_ITERATION, which the flow always exports with its default of 64): the ECO's
 # route past its 30th took up to 20 minutes an iteration and cleared nothing more. What it leaves,
 # sign-off's DRC and LVS judge.
 set end_iter 32
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-  set end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)] && $::env(ECO_ROUTE_END_ITERATION) ne ""} {
+  set end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_hold_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $end_iter -drc_report_iter_step 2 -verbose 1

@@ -607,14 +607,15 @@ foreach inst [$block getInsts] {
     lappend new_boxes [$inst getBBox]
   }
 }
-# The route ends at its 24th iteration unless DETAILED_ROUTE_END_ITERATION names another. Started at
+# The route ends at its 24th iteration unless ECO_ROUTE_END_ITERATION names another (not the flow's
+# DETAILED_ROUTE_END_ITERATION, which the flow always exports with its default of 64). Started at
 # 3c91ddb it ran to its 30th iteration in 47 minutes, then held five shorts from its 31st to its 46th
 # and took up to 20 minutes an iteration in its stubborn-tile passes; the markers it leaves are named
 # in its report, whose nets the hold pass lays afresh. Its markers are written every second iteration
 # too (5_eco_route_drc.rpt-<n>), since the final report alone is written only at its end.
 set eco_end_iter 24
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
-  set eco_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)] && $::env(ECO_ROUTE_END_ITERATION) ne ""} {
+  set eco_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
