@@ -1,12 +1,13 @@
-# hold pass on the routed ECO database (trial stage, not in make signoff)
+# hold pass on the routed ECO database (the top-eco-hold stage of make signoff)
 #
 # The ECO's route moves hold slacks by a few ps after its repair: on the eleventh pass one endpoint
 # (the drain chain into u_result_gearbox/held[46]) stood above the ECO's 4 ps margin before its
 # route and at -0.087 ps at SS after it. This pass reads sign-off's extraction of the routed ECO
 # database and gives every endpoint within ECO_HOLD_POST_MARGIN of a hold miss, in either mode and
 # at either corner under that corner's own derates, one buffer in front of its pin, where the same
-# endpoint's setup slack leaves room for it. Only the new buffers' nets and the nets that they cut
-# lose their wires, so the route that follows is small.
+# endpoint's setup slack leaves room for it. Only the new buffers' nets, the nets that they cut, the
+# nets of the cells placed again around the ECO's leftover route markers and the nets that those
+# markers name lose their wires, so the route that follows is small.
 #
 # ECO_SOURCE names the routed database's folder (../eco), ECO_SIGNOFF_PARASITICS sign-off's
 # parasitics of that database, ECO_HOLD_BUFFER the buffer.
@@ -179,6 +180,49 @@ dict for {name item} $short {
 }
 global_connect
 
+# The ECO's own route can end with markers that it could not clear (in the layout of the corner row
+# and leaf repairs, shorts on M2 and M4 between cell pins in the north corridor at x = 125 to 127 um,
+# y = 140 to 143 um, where the rows were full before the ECO put its slew splits among them). The
+# cells within ECO_HOLD_SPREAD_REACH um of a marker (0.5 by default) are placed again with one free
+# site on each side, so that their pins can be reached: in a fence (the corridor stages have theirs)
+# on the nearest free sites of its rows as the new cells below, elsewhere by the legaliser with a
+# padding, around the locked rest.
+set route_report [file normalize $::env(REPORTS_DIR)/$::env(ECO_SOURCE)/5_eco_route_drc.rpt]
+if {![file exists $route_report]} {
+  error "eco_hold: $route_report does not exist"
+}
+set spread_reach [expr {round(([info exists ::env(ECO_HOLD_SPREAD_REACH)] ? $::env(ECO_HOLD_SPREAD_REACH) : 0.5) * $micron)}]
+set marker_boxes {}
+set channel [open $route_report]
+foreach line [split [read $channel] \n] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend marker_boxes [list [expr {round($x0 * $micron) - $spread_reach}] [expr {round($y0 * $micron) - $spread_reach}] \
+                               [expr {round($x1 * $micron) + $spread_reach}] [expr {round($y1 * $micron) + $spread_reach}]]
+  }
+}
+close $channel
+set spread {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"
+      || [[$inst getMaster] getType] ne "CORE" || ![dict exists $before [$inst getName]]} {
+    continue
+  }
+  set bbox [$inst getBBox]
+  foreach box $marker_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+      lappend spread $inst
+      break
+    }
+  }
+}
+foreach inst $spread {
+  if {[$inst getGroup] eq "NULL"} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+utl::info FLW 505 "eco_hold: [llength $marker_boxes] markers in the ECO's route report, [llength $spread] cells near them get a free site on each side"
+
 # new cells: each one in a fence goes on the nearest free sites of its fence's rows and is locked
 # like its neighbours (with a movable cell in a fence the legaliser places every member again and
 # stops on the locked ones, DPL-0017); the rest are legalised around the old cells, which are locked
@@ -220,7 +264,7 @@ proc free_spot {row taken width target_x low high} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && $inst ni $spread
       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -237,7 +281,8 @@ foreach region [$block getRegions] {
 }
 set pending [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+  if {([dict exists $before [$inst getName]] && ($inst ni $spread || [$inst getGroup] eq "NULL"))
+      || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   set bbox [$inst getBBox]
@@ -278,9 +323,11 @@ dict for {index arrivals} $pending {
       }
     }
   }
+  set site_width [[[lindex $rows 0] getSite] getWidth]
   foreach inst $arrivals {
     lassign [$inst getLocation] target_x target_y
-    set width [[$inst getMaster] getWidth]
+    set pad [expr {$inst in $spread ? $site_width : 0}]
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $pad}]
     set best ""
     set nearest [lsort -integer -index 0 [lmap row $rows {
       list [expr {abs([lindex [$row getOrigin] 1] - $target_y)}] $row
@@ -306,18 +353,32 @@ dict for {index arrivals} $pending {
     }
     lassign $best cost row x y
     $inst setOrient [$row getOrient]
-    $inst setLocation $x $y
+    $inst setLocation [expr {$x + $pad}] $y
     dict lappend taken $row [list $x [expr {$x + $width}]]
-    $group addInst $inst
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
     incr fenced
   }
 }
-utl::info FLW 498 "eco_hold: $fenced new cells set in their fences"
+utl::info FLW 498 "eco_hold: $fenced new cells and cells near the markers set in their fences"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[llength $spread]} {
+  set moved 0
+  foreach inst $spread {
+    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr moved
+    }
+  }
+  foreach inst $spread {
+    dpl::set_padding_inst $inst 0 0
+  }
+  utl::info FLW 506 "eco_hold: $moved of the [llength $spread] cells near the markers moved"
 }
 check_placement -verbose
 
@@ -351,10 +412,6 @@ foreach net [$block getNets] {
 # layout of the corner row and leaf repairs, five shorts on M2 and M4 in the north corridor at
 # x = 125 to 127 um stayed from its 31st iteration on). The signal nets that its report names lose
 # their wires too, so that the route below lays them afresh, as the ECO does with the flow's report.
-set route_report [file normalize $::env(REPORTS_DIR)/$::env(ECO_SOURCE)/5_eco_route_drc.rpt]
-if {![file exists $route_report]} {
-  error "eco_hold: $route_report does not exist"
-}
 set channel [open $route_report]
 set marked 0
 foreach line [split [read $channel] \n] {
