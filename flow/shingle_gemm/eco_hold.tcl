@@ -440,8 +440,51 @@ foreach net $touched {
 }
 utl::info FLW 499 "eco_hold: $hold_count hold buffers, $skipped endpoints left for want of setup room, $new_cells new and $changed_cells moved or resized cells, [llength $touched] nets lose their wires"
 
-global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+# The global router reroutes the nets without wires around the routed rest. With 20 overflow
+# iterations it sent a two-pin net of the north corridor (24 um between its pins) out of the corridor,
+# down the west gap, along the south corridor and up the gap between tiles 0 and 1, and setup fell
+# from +0.2 ps to -352 ps at SS: the corridor's global cells near the markers count as full. Without
+# overflow iterations each net keeps its pattern route inside its pins' box, and the detailed router
+# settles the overflow where it lies. Any net whose guides still reach over 15 um beyond its pins'
+# box is named.
+set gr_iterations [expr {[info exists ::env(ECO_HOLD_GR_ITERATIONS)] ? $::env(ECO_HOLD_GR_ITERATIONS) : 0}]
+global_route -end_incremental -congestion_iterations $gr_iterations -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+set reach [expr {round(15.0 * $micron)}]
+set detours {}
+foreach net $touched {
+  set guides [$net getGuides]
+  if {![llength $guides]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend pins [$bpin getBBox]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  set pin_box [list [tcl::mathfunc::min {*}[lmap b $pins {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $pins {$b yMin}]] \
+                    [tcl::mathfunc::max {*}[lmap b $pins {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $pins {$b yMax}]]]
+  set boxes [lmap guide $guides {$guide getBox}]
+  set over [expr {max([lindex $pin_box 0] - [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]],
+                      [lindex $pin_box 1] - [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]],
+                      [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] - [lindex $pin_box 2],
+                      [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] - [lindex $pin_box 3])}]
+  if {$over > $reach} {
+    lappend detours [format "%s (%.1f um)" [$net getName] [expr {$over / $micron}]]
+  }
+}
+if {[llength $detours]} {
+  utl::warn FLW 507 "eco_hold: [llength $detours] rerouted nets have guides over 15 um beyond their pins: [join [lrange $detours 0 9] {, }]"
+} else {
+  utl::info FLW 507 "eco_hold: no rerouted net has guides over 15 um beyond its pins ($gr_iterations overflow iterations)"
+}
 # The route ends at its 32nd iteration unless ECO_ROUTE_END_ITERATION names another (not the flow's
 # DETAILED_ROUTE_END_ITERATION, which the flow always exports with its default of 64): the ECO's
 # route past its 30th took up to 20 minutes an iteration and cleared nothing more. What it leaves,
