@@ -440,18 +440,20 @@ foreach net $touched {
 }
 utl::info FLW 499 "eco_hold: $hold_count hold buffers, $skipped endpoints left for want of setup room, $new_cells new and $changed_cells moved or resized cells, [llength $touched] nets lose their wires"
 
-# The global router reroutes the nets without wires around the routed rest. With 20 overflow
-# iterations it sent a two-pin net of the north corridor (24 um between its pins) out of the corridor,
-# down the west gap, along the south corridor and up the gap between tiles 0 and 1, and setup fell
-# from +0.2 ps to -352 ps at SS: the corridor's global cells near the markers count as full. Without
-# overflow iterations each net keeps its pattern route inside its pins' box, and the detailed router
-# settles the overflow where it lies. Any net whose guides still reach over 15 um beyond its pins'
-# box is named.
+# The global router reroutes the nets without wires around the routed rest. It sent four nets of the
+# north corridor near the markers (one of them a two-pin net with 24 um between its pins) out of the
+# corridor, down the west gap, along the south corridor and up the gap between tiles 0 and 1, since
+# the corridor's global cells there count as full on M2 to M7; setup fell from +0.2 ps to -352 ps at
+# SS. It did so with 20 overflow iterations and with none. A net whose guides reach over 15 um beyond
+# its pins' box is named, and its guides are replaced by that box, widened by 1.14 um (two global
+# cells), on M1 to M6, so that the detailed router lays it inside the corridor and settles the
+# crowding where it lies.
 set gr_iterations [expr {[info exists ::env(ECO_HOLD_GR_ITERATIONS)] ? $::env(ECO_HOLD_GR_ITERATIONS) : 0}]
 global_route -end_incremental -congestion_iterations $gr_iterations -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 set reach [expr {round(15.0 * $micron)}]
 set detours {}
+set detour_nets {}
 foreach net $touched {
   set guides [$net getGuides]
   if {![llength $guides]} {
@@ -478,10 +480,30 @@ foreach net $touched {
                       [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]] - [lindex $pin_box 3])}]
   if {$over > $reach} {
     lappend detours [format "%s (%.1f um)" [$net getName] [expr {$over / $micron}]]
+    lappend detour_nets [list $net $pin_box]
+  }
+}
+set widen [expr {round(1.14 * $micron)}]
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+foreach item $detour_nets {
+  lassign $item net pin_box
+  lassign $pin_box x0 y0 x1 y1
+  set box [odb::new_Rect [expr {max($x0 - $widen, [$die xMin])}] [expr {max($y0 - $widen, [$die yMin])}] \
+                         [expr {min($x1 + $widen, [$die xMax])}] [expr {min($y1 + $widen, [$die yMax])}]]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    set layer [$tech findLayer $name]
+    set guide [odb::dbGuide_create $net $layer $layer $box 0]
+    if {$name eq "M1"} {
+      $guide setIsConnectedToTerm 1
+    }
   }
 }
 if {[llength $detours]} {
-  utl::warn FLW 507 "eco_hold: [llength $detours] rerouted nets have guides over 15 um beyond their pins: [join [lrange $detours 0 9] {, }]"
+  utl::warn FLW 507 "eco_hold: [llength $detours] rerouted nets had guides over 15 um beyond their pins, now their pins' box: [join [lrange $detours 0 9] {, }]"
 } else {
   utl::info FLW 507 "eco_hold: no rerouted net has guides over 15 um beyond its pins ($gr_iterations overflow iterations)"
 }
