@@ -112,9 +112,46 @@ Starts
        into the ECO.
    * - cae9f69, 0724fbc
      - The hold pass lays afresh the nets that the ECO's route report names,
-       and the ECO's and the hold pass's routes end at their 24th and 32nd
-       iterations. ``make signoff`` again, from the ECO on (the tile's and
-       the top's flows up to date).
+       and the ECO's and the hold pass's routes were meant to end at their
+       24th and 32nd iterations. ``make signoff`` again, from the ECO on (the
+       tile's and the top's flows up to date). The ECO's route ran on past
+       its 24th iteration, since the flow exports
+       ``DETAILED_ROUTE_END_ITERATION`` with its default of 64, which the
+       scripts read as the bound; the run ended unfinished in its 46th.
+   * - 5fdd0e0
+     - The bound is read from ``ECO_ROUTE_END_ITERATION``. ``make signoff``
+       from the ECO on: the ECO (1 h 10 min) made the same edits as at
+       3c91ddb and its route ended at its 24th iteration with 7 markers, all
+       shorts between cell pins on M2 and M4 at x = 124 to 127 um,
+       y = 140 to 143 um, the north corridor above tile 0. On its own
+       extraction: setup +0.2 ps at SS, hold +9.2 ps (slow role) and +3.4 ps
+       (fast role), 33 data nets over 60 ps, worst 85.7 ps. There the corridor
+       rows were full before the ECO (on the base database, the cells counted
+       in the 2 um square of their lower-left corner covered 0.9 to 1.17 of
+       its area from x = 112 to 126 um, among them some 40 BUFx2 wire
+       buffers of the broadcast's first stage), and the
+       ECO's slew splits ``slew_split_18``, ``_28`` and ``_32`` were set
+       among them.
+   * - 32120e0
+     - The hold pass places the cells within 0.5 um of those markers again
+       with a free site on each side (36 cells, 35 moved); its route ended
+       with 0 violations at its 8th iteration. Sign-off of the top (below)
+       met the static drop and the clock pin slew, but setup missed by
+       352 ps at SS: the hold pass's global route had sent four corridor
+       nets near the markers out of the corridor and round tile 0 through
+       the south corridor (guides up to 134 um beyond their pins, the net
+       from ``u_broadcast/gen_first[1].u_stage/wire66253`` to ``wire66252``,
+       24 um apart, among them), and the same nets gave the worst data
+       slews (1.42 ns).
+   * - 1df3014
+     - The hold pass's global route without overflow iterations. Its guides
+       still sent the same four nets round tile 0 (131.5 to 134.0 um beyond
+       their pins): the corridor's global cells there count as full on M2
+       to M7. Stopped before the route.
+   * - 91c2461
+     - The hold pass replaces the guides of a net that reaches over 15 um
+       beyond its pins by its pins' box, widened by two global cells, on M1
+       to M6. ``make signoff`` from the hold pass on.
 
 Tile sign-off
 -------------
@@ -144,3 +181,47 @@ passed. Its electrical, clock and drop figures::
    drop/VDD 0.39886 % (at most 0.5), 2.79 mV at bank[1].accumulators/set_macro[1].sram/macro (102.632, 17.52)
    drop/VSS 0.35543 % (at most 0.5), 2.49 mV at bank[1].accumulators/set_macro[0].sram/macro (57.856, 17.136)
    mutants all 96.667 % (at least 85), 29 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+
+The tile-signoff stages of the runs started at 32120e0, 1df3014 and 91c2461
+gave SIGNOFF PASS, 29 passed, on the same database.
+
+Top sign-off at 32120e0
+-----------------------
+
+The top-signoff stage of ``make signoff`` started at 32120e0, on the hold
+pass database: SIGNOFF FAIL, 24 passed; failed ir and clocks (only on their
+pending rows, since nothing failed under them any more; the rows are
+removed), slack and record; open electrical, constrained and exceptions::
+
+   figures: bench_mac_per_lane_cycle=8 bench_cycles=10585 synth_cells=18520 die_area_um2=1.4261e+05 core_area_um2=1.4143e+05 cell_area_um2=5849.9 wire_length_um=5.9162e+05 power_mw=539.21 period_ns=1.25 setup_slack_ns=-0.35216 hold_slack_ns=0.003398 timed_endpoints=33092 exceptions=22 excepted_endpoints=11978 max_delays_ns=1.25
+   drop/VDD 1.0756 % (at most 1.5), 7.53 mV at gen_tile[6].u_tile (770.796, 74.913)
+   drop/VSS 1.2617 % (at most 1.5), 8.83 mV at u_weight_fifo/gen_macro[0].u_sram/macro (5.18, 132.72)
+   slew/func/TT 34.675 ps (at most 40), u_broadcast/gen_second[1].u_stage/data_out[29]$_DFF_P_/CLK; 0 of 5776 pins over
+   slew/func/SS: 122 pins over; worst u_broadcast/gen_first[0].u_stage/data_out[69]$_DFF_P_/D 1.42 ns (at most 0.06), wire73339/A 1.416 ns (at most 0.06)
+   slew/func/TT: 58 pins over; slew/func/FF: 51 pins over
+   setup/func/SS -0.35216 ns (at least 0), u_job_queue/run_afmt$_SDFFE_PP0P_/QN to u_broadcast/gen_first[1].u_stage/control_out[31]$_SDFF_PP0_/D; 3 of 13477 endpoints miss, by 0.9856 ns in all
+   setup/func/TT 0.025302 ns, setup/func/FF 0.19079 ns
+   hold/func/SS 0.009449 ns, hold/func/TT 0.012799 ns, hold/func/FF 0.003398 ns (the same in shift)
+   routing: 0 of 43467 signal nets open, 0 violations, 0 shorts; drc: deck ran 258 rules; lvs 7 of 7
+   mutants all 93.333 % (at least 85), 28 of 30 caught; control 100 %, 20 of 20 caught
+   exceptions paths: 2 of 22 exceptions match no path in any mode: set_false_path at constraints/shingle_gemm.shift.sdc:74, set_false_path at constraints/shingle_gemm.shift.sdc:76
+   record: setup_slack_ns -0.35216, recorded as 0.012487 (within 0.025); the other 16 figures within their bounds
+
+The worst setup path runs from ``u_broadcast/gen_first[1].u_stage/wire66253``
+at (125.1, 143.1) um to ``wire66252`` at (149.5, 143.1) um over a net of
+73.3 fF with a slew of 870 ps: its wires in the hold pass database reach
+from x = 48 to 158 um and y = 9.7 to 151.6 um, where they ran from x = 125
+to 150 um in the ECO's database. Its guides go west along the corridor on
+M6, down the west gap on M5, east along the south corridor on M2 and M6,
+and up the gap between tiles 0 and 1 on M3 and M7. Three more nets of moved
+cells have such guides (131.5 to 133.9 um beyond their pins).
+
+The own checks of that run: flat timing failed, 1 of 4 sessions passed
+(func SS setup −352.2 ps and arrival spread 121.5 ps; shift SS boundary
+skew −180.0 ps and shift FF −107.4 ps, both on the scan lockup from tile 3
+into tile 4; hold +9.4 ps at SS and +3.4 ps at FF in both modes; func FF
+passed); the scan shift passed, 9 of 9 chains (167 to 5,310 stages); the
+clock layers failed at both levels (tile 9 of 54 trunk nets beyond the
+allowance, 89.3% of trunk wire on M5 and M6; top 43 of 320, 91.1% on M6 and
+M7); the SLVT share passed (19.4% over the whole block); the top's floorplan
+rules passed, 37 of 37, and failed on their planted fault.
