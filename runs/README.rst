@@ -458,13 +458,15 @@ A dash means that the stage was not reached.
      - 5,105.5 tile, 5,837.7 top
    * - signoff_layout_repairs
      - both
-     - dbaf01d (tile), 3c91ddb (top flow), 0724fbc (top ECO)
+     - dbaf01d (tile), 3c91ddb (top flow), 5fdd0e0 (top ECO), 91c2461 (top
+       hold pass)
      - tile rebuilt with the hold repair against ``scan_en``; tile SIGNOFF
-       PASS; top routed with 0 violations, first ECO stopped with five shorts
-       held in its route
-     - +67.4 tile; top −46.2 before its ECO
+       PASS; top's new layout: SIGNOFF FAIL at 32120e0 (setup behind nets
+       sent round tile 0), SIGNOFF OPEN at 91c2461 (only its three pending
+       rows)
+     - +67.4 tile, +1.5 top
      - 0
-     - +11.5 tile (FF, func and shift)
-     - 0 (top global route)
-     - passed (tile)
-     - 5,105.7 tile
+     - +11.5 tile (FF, func and shift), +4.0 top (FF)
+     - 0
+     - passed at both levels
+     - 5,105.7 tile, 5,849.9 top

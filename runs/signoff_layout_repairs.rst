@@ -151,7 +151,16 @@ Starts
    * - 91c2461
      - The hold pass replaces the guides of a net that reaches over 15 um
        beyond its pins by its pins' box, widened by two global cells, on M1
-       to M6. ``make signoff`` from the hold pass on.
+       to M6. ``make signoff`` from the hold pass on; its first start ended
+       when OpenROAD aborted (ORD-2018, in the arrival search of the hold
+       pass's first timing update, before any edit) and the second, with the
+       same inputs, ran through. The hold pass named the same four nets and
+       gave them their pins' boxes; its route reached 0 violations at its
+       13th iteration (884 at its 0th, 96 at its 7th, 6 at its 11th and 12th,
+       in the corridor at x = 126 to 147 um), about 30 min in all. On
+       its own extraction: setup +1.5 ps at SS, hold +11.7 ps (slow role)
+       and +4.0 ps (fast role). Sign-off of the top: SIGNOFF OPEN, 28 passed
+       (below).
 
 Tile sign-off
 -------------
@@ -225,3 +234,48 @@ clock layers failed at both levels (tile 9 of 54 trunk nets beyond the
 allowance, 89.3% of trunk wire on M5 and M6; top 43 of 320, 91.1% on M6 and
 M7); the SLVT share passed (19.4% over the whole block); the top's floorplan
 rules passed, 37 of 37, and failed on their planted fault.
+
+Top sign-off at 91c2461
+-----------------------
+
+The top-signoff stage of ``make signoff`` started at 91c2461 (second
+start), on the hold pass database: SIGNOFF OPEN, 28 passed; open
+electrical, constrained and exceptions, each under its pending row; not
+applicable frozen, antenna, rebuilt::
+
+   figures: bench_mac_per_lane_cycle=8 bench_cycles=10585 synth_cells=18520 die_area_um2=1.4261e+05 core_area_um2=1.4143e+05 cell_area_um2=5849.9 wire_length_um=5.8976e+05 power_mw=539.19 period_ns=1.25 setup_slack_ns=0.001539 hold_slack_ns=0.003971 timed_endpoints=33092 exceptions=22 excepted_endpoints=11978 max_delays_ns=1.25
+   setup/func/SS 0.001539 ns (at least 0), u_job_queue/run_lane_en[21]$_SDFFE_PP0P_/QN to u_broadcast/gen_first[1].u_stage/control_out[27]$_SDFF_PP0_/D
+   setup/func/TT 0.27916 ns, setup/func/FF 0.38864 ns, setup/shift/SS 0.38555 ns
+   hold/func/SS 0.011664 ns (at least 0), u_act_distributor/aw_addr[1]$_DFF_P_/QN to u_broadcast/gen_first[0].u_stage/data_out[66]$_DFF_P_/D
+   hold/func/TT 0.012799 ns, hold/func/FF 0.003971 ns (the same in shift)
+   drop/VDD 1.0756 % (at most 1.5), 7.53 mV at gen_tile[6].u_tile (770.796, 74.913)
+   drop/VSS 1.2617 % (at most 1.5), 8.83 mV at u_weight_fifo/gen_macro[0].u_sram/macro (5.18, 132.72)
+   slew/func/TT 34.675 ps (at most 40), u_broadcast/gen_second[1].u_stage/data_out[29]$_DFF_P_/CLK; 0 of 5776 pins over
+   slew/func/SS: 99 pins over; worst clock_leaf_split_4/A 0.1233 ns (at most 0.06), clkbuf_leaf_44_clk_trunk_13_y_regs/A 0.1227 ns (at most 0.06)
+   slew/func/TT: 44 pins over; slew/func/FF: 43 pins over (the same in shift)
+   routing: 0 of 43467 signal nets open, 0 violations, 0 shorts; drc 3 of 3 (2116 s); lvs 7 of 7
+   mutants all 93.333 % (at least 85), 28 of 30 caught; control 100 %, 20 of 20 caught
+   record 17 of 17 items passed
+   SIGNOFF OPEN shingle_gemm (not signed off): 28 passed; open: electrical, constrained, exceptions; not applicable: frozen, antenna, rebuilt
+
+Against the layout before (71e16c5) the static drop fell from 1.63% and
+1.86% to 1.08% and 1.26%, the worst clock pin slew at TT from 48.3 to
+34.7 ps, and the data slew misses at SS from 261 pins (worst 163.3 ps) to
+99 (worst 123.3 ps), below the 242 pins and 145.4 ps of the run at 02f48cf.
+The two worst are inputs of leaf buffers of the top region's clock tree,
+``clock_leaf_split_4`` (added by the leaf split) and
+``clkbuf_leaf_44_clk_trunk_13_y_regs``, on the net of
+``clkbuf_2_0_0_clk_trunk_13_y_regs``, which has 16 leaf buffers as loads;
+the other misses were not classed again for this run.
+
+The own checks of that run: flat timing failed, 1 of 4 sessions passed
+(func FF); func SS setup +1.5 ps and hold +11.7 ps with an arrival spread of
+121.5 ps; shift SS boundary skew −180.1 ps and shift FF −107.4 ps, both on
+the scan lockup from tile 3 into tile 4. The scan shift passed at both levels
+(tile 8 of 8 chains, 575 to 576 stages; top 9 of 9, 167 to 5,310 stages);
+the clock layers failed at both levels as at 32120e0 (tile 9 of 54 trunk
+nets, 89.3% of trunk wire on M5 and M6; top 43 of 320, 91.1% on M6 and M7);
+the SLVT share passed (19.4% over the whole block); the floorplan rules
+passed at both levels (tile 24 of 24, top 37 of 37). The pictures
+``img/shingle_gemm_strip.png`` and ``img/shingle_gemm_clock.png`` are of its
+hold pass database.
