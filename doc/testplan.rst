@@ -699,6 +699,14 @@ or with a wrong setting, and fails unless the check fails.
        mode at SS and FF, from the sign-off netlists and SPEF.
        ``flat-timing-placed`` runs it on placed stand-ins.
      - none
+   * - ``clock-slew``
+     - Transition at every pin of the clock network of a level (``LEVEL``),
+       and at the clock port, against the grade's 40 ps on clock nets, in
+       both modes at SS, TT and FF, from the sign-off netlist and extraction
+       (the top with the tile's views). It stands in for the part of the
+       sign-off command's electrical check that passes the SDC's clock-path
+       limit unseen.
+     - ``clock-slew-fault``, a limit of 15 ps
    * - ``slvt-share``
      - SLVT share of each level and of the whole block, each tile placement
        counted, against 32%.

@@ -74,7 +74,7 @@ first_file = $(firstword $(foreach file,$(1),$(wildcard $(file))) $(lastword $(1
 final_netlist = $(call first_file,build/signoff/$(1)/layout/final.v $(call level_results,$(1))/6_final.v)
 
 .PHONY: scan-shift scan-shift-fault clock-layers clock-layers-fault flat-timing flat-timing-placed \
-	slvt-share slvt-share-fault grade-present grade-present-fault
+	slvt-share slvt-share-fault grade-present grade-present-fault clock-slew clock-slew-fault
 
 # scan shift through every chain of a level
 SCAN_NETLIST ?= $(call final_netlist,$(LEVEL))
@@ -193,6 +193,39 @@ grade-present-fault:
 	grep -E '^(FAILED|grade-present:)' $(OWN_CHECKS)/grade_fault.log
 	grep -q '^FAILED  constraints/gemm_tile.func.sdc' $(OWN_CHECKS)/grade_fault.log
 	echo "grade-present-fault: passed, the missing grade line was caught"
+
+# transition at every clock network pin of a level against the grade's 40 ps on clock nets, in each mode
+# at SS, TT and FF, on sign-off's netlist and extraction of the level (the top with the tile's views)
+CLOCK_SLEW_LIMIT ?= 40
+CLOCK_SLEW_OUT ?= $(OWN_CHECKS)/clock_slew/$(LEVEL)
+CLOCK_SLEW_NETLIST ?= build/signoff/$(LEVEL)/layout/final.v
+CLOCK_SLEW_SPEF ?= build/signoff/$(LEVEL)/parasitics/CORNER.spef
+CLOCK_SLEW_TILE_LIBERTY ?= $(call handoff_toml_var,tile_views)/gemm_tile_CORNER.lib
+CLOCK_SLEW_ROLE = SS:slow TT:typical FF:fast
+
+clock-slew:
+	rm -rf $(CLOCK_SLEW_OUT) && mkdir -p $(CLOCK_SLEW_OUT)
+	for mode in func shift; do for pair in $(CLOCK_SLEW_ROLE); do \
+	  corner=$${pair%%:*}; role=$${pair##*:}; \
+	  LEVEL=$(LEVEL) MODE=$$mode CORNER=$$corner LIMIT_PS=$(CLOCK_SLEW_LIMIT) NETLIST=$(CLOCK_SLEW_NETLIST) \
+	  SPEF=$(subst CORNER,$$corner,$(CLOCK_SLEW_SPEF)) TILE_LIBERTY=$(subst CORNER,$$role,$(CLOCK_SLEW_TILE_LIBERTY)) \
+	  REPORT=$(CLOCK_SLEW_OUT)/$$mode.$$corner.rpt \
+	  sta -no_splash -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_OUT)/$$mode.$$corner.log 2>&1 & \
+	done; done; wait
+	cat $(CLOCK_SLEW_OUT)/*.log | grep '^clock_slew:' | tee $(CLOCK_SLEW_OUT)/summary.log
+	if [ "$$(grep -c '; passed$$' $(CLOCK_SLEW_OUT)/summary.log)" = 6 ]; \
+	then echo "clock-slew: passed, $(LEVEL): every clock network pin within $(CLOCK_SLEW_LIMIT) ps in 2 modes at 3 corners" | tee -a $(CLOCK_SLEW_OUT)/summary.log; \
+	else echo "clock-slew: FAILED, $(LEVEL): $$(grep -c '; passed$$' $(CLOCK_SLEW_OUT)/summary.log) of 6 mode and corner runs passed" | tee -a $(CLOCK_SLEW_OUT)/summary.log; exit 1; fi
+
+# the same level against a limit of 15 ps, which its clock buffers' own outputs exceed
+clock-slew-fault:
+	mkdir -p $(OWN_CHECKS)/clock_slew
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-slew LEVEL=$(LEVEL) CLOCK_SLEW_LIMIT=15 \
+	  CLOCK_SLEW_OUT=$(OWN_CHECKS)/clock_slew/$(LEVEL)_fault > $(OWN_CHECKS)/clock_slew/$(LEVEL)_fault.log 2>&1; \
+	then echo "clock-slew-fault: FAILED, clock-slew passed $(LEVEL) at 15 ps"; exit 1; fi
+	grep -q '^clock_slew: $(LEVEL) func SS: .*FAILED, [1-9][0-9]* over 15 ps' $(OWN_CHECKS)/clock_slew/$(LEVEL)_fault/summary.log
+	grep '^clock-slew: FAILED' $(OWN_CHECKS)/clock_slew/$(LEVEL)_fault/summary.log
+	echo "clock-slew-fault: passed, clock pins over 15 ps were caught"
 
 # tables of the long-life grade for doc/grade.rst, from sign-off's reports of both levels, flat timing and
 # the clock-layer reports

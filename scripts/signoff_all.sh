@@ -165,6 +165,8 @@ stage scan-shift-gemm_tile "tile-eco-split" make scan-shift LEVEL=gemm_tile
 stage clock-layers-gemm_tile "tile-eco-split" make clock-layers LEVEL=gemm_tile CLOCK_ODB="$tile_odb"
 stage scan-shift-shingle_gemm "top-eco-hold" make scan-shift LEVEL=shingle_gemm
 stage clock-layers-shingle_gemm "top-eco-hold" make clock-layers LEVEL=shingle_gemm CLOCK_ODB="$top_odb"
+stage clock-slew-gemm_tile "tile-signoff" make clock-slew LEVEL=gemm_tile
+stage clock-slew-shingle_gemm "top-signoff" make clock-slew LEVEL=shingle_gemm
 stage flat-timing "tile-eco-split top-eco-hold" make flat-timing
 stage slvt-share "tile-eco-split top-eco-hold" make slvt-share SLVT_TILE_ODB="$tile_odb" SLVT_TOP_ODB="$top_odb"
 stage grade-present "" make grade-present

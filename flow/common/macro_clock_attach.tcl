@@ -50,8 +50,17 @@ foreach entry $::macro_clock_pins {
     dict lappend memories [$iterm getInst] $entry
 }
 
+# MACRO_CLOCK_PIN_BUFFERS = 1 gives each memory clock pin a buffer of its own, halfway between the
+# twin and the pin instead of at the pin. A register file's two clock pins take 25 fF each, and one
+# BUFx24 on both put out 40 ps at SS in sign-off's extraction; a buffer at the pin left the whole wire
+# on the input side, where the twin's driver put 51 ps on it; and beside the twin, 8 to 17 um of wire
+# into the 25 fF pin read up to 39.9 ps at SS. Halfway, each side has half the wire.
+set pin_buffers [expr {[info exists ::env(MACRO_CLOCK_PIN_BUFFERS)] && $::env(MACRO_CLOCK_PIN_BUFFERS) eq "1"}]
+
 set attached 0
+set memory_count 0
 dict for {memory entries} $memories {
+    incr memory_count
     lassign [lindex $entries 0] iterm net
     set leaves [macro_clock_leaves $net]
     if {![llength $leaves]} {
@@ -80,21 +89,30 @@ dict for {memory entries} $memories {
     if {$driver eq ""} {
         error "macro_clock_attach: [$best getName] has no buffer as driver"
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_memory_$attached"]
-    set leaf [odb::dbNet_create $block "clknet_memory_$attached"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $leaf
-    foreach entry $entries {
-        [lindex $entry 0] connect $leaf
+    set groups [expr {$pin_buffers ? [lmap entry $entries {list $entry}] : [list $entries]}]
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_memory_$attached"]
+        set leaf [odb::dbNet_create $block "clknet_memory_$attached"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $leaf
+        foreach entry $group {
+            [lindex $entry 0] connect $leaf
+        }
+        if {$pin_buffers} {
+            set target [[lindex $group 0 0] getBBox]
+            lassign [$driver getLocation] x y
+            $buffer setLocation [expr {($x + [$target xCenter]) / 2}] [expr {($y + [$target yCenter]) / 2}]
+        } else {
+            $buffer setLocation [$pin xCenter] [$pin yCenter]
+        }
+        $buffer setPlacementStatus PLACED
+        puts [format "macro_clock_attach: %s on %s, beside %s" [$memory getName] [$leaf getName] [$best getName]]
+        incr attached
     }
-    $buffer setLocation [$pin xCenter] [$pin yCenter]
-    $buffer setPlacementStatus PLACED
-    puts [format "macro_clock_attach: %s on %s, beside %s" [$memory getName] [$leaf getName] [$best getName]]
-    incr attached
 }
 global_connect
-puts "macro_clock_attach: $attached memories on leaf buffers of their own"
+puts "macro_clock_attach: $memory_count memories on $attached leaf buffers of their own"
 
 # The estimator keeps its own copy of the nets and stops repair with EST-0104 after edits in odb.
 estimate_parasitics -placement
