@@ -1,17 +1,14 @@
 # tree nets with many branches
-# The H-tree stops splitting at 15 sinks a branch, and the memories' leaf twins come on top, so a
-# level-3 buffer of the register tree drove sixteen leaf buffers over 99 um of M5 and M6. The rule
-# here is structural: a tree buffer that drives more than CLOCK_TREE_MAX_FANOUT buffers gets a copy
-# beside it, fed from the same net, and the loads are halved across the longer side of their spread.
-# Each half then has half the wire and half the load, and the copy adds no stage, so the branch keeps
-# its insertion delay. The copies are legalised with the rest of the tree by the detailed placement
-# that follows the repair.
-# Each BUFx24 input takes 2.35 fF at SS, so the load of a net, not its wire, sets the slew at its
-# driver: with 9 to 14 leaf buffers a BUFx24 put out 30 to 42 ps and its far loads read up to 49 ps
-# in sign-off's extraction at SS, against the grade's 40 ps on clock nets. The split is therefore
-# repeated until no tree buffer drives more than the limit. A copy lands on its driver's net beside
-# the driver it copies, so that net gains a pin but little wire; where that takes it over the limit,
-# the next round splits it in turn.
+# The H-tree stops splitting at 15 sinks a branch, and the memories' leaf buffers come on top. Each
+# BUFx24 input takes 2.35 fF at SS, so the number of inputs on a trunk net, more than its wire, sets
+# the slew at its driver and its far loads, against the grade's 40 ps on clock nets. The rule here is
+# structural: a tree buffer that drives more than CLOCK_TREE_MAX_FANOUT inputs (buffers and the tree
+# builder's dummy loads) gets a copy beside it, fed from the same net, and the loads are halved across
+# the longer side of their spread. Each half then has half the wire and half the load, and the copy
+# adds no stage, so the branch keeps its insertion delay. A copy lands on its driver's net beside the
+# driver it copies, so that net gains a pin but little wire; the split repeats until no net is over
+# the limit. The copies are legalised with the rest of the tree by the detailed placement that follows
+# the repair.
 set block [ord::get_db_block]
 set limit $::env(CLOCK_TREE_MAX_FANOUT)
 
@@ -20,8 +17,8 @@ proc clock_fanout_is_buffer {inst} {
     return [expr {[string match BUF* $master] || [string match CLKBUF* $master]}]
 }
 
-# The tree builder's dummy loads (CKINVDC cells with no output) slow a branch for balance. They are
-# spread over both halves like the buffers, since a net that carries them was otherwise never split.
+# The tree builder's dummy loads (CKINVDC cells with no output) slow a branch for balance. They count
+# as loads and are spread over both halves like the buffers.
 proc clock_fanout_is_dummy {inst} {
     if {![string match CKINV* [[$inst getMaster] getName]]} {
         return 0
@@ -108,11 +105,11 @@ while {[llength [set splits [clock_fanout_overloaded $block $limit]]]} {
 }
 utl::info FLW 483 "clock_fanout: $index tree nets over $limit buffers and dummy loads split in $round rounds"
 
-# clock gates that now drive copies
+# clock gates that drive copies
 # A gate's root buffer is copied like any other once its net is over the limit, and the copies land
-# on the gate's output beside it. An ICGx4 with three BUFx24 inputs there read 40.5 ps at SS in
-# sign-off's extraction. Such a gate takes CLOCK_GATE_STRONG_CELL, which puts out about half the slew
-# into the same load, at 5.9 fF of clock input against 2.2 on the gate root's net.
+# on the gate's output beside it. An ICGx4 puts out 34 ps at SS into 11.5 fF, near the grade's 40 ps
+# once the wire is added. Such a gate takes CLOCK_GATE_STRONG_CELL (ICGx8DC: 18 ps into the same load,
+# at 5.9 fF of clock input against 2.2 on the gate root's net).
 if {[info exists ::env(CLOCK_GATE_STRONG_CELL)] && $::env(CLOCK_GATE_STRONG_CELL) ne ""} {
     set strong [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG_CELL)]
     if {$strong eq "NULL"} {

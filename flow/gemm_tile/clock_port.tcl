@@ -1,11 +1,10 @@
 # clock port buffer
-# The tile's clock port is budgeted with a BUFx4 as its driver (the SDC's set_driving_cell). After the
-# tree step it fed the gate root and the register trunk's first link, 25 um apart: about 9.5 fF, on
-# which a BUFx4 put 53 ps on the port and 56 ps on the root's input at SS in sign-off's extraction,
-# against the grade's 40 ps on clock nets (at 5.8 fF its table gives 31 ps). One tree buffer at the
-# pin now takes the port's loads, so the port sees one input and a short wire. It adds one stage to
-# every clock path alike, so the skew inside the tile does not change; the top reads the new latency
-# from the tile's views. The repair's detailed placement legalises it.
+# The SDC budgets the tile's clock port with a BUFx4 as its driver, whose SS table gives 31 ps into
+# 5.8 fF and 50 ps into 11.5 fF, against the grade's 40 ps on clock nets. The tree step leaves the port
+# feeding the gate root and the register trunk's first link, about 25 um apart. One tree buffer at the
+# pin takes the port's loads, so that the port sees one input and a short wire. It adds one stage to
+# every clock path alike, so the skew inside the tile is unchanged; the top reads the latency from the
+# tile's views. The repair's detailed placement legalises it.
 set block [ord::get_db_block]
 set port [$block findBTerm clk_core]
 if {$port eq "NULL"} {

@@ -65,7 +65,31 @@ proc post_cts_slew_repair {label hold} {
     }
   }
   set masters_before [post_cts_masters]
-  repair_design_helper
+  # The repair can stop with RSZ-3006, where it would put a buffer before some of the loads of a net
+  # and one of them is a held delay cell; the error does not name the net. The delay cells that share
+  # their input net with other loads are then let go, and the repair runs again; nets it has mended
+  # stay mended. Those that are alone on their net stay held.
+  if {[catch {repair_design_helper} message]} {
+    if {![string match *RSZ-3006* $message]} {
+      error $message
+    }
+    set freed 0
+    foreach inst $delay_cells {
+      set net [[$inst findITerm A] getNet]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 1 && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        incr freed
+      }
+    }
+    utl::warn FLW 510 "post_cts: slew repair $label stopped with RSZ-3006; $freed held delay cells that share their net with other loads let go, repair again"
+    repair_design_helper
+  }
   foreach inst $delay_cells {
     $inst setDoNotTouch 0
   }
