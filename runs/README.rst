@@ -470,3 +470,14 @@ A dash means that the stage was not reached.
      - 0
      - passed at both levels
      - 5,105.7 tile, 5,849.9 top
+   * - gemm_tile_clock_slew
+     - tile
+     - fe63db0
+     - clock tree rebuilt for the grade's 40 ps on clock nets; SIGNOFF
+       PASS, every clock network pin within 40 ps (worst 34.33 ps at SS)
+     - +69.9
+     - 0
+     - +11.4 (FF, func and shift)
+     - 0
+     - passed
+     - 5,149.1

@@ -100,4 +100,39 @@ routing ended with 0 violations.
 Sign-off
 --------
 
-To be filled from the run of ``make signoff`` started at fe63db0.
+The run of ``make signoff`` started at fe63db0 found the tile's flow up to
+date (its content fingerprint was written by hand after the tries, whose
+last one is that commit's flow) and ran the split ECO, the tile's views and
+its whole sign-off:
+
+* ``signoff run signoff/gemm_tile.toml``: SIGNOFF PASS, 29 passed. Setup
+  +69.9 ps at SS, hold +11.4 ps at FF and +36.3 ps at SS, the same in func
+  and in shift; shift setup +1.12 ns at SS. Clock arrival 178.4 ps at SS
+  (138.9 TT, 122.5 FF), skew 41.4 ps, clock pin slew 25.9 ps at TT. Cell
+  area 5,149.1 um2, utilisation 57.1%, IR drop 0.41%, power 61.7 mW,
+  0 router violations, DRC and LVS passed, mutants 29 of 30 and 19 of 20.
+* ``make clock-slew LEVEL=gemm_tile``: passed, 5,918 clock network pins,
+  worst 34.33 ps at SS (``clkbuf_0_bank[0].bank_clk/A``), 29.34 ps at TT,
+  30.39 ps at FF, the same in both modes. ``make clock-slew-fault`` (a limit
+  of 15 ps) failed the check as it must, with 5,619 pins over at SS.
+* ``make scan-shift LEVEL=gemm_tile``: 8 of 8 chains (575 to 576 stages).
+* ``make clock-layers LEVEL=gemm_tile``: failed, 17 of 118 trunk nets off
+  M5 and M6 beyond the allowance, 89.4% of trunk wire on them (9 of 54 and
+  89.3% on the layout before). The split trunks doubled the count of trunk
+  nets; the cause of the wire off the layers is that of
+  ``runs/clock_layers_cause.rst``.
+
+The top's rebuild on these views stopped at its tree step in that run: the
+slew repair after hold repair ended with RSZ-3006 (a buffer before a held
+delay cell on ``u_weight_fifo/gen_macro[3].u_sram/_101_``). f942119 lets
+the delay cells that share a net with other loads go when that happens;
+the tree step then completed with 1,113 of 1,628 delay cells let go and
+20 of them swapped by the repair.
+
+Stage times of that run (``build/signoff_all/times.log``)::
+
+   tile-eco-split   0:14:15   tile-rc        0:01:19   tile-views   0:01:42
+   tile-signoff     0:17:54   top-synth      0:01:09   top-floorplan 0:01:48
+   top-place        0:06:22   top-cts        0:05:40 (FAILED)
+   scan-shift-gemm_tile 0:01:36   clock-slew-gemm_tile 0:00:32
+   total 0 h 36 min
