@@ -155,8 +155,11 @@ derates.
 
 The insertions and the SS offset are sign-off's figures of the top; the
 register ranges are from the flat timing of that run. The tile's own
-insertion, from its ``clk_core`` pin to its port registers, is 181.3 ps at SS,
-137.0 ps at TT and 117.4 ps at FF in its sign-off of that run. The spread of
+insertion, from its ``clk_core`` pin to its port registers, was 181.3 ps at
+SS, 137.0 ps at TT and 117.4 ps at FF in its sign-off of that run; the tile's
+present layout, whose clock port drives one buffer at the pin, reads
+178.4 ps at SS, 138.9 ps at TT and 122.5 ps at FF (``make signoff`` at
+fe63db0), and the top has not yet been timed on it. The spread of
 clk_core arrival over both levels exceeds the 100 ps of the specification at
 SS (133.5 ps, from tile 7's registers to the result buffer's entries) and is
 99.3 ps at FF. This is an open item.

@@ -129,6 +129,13 @@ the delay cells that share a net with other loads go when that happens;
 the tree step then completed with 1,113 of 1,628 delay cells let go and
 20 of them swapped by the repair.
 
+.. image:: img/gemm_tile_clock.png
+   :width: 600
+   :alt: the routed tile's clock wiring over its six memories
+
+The picture (``make tile-clock-image``, on the split database of that run)
+shows the tile's clock wiring alone over the memories' outlines.
+
 Stage times of that run (``build/signoff_all/times.log``)::
 
    tile-eco-split   0:14:15   tile-rc        0:01:19   tile-views   0:01:42

@@ -298,3 +298,12 @@ power-sources-fault:
 	sed 's/\["M9", 5.04, 9.87\]/["M9", 5.14, 9.87]/' signoff/shingle_gemm.toml > build/faults/shingle_gemm_moved_pad.toml
 	! python3 scripts/power_sources.py --check build/faults/shingle_gemm_moved_pad.toml
 	echo "power-sources-fault: passed, a moved feed point was caught"
+
+# picture of the routed tile's clock wiring over the memories, from the database that sign-off reads
+.PHONY: tile-clock-image
+TILE_IMAGE_ODB ?= build/flow/gemm_tile/results/asap7/gemm_tile/split/6_final.odb
+tile-clock-image:
+	test -f $(TILE_IMAGE_ODB)
+	mkdir -p runs/img
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TILE_IMAGE_ODB) IMAGE_FILE=$(CURDIR)/runs/img/gemm_tile_clock.png \
+		openroad -no_init -no_splash -gui -exit flow/gemm_tile/clock_image.tcl
