@@ -143,3 +143,38 @@ Stage times of that run (``build/signoff_all/times.log``)::
    top-place        0:06:22   top-cts        0:05:40 (FAILED)
    scan-shift-gemm_tile 0:01:36   clock-slew-gemm_tile 0:00:32
    total 0 h 36 min
+
+The top on the tile's present views
+-----------------------------------
+
+The run of ``make signoff`` started at f942119 (the tile's and the top's
+content fingerprints written by hand: the tile's flow was that of fe63db0
+apart from comments, and the top's synthesis, floorplan and placement were
+those of fe63db0, whose inputs for those steps f942119 leaves alone; the
+top's tree step was the one run by hand at f942119) routed the top with
+0 violations after 36 detailed-route iterations (its route stage took
+2 h 3 min, 15:40 to 17:44 UTC) and went on into the top's ECO. It had not ended when this record was written, so
+the top has no sign-off on these views yet.
+
+On the top's routed base database of that run (before its ECO and hold
+pass), extracted by ``signoff run signoff/shingle_gemm.toml --only
+parasitics -D results=.../base``, ``make clock-slew LEVEL=shingle_gemm``
+failed in every mode and corner:
+
+========  ==========  =====================================  ===========
+corner    pins over   worst                                  ps
+========  ==========  =====================================  ===========
+SS        192         ``clk_trunk_33/A``                     82.19
+TT        99          ``clk_trunk_33/A``                     79.52
+FF        89          ``clk_trunk_33/A``                     79.10
+========  ==========  =====================================  ===========
+
+Both modes read the same. At SS, 25 of the 192 are over 60 ps, which the
+sign-off command's electrical check reports under the top's pending row; the
+other 167 it passes. By kind at SS: 48 leaf buffer inputs of the top
+region's register tree, 33 buffer inputs of the result buffer's gated
+trees, 24 inputs of the top's leaf splits, 43 inputs and 8 outputs of trunk
+and tree buffers, 17 pins of the ``clk_reg`` tree, 6 inputs of the tile
+clock pin buffers, 8 pins of memory clock buffers, 3 delay buffers and
+2 dummy loads. The top's clock
+tree was not changed in this work; these are listed as a known issue.
