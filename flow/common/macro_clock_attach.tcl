@@ -51,10 +51,10 @@ foreach entry $::macro_clock_pins {
 }
 
 # MACRO_CLOCK_PIN_BUFFERS = 1 gives each memory clock pin a buffer of its own, halfway between the
-# twin and the pin instead of at the pin. A register file's two clock pins take 25 fF each, and one
-# BUFx24 on both put out 40 ps at SS in sign-off's extraction; a buffer at the pin left the whole wire
-# on the input side, where the twin's driver put 51 ps on it; and beside the twin, 8 to 17 um of wire
-# into the 25 fF pin read up to 39.9 ps at SS. Halfway, each side has half the wire.
+# twin and the pin instead of at the pin. A register file's clock pins take 25 fF each, so one BUFx24
+# on both reaches the grade's 40 ps on clock nets at SS. A buffer at the pin puts the whole wire from
+# the twin on the trunk net, and one beside the twin puts it all in front of the 25 fF pin; halfway,
+# each side has half of it.
 set pin_buffers [expr {[info exists ::env(MACRO_CLOCK_PIN_BUFFERS)] && $::env(MACRO_CLOCK_PIN_BUFFERS) eq "1"}]
 
 set attached 0

@@ -82,11 +82,12 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
 # took 22 ps.
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-# tree buffers driving more than this many buffers get a copy beside them (clock_fanout.tcl), and a
-# clock gate that then drives more than one buffer takes the strong gate
+# tree buffers driving more than this many inputs, buffers and dummy loads, get a copy beside them
+# (clock_fanout.tcl), and a clock gate that then drives more than one buffer takes the strong gate
 export CLOCK_TREE_MAX_FANOUT = 5
 export CLOCK_GATE_STRONG_CELL = ICGx8DC_ASAP7_75t_SL
-# each memory clock pin gets a leaf buffer of its own, beside its twin (macro_clock_attach.tcl)
+# each memory clock pin gets a leaf buffer of its own, halfway between its twin leaf buffer and the
+# pin (macro_clock_attach.tcl)
 export MACRO_CLOCK_PIN_BUFFERS = 1
 # The functional SDC holds scan_en low, which would leave the shift paths without hold repair.
 export REPAIR_FREE_PORTS = scan_en
